@@ -1,0 +1,570 @@
+Hillside-XTC specification
+==========================
+
+Hillside-XTC cancels far-end crosstalk between the eight receive ports of a
+G.hn access chip. For every tone, each victim port's sample gets the weighted
+sum of its seven disturbers' samples added to it, with one complex coefficient
+per victim and disturber. Four adjacent tones form a group that shares one
+coefficient set. On sync symbols the demappers return one slicer error per
+group, and an LMS step adapts that group's coefficients.
+
+The block runs on IHP SG13G2 at 125 MHz. It is a top level, ``xtc_top``, with
+four copies of one hardened partition, ``xtc_part`` (``u_part0`` to
+``u_part3``). Groups are dealt round-robin to the partitions. Each partition
+computes one victim row per cycle on seven complex multiply lanes and keeps
+its coefficients in four 512x64 SRAMs and its captured sync samples in a
+fifth. The top holds the input registers and alignment FIFOs, the tone
+distributor, the error distributor, the in-order output merge, the AXI4-Lite
+slave and the registers.
+
+Ports, registers and everything seen at them are in the interface
+description. This document explains how the block works and derives its
+sizes and margins.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - partition
+     - ``xtc_part``
+     - tone control and row sequencer, seven MAC lanes, coefficient store
+       (two banks of two macros), capture memory (one macro), LMS update
+       engine with its error queue, clear engine, window decode
+   * - top
+     - ``xtc_top``
+     - input registers, admission, alignment FIFOs, distributor, error
+       distributor, output merge, AXI4-Lite slave, register bridge, top
+       registers, reset synchronizers
+
+A global group ``g`` (tones 4g to 4g+3, ``g`` = 0 to 511) belongs to partition
+``g mod 4``, where it is local group ``lg = g div 4`` (0 to 127). For tone
+index ``n`` of a symbol the partition is ``n[3:2]``, the local group
+``n[10:4]`` and the position in the group ``n[1:0]``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 8.0 ns
+     - data path, partitions, register bus, clk side of the bridge
+   * - ``axi_clk``
+     - 16.0 ns
+     - AXI4-Lite slave and the AXI side of the bridge
+
+``axi_clk`` is ``clk`` divided by two outside the block, with rising edges
+aligned at the boundary. Both clocks enter as ports and are timed together,
+so every path between them is an ordinary synchronous path with a 2:1 ratio.
+The two trees are balanced against each other at the top. The partitions see
+``clk`` only.
+
+Each domain has its own active-low reset (``rst_n``, ``axi_rst_n``). It is
+asserted asynchronously and released through a two-stage reset synchronizer
+in its own domain, so the domain leaves reset at the second rising edge of its
+clock after the reset input rises. In test mode the synchronizer is bypassed
+and the reset port drives the flops directly, so scan controls every reset.
+
+The minimum reset length is 4 cycles of the domain's own clock with the clock
+running (32 ns for ``rst_n``, 64 ns for ``axi_rst_n``). That covers both
+synchronizer stages and lets the other domain see the reset at one of its
+edges at least. The 512-cycle coefficient clear after ``rst_n`` is not part
+of the reset. It runs afterwards while traffic flows.
+
+What a reset does alone:
+
+* ``rst_n`` resets the whole clk domain, partitions included. Tone and error
+  beats are ignored while it is asserted and ``tone_out_valid`` stays low.
+  Tones in flight are lost. After the release every register holds its reset
+  value, the tone count waits for the next ``tone_in_sos``, and the clear
+  engine zeroes every coefficient (vectoring is off until it finishes). On the
+  AXI side, an open transfer is completed with SLVERR once the clk domain's
+  reset is seen, and no transfer is accepted until the clk domain is out of
+  reset.
+* ``axi_rst_n`` resets the AXI slave. A register-bus access already passed to
+  the clk side completes there (a write still lands), and its response is
+  dropped. After the release the slave keeps its ready outputs low until the
+  clk side of the bridge is idle.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
+are 1 and both clock ports carry the 25 MHz scan clock (40 ns). Every flop is
+on a scan chain, and every clock gate takes ``scan_en`` on its test enable.
+Chains never mix ``clk`` and ``axi_clk`` flops, so no lockup latch is needed.
+The top has 21 chains: chains 4k to 4k+3 run through partition k, chains 16
+to 19 hold the top's ``clk`` flops and chain 20 its ``axi_clk`` flops.
+
+Tone path
+---------
+
+A beat on ``tone_in`` carries one tone of all eight ports. The top registers
+it at the west edge, decides whether to admit it, pushes it into its
+partition's alignment FIFO and hands it to the partition when the partition's
+row schedule allows. The partition computes the eight corrected samples one
+victim per cycle and returns them on its result bus. The merge collects them
+and releases the tone on ``tone_out`` exactly 40 cycles after it came in.
+
+Tone count and admission
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every valid beat has a tone index. A beat with ``tone_in_sos`` is tone 0, and
+each later valid beat adds one, whether or not it is admitted. After reset the
+index is past the end of the symbol, so beats are dropped until the first
+``sos``. A beat is admitted unless one of these holds, checked in this order,
+and a dropped beat increments the named counter and produces no output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - counter
+   * - it comes in the cycle right after the previous valid beat
+     - ``DROP_SPACING``
+   * - its tone index is 2,048 or more
+     - ``DROP_EXCESS``
+   * - its partition cannot start it within the wait budget, or (below 7
+       lanes) its merge entry is still in use
+     - ``DROP_WAIT``
+
+An early ``sos`` simply restarts the index. Tones already admitted finish
+normally, and a beat with ``sos`` that is dropped for spacing still restarts
+the index (it is tone 0 and is lost).
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Cycle ``a`` is the rising edge at which the input register samples a beat.
+The tone leaves the output register at edge ``a+39``, so the downstream
+samples it at ``a+40``. For a tone that waits for nothing at ``LANES`` = 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - step
+   * - a
+     - top
+     - input register, west edge
+   * - a+1
+     - top
+     - admission, FIFO write, start register (``S``), merge entry
+       allocated
+   * - a+2
+     - top, partition
+     - tone data register (tone bus); partition start register
+   * - a+3
+     - partition
+     - row address register, victim 0
+   * - a+4
+     - partition
+     - macro samples the address
+   * - a+5
+     - partition
+     - read-data register at the macro pins; tone register
+   * - a+6
+     - partition
+     - bank select and multiply
+   * - a+7
+     - partition
+     - complex combine and adder tree
+   * - a+8
+     - partition
+     - own sample, round, saturate, result register, victim 0
+   * - a+9
+     - top
+     - merge captures victim 0
+   * - a+16
+     - top
+     - merge captures victim 7
+   * - a+39
+     - top
+     - output register, east edge
+
+In general, when the start register loads at edge ``S``, row ``v`` enters the
+address register at ``S+2+v``, its result leaves the partition at
+``S+7+v`` and the merge captures it at ``S+8+v``. The last victim is in the
+merge at ``S+15``, which must be no later than ``a+38``. So ``S`` may be at
+most ``a+23``. The wait, ``S-(a+1)``, is at most 22 cycles.
+
+At full rate a partition gets the four tones of a group at ``a``, ``a+2``,
+``a+4`` and ``a+6`` and starts them at ``a+1``, ``a+9``, ``a+17`` and
+``a+25``. The fourth tone waits 18 cycles and is in the merge at ``a+40``
+against its release at ``a+45``, which leaves 4 cycles of margin. Its next
+group arrives at ``a+32`` and starts at ``a+33``, right after the last row of
+the fourth tone, so the partition is never idle at full rate. That is 2,048
+tones in 4,096 cycles of a symbol's 6,000.
+
+FIFO and merge depths
+~~~~~~~~~~~~~~~~~~~~~
+
+A tone leaves its FIFO entry when its data is loaded onto the tone bus, at
+``S+1``. When a tone is written at ``a+1``, the tones ahead of it still in the
+FIFO have starts ``S-8`` and ``S-16`` at most, because ``S-24`` would be
+before ``a+1`` whenever ``S <= a+23``. So three entries are always enough, and
+the admission rule protects them.
+
+The merge holds each tone from its first result to its release. A partition's
+tone ``n`` and its tone ``n+4`` are at least four tone times apart at the
+partition (``S(n+4) >= S(n) + 32``), so the later one's first result comes at
+``S(n)+40`` or later, after the earlier one left at ``a(n)+39``. Four entries
+per partition are therefore enough, allocated in admission order. Each tone
+carries its entry number (the tag) through the partition and back.
+
+The release of admitted tones runs through a delay line from admission to the
+output register, which holds the valid bit, ``sos``, partition and tag of each
+cycle. A dropped beat leaves an empty slot in it.
+
+Fewer lanes
+~~~~~~~~~~~
+
+``LANES`` (3 to 7, planned 7) is a package parameter that both levels read.
+A row takes ``R = ceil(7/LANES)`` cycles, so a vectored tone takes ``8R``
+cycles in the partition. Row ``v`` of a tone started at ``S`` leaves the
+partition at ``S+6+(v+1)R``, and the last victim is in the merge at
+``S+7+8R``. The wait budget is then ``30-8R`` cycles: 22 at R = 1, 14 at
+R = 2 and 6 at R = 3.
+
+Only the positions that can finish within 40 cycles are vectored: all four at
+``LANES`` = 7, positions 0 and 2 at 4 to 6, position 0 at 3. The other tones
+do not enter the partition. The top writes them into their merge entry at
+admission and releases them unchanged at the same 40 cycles. With fewer lanes
+the merge has eight entries per partition, and a tone is dropped if its entry
+is still in use, since a pass-through tone occupies its entry from admission.
+Below 7 lanes the block therefore vectors a half (4 to 6) or a quarter (3) of
+the tones, less than the proportional share, so such a setting is a listed
+shortfall and never an area lever.
+
+Partition data path
+-------------------
+
+The partition issues one victim row per cycle (per ``R`` cycles below 7
+lanes), victims 0 to 7 in order. Row ``v`` holds the seven coefficients of
+victim ``v``, one per disturber slot ``s`` = 0 to 6, where slot ``s`` is
+disturber ``d = s`` for ``s < v`` and ``d = s+1`` otherwise.
+
+Coefficient rows are banked by victim parity. Bank 0 holds even victims and
+bank 1 odd victims, and the row address inside a bank is ``{lg, v[2:1]}``
+(9 bits). Each bank is a pair of 512x64 macros holding the low and high 64
+bits of the 128-bit row. Slot ``s`` sits at row bits ``18s+17`` to ``18s``,
+with I in the upper nine bits and Q in the lower nine, and bits 127:126 are
+zero.
+
+The macros' read data arrives 6.42 ns after the clock at the slow corner.
+After 5% derate, 0.24 ns of uncertainty and setup, about 0.6 ns is left of
+the cycle, so each macro's read data is registered right at its pins. The
+bank select is a 2:1 mux at the input of the multiplier stage in the next
+cycle, which costs no cycle.
+
+Arithmetic
+~~~~~~~~~~
+
+Samples are 12-bit signed I and Q, coefficients 9-bit signed I and Q with a
+weight of 2^-8. For victim ``v`` of tone ``x``:
+
+.. code-block:: text
+
+   accI = sum over s of ( cI(v,s) * xI(d) - cQ(v,s) * xQ(d) )
+   accQ = sum over s of ( cI(v,s) * xQ(d) + cQ(v,s) * xI(d) )
+   yI   = sat12( xI(v) + ((accI + 128) >>> 8) )
+   yQ   = sat12( xQ(v) + ((accQ + 128) >>> 8) )
+
+``>>>`` is an arithmetic shift and ``sat12`` clamps to -2048 to 2047. A product
+is at most 2^20 in magnitude and the sum of seven fits 24 bits. A tone that is
+not vectored (``VECTOR_EN`` clear, or a clear running when it starts) reads no
+coefficients and uses ``acc = 0``, so it leaves the block unchanged.
+
+Each lane forms its complex product with three multipliers
+(``k1 = c_I (x_I + x_Q)``, ``k2 = x_I (c_Q - c_I)``, ``k3 = x_Q (c_I + c_Q)``,
+real ``k1 - k3``, imaginary ``k1 + k2``), which is exact. The stage after the
+multipliers combines them and sums the seven lanes. The last stage adds the
+victim's own sample, rounds and saturates.
+
+The tone stays in the partition until its last row has passed the multiplier
+stage. The partition's tone register loads at ``S+4`` from the tone bus and
+holds for ``8R`` cycles, and the victim's own sample is piped on with its row
+to the last stage. The top keeps the tone bus stable from ``S+1`` for ``8R``
+cycles.
+
+Bank slots
+~~~~~~~~~~
+
+Consecutive rows alternate banks, so while the data path runs each bank is
+free every other cycle. The partition's start register announces a tone one
+cycle before its first row, so the slot arbiter knows every data-path slot
+ahead. Each bank's address register is loaded by, in order of priority:
+
+1. the data path (its rows are never delayed);
+2. the clear engine;
+3. the register bus (one access at a time);
+4. the LMS update engine.
+
+A register write and a clear write use the macro's bit mask, so they need no
+read.
+
+Sync symbols and the LMS update
+-------------------------------
+
+Sync symbols are not flagged on the tone interface. A symbol index advances
+at every valid beat with ``sos`` and wraps at ``SYNC_PERIOD``, and the symbol
+whose index equals ``SYNC_PHASE`` is a sync symbol. Software reads
+``SYMBOL_INDEX`` and aligns the block to the line's schedule once. With
+``ADAPT_EN`` set, the first tone (position 0) of every group of a sync symbol
+is captured.
+
+Capture
+~~~~~~~
+
+The partition writes the 192 bits of a captured tone into three 64-bit rows
+of its capture memory, at address ``4 lg + k`` for bits ``64k+63`` to ``64k``,
+while the tone is in its tone register. It then sets the group's fresh bit.
+
+Error feedback
+~~~~~~~~~~~~~~
+
+Error beats are counted from the ``sos`` of each sync symbol, so the n-th beat
+is global group ``n``. The top forwards it to partition ``n mod 4`` with local
+group ``n div 4``. Beats past group 511, and beats before the first sync
+symbol after reset, are dropped and counted in ``ERR_EXCESS``. A beat
+registered in the same cycle as the sync symbol's ``sos`` is group 0 of that
+symbol. The demappers must deliver a sync symbol's errors before the next sync
+symbol starts.
+
+In the partition the beat goes through a three-entry error queue to the
+update engine, which rewrites the group's eight rows:
+
+.. code-block:: text
+
+   p_I = e_I(v) x_I(d) + e_Q(v) x_Q(d)        e times conj(x)
+   p_Q = e_Q(v) x_I(d) - e_I(v) x_Q(d)
+   r   = p                              when MU = 0
+   r   = (p + 2^(MU-1)) >>> MU          otherwise
+   c'  = sat9( c - r )                  for I and Q apart
+
+Here ``e`` is the 8-bit error of port ``v``, ``x`` the captured 12-bit
+samples and ``sat9`` clamps to -256 to 255. One row is read, all seven
+coefficients are updated and the row is written back. A group needs 8 reads
+and 8 writes, four of each per bank, which fit in about 16 free bank slots
+while the data path runs. Error beats reach a partition at most every 32
+cycles at the rated 8-cycle beat spacing.
+
+Rules
+~~~~~
+
+These rules keep the coefficients consistent. Each is tested by the case
+named in the design review record.
+
+1. A row's read-modify-write is atomic. A register write or a clear write to a
+   row whose update is open (read, not yet written back) waits until the row
+   is written back.
+2. No coefficient write (update, register or clear) is sampled by a macro
+   between the first and the last coefficient read of one group instance (the
+   vectored tones of one group in one symbol). The group's window opens when
+   the partition's start register announces the first vectored tone of the
+   group and closes at the first of:
+
+   * the last row of the group's last vectored position (3 at 7 lanes, 2 at 4
+     to 6, 0 at 3) has been read;
+   * the partition starts any tone other than the next vectored tone of the
+     same group instance (another group, or a lower or equal position after an
+     early ``sos``, or a tone that is not vectored);
+   * 2,048 cycles have passed since it opened;
+   * a clear starts, once the rows already announced have been read.
+
+   Because the partition learns of a new symbol only through its own start
+   register, in schedule order, a window is never closed while earlier tones
+   of the group are still reading. A legal stream never reaches the time-out.
+3. An error beat for a group whose fresh bit is clear is dropped and counted
+   (``ERR_STALE``). An accepted beat clears the fresh bit. A capture into a
+   group whose error is queued or being processed is skipped and counted
+   (``CAPTURE_SKIP``), since the update is still reading those samples. A
+   capture into a group that is still fresh replaces the old samples and is
+   counted (``CAPTURE_REPLACE``), so a lost error beat never pairs one
+   symbol's error with another symbol's samples.
+4. An error beat that finds the queue full is dropped and counted
+   (``ERR_OVERFLOW``). Its group stays fresh, and the next sync symbol's
+   capture replaces its samples.
+5. After ``rst_n``, and on a write of 1 to ``CLEAR``, the clear engine writes
+   zeros to every coefficient row, both banks in parallel (512 cycles).
+   Tones that start while it runs are not vectored and pass with the same
+   latency, and captures are skipped and counted. Before it writes, the update
+   engine finishes the row it has open and stops, the error queue is emptied
+   and every fresh bit is cleared, so no update can follow the clear with old
+   data. Register accesses to coefficients wait until the clear has finished,
+   so a coefficient written after a clear was accepted is never erased by it.
+   A clear request while a clear runs is ignored.
+
+The update engine takes the oldest queued beat whose group has no open or
+announced window, so one blocked group never stops the others. If a window of
+the group being updated opens during its update, the remaining write-backs
+wait until the window closes.
+
+Register access
+---------------
+
+The AXI4-Lite slave runs on ``axi_clk`` and turns each transfer into exactly
+one request on the register bus in the clk domain. The bus selects the top's
+own registers or one partition by address bits 19:16, and each partition
+decodes its own 64 KiB window. A coefficient access waits for a free bank
+slot and for the rules above, so the bus has a request and acknowledge
+handshake and no fixed latency.
+
+The request and its completion cross the 2:1 boundary as toggles. The AXI
+side flips its request toggle when it has a transfer, and the clk side flips
+its completion toggle when the target has answered. The completion data stays
+in clk-side registers until the next request, so the AXI side reads it at its
+own next edge and neither clock phase loses or repeats an access.
+
+The toggles and their reference copies have no asynchronous reset, so no
+asynchronous reset ever changes a signal that the other domain samples. Each
+domain keeps a hold flag that is set while its synchronized reset is low. A
+domain's own toggle is cleared synchronously while its hold flag is set, and
+each side reloads its copy of the other side's toggle while either hold flag
+is set. The flags are sampled by the other domain as ordinary synchronous
+signals one cycle ahead of any toggle change they cause, so a reset on either
+side can neither create nor replay an access.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per partition
+     - total
+     - use
+   * - coefficient bank 0
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2
+     - 8
+     - even victims, low and high halves of a row
+   * - coefficient bank 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2
+     - 8
+     - odd victims, low and high halves of a row
+   * - capture memory
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - 4
+     - sync sample sets, three rows per group
+
+Each macro is 784.48 x 191.34 um (0.150 mm2), and twenty make 3.00 mm2. Every
+macro sits behind one wrapper module with ``A_DLY`` tied high and the BIST
+ports tied off inside it. At the slow corner the data and mask inputs need
+about 1 ns of hold, so about 700 inputs per partition get hold padding, which
+sits in the macro channels. The 1024x64 shape is withdrawn in this release.
+The library set is derived by a build script from the installed kit without
+it, and a project check fails on any netlist, DEF or GDS that names it.
+
+Partition boundary
+------------------
+
+Every partition port is registered on both sides of the boundary, so each
+crossing has a whole cycle for the wire along the spine and into the
+partition. The cycle is split evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget at the partition (against ``clk``)
+   * - tone bus, error bus, register request, ``mu``, ``clear_start``,
+       ``rst_n``
+     - in
+     - input delay 0.0 to 4.0 ns
+   * - results, register response, ``clear_busy``
+     - out
+     - output delay 0.0 to 4.0 ns
+
+The tone bus data is sampled three cycles after it is loaded, but it is timed
+as an ordinary single-cycle path. ``rst_n`` of the partition is the top's
+synchronized reset.
+
+Timing budgets at the block ports
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``tone_in_*``
+     - ``clk``
+     - 0.0 to 3.6 ns
+     -
+   * - ``tone_out_*``
+     - ``clk``
+     -
+     - 0.0 to 5.2 ns
+   * - ``err_in_*``
+     - ``clk``
+     - 0.0 to 5.2 ns
+     -
+   * - ``s_axil_*``
+     - ``axi_clk``
+     - 0.0 to 8.0 ns
+     - 0.0 to 8.0 ns
+
+Delays count from the clock's mean arrival at the registers. Inputs are driven
+by ``sg13g2_buf_2`` and every port is loaded with 20 fF. Setup uncertainty is
+3% of each period and hold uncertainty 50 ps, with 5% OCV, at the slow
+(1.08 V, 125 C) and fast corners. The east-edge ports leave 8.0 - 5.2 -
+0.24 = 2.56 ns inside the block, so their registers sit within about 100 um of
+the east edge and nothing else is on those paths. Every block port is
+registered right at the edge.
+
+Floorplan
+---------
+
+Data enters at the west, leaves at the east, and control comes from the
+north. The top's own logic is a horizontal spine across the middle of the
+die. The four partitions sit two above it and two below, each with its pin
+edge against the spine, and the upper two are mirrored copies (MX) of the
+lower two. The plain channels between the two upper and the two lower
+partitions are 40 um at most and carry the AXI, clock and reset wires from the
+north edge down to the spine.
+
+Along the spine, from west to east: input registers and alignment FIFOs,
+distributor, register block (under the north channel), error distributor and
+merge, and the east-edge output and error registers.
+
+Inside a partition (lower orientation, pin edge north) the main logic is a
+band along the pin edge. Below it the five macros form one column against the
+west edge, pins facing logic. From north: capture memory (pins up), bank 0
+low (pins down), a logic channel, bank 1 low (pins up), bank 0 high (pins
+down), a logic channel, bank 1 high (pins up). Each channel holds the
+read-data registers, bank-select muxes, input drivers and hold padding of the
+two halves facing it, so both banks' bit ``i`` meet at the same x. The rest of
+the logic fills the column east of the macros.
+
+The sizes of the outline are derived from measured cell areas in the run
+records and join the locked limits at RTL freeze. Partition utilization is
+the standard-cell area over the partition core less its macros and their
+halos, with a target of 64%. Top utilization is the top's own standard-cell
+area over the die core less the partitions and the channels, with a target of
+66%. The die is a rectangle of aspect 1.0 to 1.3 and at most 7 mm2.
+
+Power and layers
+----------------
+
+Partitions route signals on Metal1 to Metal5 and put their grid on Metal5 and
+TopMetal1, with supply pins on TopMetal1. Metal5 straps cross the macros'
+Metal4 supply pins. The top uses Metal1 to TopMetal2 and joins each partition
+from TopMetal2 straps. Static IR drop is shared out as 2.0% to the partition
+and 1.0% to the top, since the two add up to the 3% limit. TopMetal2 lines
+wider than 5 um keep 5 um from a neighbour they run beside for over 50 um,
+straps and rings included.
