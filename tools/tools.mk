@@ -1,0 +1,16 @@
+# Commands of the flow's tools, included by the Makefile
+
+# Synthesis: $(call SYNTHESIZE,top,filelist,sdc,netlist,reports,blackboxes)
+SYNTHESIZE = gatesyn tools/synth.tcl top=$(1) filelist=$(2) sdc=$(3) netlist=$(4) reports=$(5) \
+	blackbox="$(6)" liberty="$(SYNTH_LIBERTY)" lef="$(SYNTH_LEF)" dont_use="$(DONT_USE)" \
+	clock_gate=$(CLOCK_GATE_CELL) threads=$(THREADS)
+
+# Place and route: $(call PNR,script,log)
+PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Simulation: compile and run at once, or build a C++ model
+SIMULATE = poppy sim
+SIMULATE_VERILATE = poppy verilate
+
+# Equivalence: $(call EQUIVALENCE,job.yaml)
+EQUIVALENCE = eqcheck --config $(1)
