@@ -3,8 +3,12 @@
 THREADS ?= 8
 BUILD := build
 LIB := $(BUILD)/lib
+PART := $(BUILD)/xtc_part
 
-.PHONY: all lib check-withdrawn FORCE
+include tools/tools.mk
+include flow/config.mk
+
+.PHONY: all lib check-withdrawn synth-part floorplan-part place-part picture-part FORCE
 
 all: lib
 
@@ -16,6 +20,67 @@ $(LIB)/manifest.txt: scripts/libset.tcl scripts/withdrawn_macros.txt
 
 check-withdrawn:
 	tclsh scripts/check_withdrawn.tcl $(BUILD)
+
+# Partition synthesis
+PART_FILELIST ?= rtl/xtc_part.f
+PART_SDC := constraints/xtc_part.func.sdc
+PART_SOURCES = $(shell grep -v '^[#+-]' $(PART_FILELIST) 2>/dev/null)
+
+synth-part: $(PART)/1_synth.v
+
+$(PART)/1_synth.hash: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(PART_FILELIST) $(PART_SOURCES) $(PART_SDC) tools/synth.tcl tools/tools.mk \
+		flow/config.mk $(LIB)/manifest.txt -- $(SYNTH_LIBERTY) $(SYNTH_LEF) $(DONT_USE)
+
+$(PART)/1_synth.v: $(PART)/1_synth.hash
+	mkdir -p $(PART)/logs $(PART)/reports/synth
+	$(call SYNTHESIZE,xtc_part,$(PART_FILELIST),$(PART_SDC),$@,$(PART)/reports/synth,) \
+		> $(PART)/logs/1_synth.log 2>&1 || (tail -20 $(PART)/logs/1_synth.log; exit 1)
+	grep -h "FLOW-040" $(PART)/logs/1_synth.log
+
+# Partition layout, one script and one checkpoint a stage; a stage reruns
+# when its script, its settings or an earlier stage changes
+PART_LAYOUT_SETTINGS := flow/load.tcl flow/config.mk flow/tracks.tcl $(PART_SDC)
+
+$(PART)/%: export DESIGN_NAME := xtc_part
+$(PART)/%: export RESULTS_DIR := $(PART)
+$(PART)/%: export REPORTS_DIR := $(PART)/reports
+$(PART)/%: export NETLIST := $(PART)/1_synth.v
+$(PART)/%: export SDC_FILE := $(PART_SDC)
+
+# stage name, script, previous stage
+define part_stage
+$(PART)/$(1).hash: $(PART)/$(3).hash FORCE
+	@scripts/stamp.sh $$@ $(PART)/$(3).hash flow/$(2).tcl $(PART_LAYOUT_SETTINGS) -- $(FLOW_SETTINGS)
+
+$(PART)/$(1).odb: $(PART)/$(1).hash | $(PART)/$(3)$(if $(filter 1_synth,$(3)),.v,.odb)
+	mkdir -p $(PART)/logs $(PART)/reports
+	$$(call PNR,flow/$(2).tcl,$(PART)/logs/$(1).log) > /dev/null 2>&1 \
+		|| (tail -30 $(PART)/logs/$(1).log; exit 1)
+	test -f $$@
+endef
+
+$(eval $(call part_stage,2_1_floorplan,floorplan,1_synth))
+$(eval $(call part_stage,2_2_macros,macros,2_1_floorplan))
+$(eval $(call part_stage,2_3_pins,pins,2_2_macros))
+$(eval $(call part_stage,2_4_pdn,pdn,2_3_pins))
+$(eval $(call part_stage,2_5_scan_swap,scan_swap,2_4_pdn))
+$(eval $(call part_stage,3_1_global_place,global_place,2_5_scan_swap))
+$(eval $(call part_stage,3_2_scan_stitch,scan_stitch,3_1_global_place))
+$(eval $(call part_stage,3_3_detail_place,detail_place,3_2_scan_stitch))
+
+floorplan-part: $(PART)/2_5_scan_swap.odb
+place-part: $(PART)/3_3_detail_place.odb
+
+# Picture of the placed partition, drawn by OpenROAD from the DEF
+PART_PICTURE ?= runs/xtc_part_placed.png
+
+picture-part: $(PART_PICTURE)
+
+$(PART_PICTURE): $(PART)/3_3_detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(PART)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(PART)/logs/picture.log 2>&1
 
 FORCE:
 

@@ -1,0 +1,97 @@
+# Settings of the flow, by stage
+
+# Library set
+TECH_LEF := $(LIB)/sg13g2_tech.lef
+CELL_LEF := $(LIB)/sg13g2_stdcell.lef
+MACRO_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist
+MACRO_LEF := $(LIB)/$(MACRO_NAME).lef
+LIB_SLOW := $(LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(LIB)/$(MACRO_NAME)_slow_1p08V_125C.lib
+LIB_TYP := $(LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(LIB)/$(MACRO_NAME)_typ_1p20V_25C.lib
+LIB_FAST := $(LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(LIB)/$(MACRO_NAME)_fast_1p32V_m55C.lib
+
+# Layout
+ADDITIONAL_LEFS := $(MACRO_LEF)
+SC_LEF := $(CELL_LEF)
+SLOW_LIB_FILES := $(LIB_SLOW)
+TYP_LIB_FILES := $(LIB_TYP)
+FAST_LIB_FILES := $(LIB_FAST)
+SET_RC_TCL := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+TRACKS_TCL := flow/tracks.tcl
+NUM_CORES := $(THREADS)
+FLOW_FREE_PORTS := scan_en
+
+# Synthesis
+SYNTH_LIBERTY := $(LIB_SLOW)
+SYNTH_LEF := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+DONT_USE := sg13g2_sighold sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_ebufn* sg13g2_einvn* \
+	sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2
+
+# Floorplan of the partition
+CORE_UTILIZATION := 0.64
+CORE_ASPECT_RATIO := 1.1
+CORE_MARGIN := 2.0
+SCAN_AREA_PER_FLOP := 16.3
+REPAIR_GROWTH := 0.15
+HOLD_AREA_PER_MACRO := 4200
+MIN_BAND_HEIGHT := 60
+MIN_EAST_WIDTH := 100
+CHANNEL_ROWS := 10
+MACRO_PIN_HALO := 4.0
+MACRO_SIDE_HALO := 8.0
+MACRO_GAP := 2.0
+MACRO_COLUMN := u_bank1_high MX channel - u_bank0_high R0 gap - u_bank1_low MX channel - \
+	u_bank0_low R0 gap - u_capture MX
+
+# Every setting above reaches the layout scripts, and a change of one reruns the stages
+FLOW_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SET_RC_TCL \
+	TRACKS_TCL NUM_CORES FLOW_FREE_PORTS MACRO_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+	SCAN_AREA_PER_FLOP REPAIR_GROWTH HOLD_AREA_PER_MACRO MIN_BAND_HEIGHT MIN_EAST_WIDTH CHANNEL_ROWS \
+	MACRO_PIN_HALO MACRO_SIDE_HALO MACRO_GAP MACRO_COLUMN DIE_WIDTH DIE_HEIGHT \
+	PIN_EDGE_MARGIN PIN_SIZE PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_MACRO_M5_PITCH \
+	PDN_MACRO_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET SCAN_ENABLE SCAN_TWINS \
+	SCAN_KEEP_CELLS SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_BAND_HEIGHT SCAN_OUT_BUFFERS TIE_CELLS \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS PLACE_DENSITY CELL_PAD_IN_SITES \
+	DONT_USE_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_HOLD
+export $(FLOW_VARIABLES)
+FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$(subst $(space),:,$($(variable))))
+empty :=
+space := $(empty) $(empty)
+
+# Pins
+PIN_EDGE_MARGIN := 20
+PIN_SIZE := 0.2 0.8
+
+# Power grid
+PDN_M5_WIDTH := 1.6
+PDN_M5_PITCH := 45.36
+PDN_M5_OFFSET := 10.0
+PDN_MACRO_M5_PITCH := 20.0
+PDN_MACRO_M5_OFFSET := 8.0
+PDN_TM1_WIDTH := 3.0
+PDN_TM1_PITCH := 60.0
+PDN_TM1_OFFSET := 15.0
+
+# Scan
+SCAN_ENABLE := scan_en
+SCAN_TWINS := sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+	sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+SCAN_KEEP_CELLS := sg13g2_slgcp_1
+SCAN_CHAINS := 4
+SCAN_IN := scan_in
+SCAN_OUT := scan_out
+SCAN_BAND_HEIGHT := 15.12
+SCAN_OUT_BUFFERS := sg13g2_buf_1 sg13g2_buf_2
+TIE_CELLS := sg13g2_tielo sg13g2_tiehi
+
+# Placement
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+ROUTING_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+PLACE_DENSITY := 0.70
+CELL_PAD_IN_SITES := 0
+DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* \
+	sg13g2_einvn* sg13g2_antennanp
+SETUP_SLACK_MARGIN := 0.0
+HOLD_SLACK_MARGIN := 0.1
+REPAIR_HOLD := 1
