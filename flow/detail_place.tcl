@@ -9,11 +9,11 @@ foreach {layer adjustment} $env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 set_dont_use $env(DONT_USE_CELLS)
 
-# Slew, load and fanout, which also builds the scan enable and reset trees
+# A buffer at every port, then slew, load and fanout, which also builds the
+# scan enable and reset trees and spreads the tie cells
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 detailed_placement
 
 # Setup at the slow corner
