@@ -1,0 +1,210 @@
+// Error beat registers, fresh bits and the three-entry error queue
+//
+// An error beat is accepted only for a fresh group and only while an entry is
+// free; accepting it clears the fresh bit. Entries stay valid until the update
+// engine releases them, and the engine is offered the oldest entry whose group
+// has no open or announced window, so a blocked group never holds up the rest.
+module xtc_part_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // error bus at the boundary
+  input  logic         err_valid,
+  input  logic [6:0]   err_group,
+  input  logic [127:0] err_data,
+
+  // capture of a tone into the capture memory
+  input  logic [6:0]   query_group,
+  output logic         query_fresh,
+  input  logic         capture_begin,
+  input  logic         capture_end,
+  input  logic [6:0]   capture_group,
+
+  // clear engine
+  input  logic         clear_busy,
+  input  logic         flush,
+
+  // groups that must not be updated now
+  input  logic         window_open,
+  input  logic [6:0]   window_group,
+  input  logic         announce_vectored,
+  input  logic [6:0]   announce_group,
+
+  // update engine
+  input  logic         release_entry,
+  input  logic [1:0]   release_index,
+  output logic         offer_valid,
+  output logic [1:0]   offer_index,
+
+  output logic [2:0]   entry_valid,
+  output logic [6:0]   entry_group [3],
+  output logic [127:0] entry_data [3],
+  output logic [1:0]   occupancy,
+  output logic         push,
+  output logic [6:0]   push_group,
+
+  output logic         stale_event,
+  output logic         overflow_event
+);
+
+  // Boundary registers
+
+  logic         beat_valid;
+  logic [6:0]   beat_group;
+  logic [127:0] beat_data;
+  logic         beat_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_group <= '0;
+    end else begin
+      beat_valid <= err_valid;
+      if (err_valid) begin
+        beat_group <= err_group;
+      end
+    end
+  end
+
+  xtc_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (err_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= err_data;
+  end
+
+  // Acceptance
+
+  logic [127:0] fresh;
+  logic         beat_fresh;
+  logic         queue_full;
+  logic [1:0]   push_index;
+
+  assign beat_fresh = fresh[beat_group];
+  assign query_fresh = fresh[query_group];
+  assign queue_full = &entry_valid;
+  assign push = beat_valid && beat_fresh && !queue_full && !flush;
+  assign push_group = beat_group;
+  assign stale_event = beat_valid && !beat_fresh;
+  assign overflow_event = beat_valid && beat_fresh && queue_full;
+
+  always_comb begin
+    push_index = 2'd0;
+    if (entry_valid[0]) begin
+      push_index = entry_valid[1] ? 2'd2 : 2'd1;
+    end
+  end
+
+  // Fresh bits
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      for (int group = 0; group < 128; group++) begin
+        if (flush) begin
+          fresh[group] <= 1'b0;
+        end else if (capture_end && !clear_busy && capture_group == 7'(group)) begin
+          fresh[group] <= 1'b1;
+        end else if (capture_begin && capture_group == 7'(group)) begin
+          fresh[group] <= 1'b0;
+        end else if (push && beat_group == 7'(group)) begin
+          fresh[group] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Entries
+
+  logic [2:0] older [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      for (int entry = 0; entry < 3; entry++) begin
+        older[entry] <= '0;
+      end
+    end else begin
+      for (int entry = 0; entry < 3; entry++) begin
+        if (flush) begin
+          entry_valid[entry] <= 1'b0;
+        end else if (push && push_index == 2'(entry)) begin
+          entry_valid[entry] <= 1'b1;
+        end else if (release_entry && release_index == 2'(entry)) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
+      if (push) begin
+        for (int entry = 0; entry < 3; entry++) begin
+          older[entry][push_index] <= (2'(entry) != push_index);
+          older[push_index][entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    logic entry_clk;
+
+    xtc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && push_index == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [6:0]   group_register;
+    logic [127:0] data_register;
+
+    always_ff @(posedge entry_clk) begin
+      group_register <= beat_group;
+      data_register <= beat_data;
+    end
+
+    assign entry_group[entry] = group_register;
+    assign entry_data[entry] = data_register;
+  end
+
+  assign occupancy = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+
+  // Oldest entry whose group may be updated
+
+  logic [2:0] eligible;
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      eligible[entry] = entry_valid[entry] &&
+        !(window_open && window_group == entry_group[entry]) &&
+        !(announce_vectored && announce_group == entry_group[entry]);
+    end
+    offer_valid = 1'b0;
+    offer_index = 2'd0;
+    for (int entry = 0; entry < 3; entry++) begin
+      logic oldest;
+      oldest = eligible[entry];
+      for (int other = 0; other < 3; other++) begin
+        if (other != entry && eligible[other] && older[other][entry]) begin
+          oldest = 1'b0;
+        end
+      end
+      if (oldest && !offer_valid) begin
+        offer_valid = 1'b1;
+        offer_index = 2'(entry);
+      end
+    end
+  end
+
+  // Rule checks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      push_not_full: assert (!(push && queue_full));
+    end
+  end
+
+endmodule

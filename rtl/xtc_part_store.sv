@@ -1,0 +1,152 @@
+// Coefficient store: two banks of two macros with their command, data and read registers
+module xtc_part_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // access per bank, loaded into the address registers at the next edge
+  input  logic [1:0]   access_enable,
+  input  logic [1:0]   access_write,
+  input  logic [8:0]   access_address [2],
+  input  logic [1:0]   access_full_mask,
+  input  logic [2:0]   access_slot,
+  input  logic [3:0]   access_strobe,
+
+  // write data per bank
+  input  logic         clear_load,
+  input  logic [1:0]   word_load,
+  input  logic [17:0]  word,
+  input  logic [1:0]   update_load,
+  input  logic [125:0] update_row,
+
+  output logic [127:0] bank0_row,
+  output logic [127:0] bank1_row
+);
+
+  logic [1:0]   command_enable;
+  logic [1:0]   command_write;
+  logic [8:0]   command_address [2];
+  logic [1:0]   command_full_mask;
+  logic [2:0]   command_slot [2];
+  logic [3:0]   command_strobe [2];
+  logic [125:0] write_row [2];
+  logic [127:0] write_mask [2];
+  logic [127:0] read_row [2];
+  logic [63:0]  low_read [2];
+  logic [63:0]  high_read [2];
+
+  // Address and command registers
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_enable <= '0;
+      command_write <= '0;
+    end else begin
+      command_enable <= access_enable;
+      command_write <= access_write;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic data_clk;
+    logic data_load;
+
+    always_ff @(posedge clk) begin
+      if (access_enable[bank]) begin
+        command_address[bank] <= access_address[bank];
+        command_full_mask[bank] <= access_full_mask[bank];
+        command_slot[bank] <= access_slot;
+        command_strobe[bank] <= access_strobe;
+      end
+    end
+
+    // Write data register
+    assign data_load = clear_load || word_load[bank] || update_load[bank];
+
+    xtc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    logic [125:0] data_register;
+
+    always_ff @(posedge data_clk) begin
+      if (clear_load) begin
+        data_register <= '0;
+      end else if (word_load[bank]) begin
+        data_register <= {7{word}};
+      end else begin
+        data_register <= update_row;
+      end
+    end
+
+    assign write_row[bank] = data_register;
+
+    // Bit mask of a register write covers one slot, byte lanes by strobe
+    always_comb begin
+      for (int bit_index = 0; bit_index < 128; bit_index++) begin
+        int slot;
+        int position;
+        logic [1:0] strobe;
+        slot = bit_index / 18;
+        position = bit_index % 18;
+        strobe = (position < 8) ? 2'd0 : (position == 8) ? 2'd1 : (position < 17) ? 2'd2 : 2'd3;
+        write_mask[bank][bit_index] = command_full_mask[bank] ||
+          (int'(command_slot[bank]) == slot && command_strobe[bank][strobe]);
+      end
+    end
+
+    // Read data registered at the pins
+    always_ff @(posedge clk) begin
+      read_row[bank] <= {high_read[bank], low_read[bank]};
+    end
+  end
+
+  // Macros
+
+  xtc_sram u_bank0_low (
+    .clk        (clk),
+    .enable     (command_enable[0]),
+    .write      (command_write[0]),
+    .address    (command_address[0]),
+    .write_data (write_row[0][63:0]),
+    .write_mask (write_mask[0][63:0]),
+    .read_data  (low_read[0])
+  );
+
+  xtc_sram u_bank0_high (
+    .clk        (clk),
+    .enable     (command_enable[0]),
+    .write      (command_write[0]),
+    .address    (command_address[0]),
+    .write_data ({2'b00, write_row[0][125:64]}),
+    .write_mask (write_mask[0][127:64]),
+    .read_data  (high_read[0])
+  );
+
+  xtc_sram u_bank1_low (
+    .clk        (clk),
+    .enable     (command_enable[1]),
+    .write      (command_write[1]),
+    .address    (command_address[1]),
+    .write_data (write_row[1][63:0]),
+    .write_mask (write_mask[1][63:0]),
+    .read_data  (low_read[1])
+  );
+
+  xtc_sram u_bank1_high (
+    .clk        (clk),
+    .enable     (command_enable[1]),
+    .write      (command_write[1]),
+    .address    (command_address[1]),
+    .write_data ({2'b00, write_row[1][125:64]}),
+    .write_mask (write_mask[1][127:64]),
+    .read_data  (high_read[1])
+  );
+
+  assign bank0_row = read_row[0];
+  assign bank1_row = read_row[1];
+
+endmodule
