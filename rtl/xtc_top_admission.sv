@@ -1,0 +1,155 @@
+// Tone input register, tone count, admission and symbol count.
+// Each beat is registered at the west edge and numbered in the next cycle, where we also decide
+// whether it is admitted. The decision only reads registered flags (previous beat, index past the
+// end, each partition's backlog and merge entry), so the fan-out to the FIFOs stays shallow. The
+// symbol index keeps its next value and sync flag precomputed, so a beat with sos knows at once
+// whether it opens a sync symbol.
+module xtc_top_admission
+  import xtc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         tone_in_valid,
+  input  logic         tone_in_sos,
+  input  logic [191:0] tone_in_data,
+
+  input  logic [15:0]  sync_period,
+  input  logic [15:0]  sync_phase,
+  input  logic [3:0]   budget_ok,
+  input  logic [3:0]   entry_free,
+
+  output logic         accept,
+  output logic [3:0]   admit,
+  output logic         accept_pass,
+  output logic [1:0]   accept_partition,
+  output logic         accept_sos,
+  output logic [6:0]   accept_group,
+  output logic [1:0]   accept_position,
+  output logic         accept_capture,
+  output logic [191:0] accept_data,
+
+  output logic         sync_start,
+  output logic [15:0]  symbol_index,
+
+  output logic         drop_spacing_event,
+  output logic         drop_excess_event,
+  output logic         drop_wait_event
+);
+
+  // West input register
+  logic beat_valid;
+  logic beat_sos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_sos <= 1'b0;
+    end else begin
+      beat_valid <= tone_in_valid;
+      beat_sos <= tone_in_sos;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_data <= tone_in_data;
+  end
+
+  // Tone index
+  logic        previous_valid;
+  logic [11:0] next_index;
+
+  assign accept_sos = beat_sos;
+  assign accept_partition = beat_sos ? 2'd0 : next_index[3:2];
+  assign accept_position = beat_sos ? 2'd0 : next_index[1:0];
+  assign accept_group = beat_sos ? 7'd0 : next_index[10:4];
+
+  // Index 2048 stands for every beat past the end of the symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      next_index <= 12'd2048;
+    end else begin
+      previous_valid <= beat_valid;
+      if (beat_valid) begin
+        if (beat_sos) begin
+          next_index <= 12'd1;
+        end else if (!next_index[11]) begin
+          next_index <= next_index + 12'd1;
+        end
+      end
+    end
+  end
+
+  // Admission
+  logic       spacing;
+  logic       excess;
+  logic       candidate;
+  logic       vectored_position;
+  logic [3:0] room;
+  logic [3:0] selected;
+
+  assign spacing = beat_valid && previous_valid;
+  assign excess = !beat_sos && next_index[11];
+  assign candidate = beat_valid && !previous_valid && !excess;
+  assign vectored_position = VECTOR_POSITIONS[accept_position];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      selected[p] = (accept_partition == p[1:0]);
+      room[p] = entry_free[p] && (budget_ok[p] || !vectored_position);
+    end
+  end
+
+  assign accept = candidate && (|(selected & room));
+  assign admit = (candidate && vectored_position) ? (selected & room) : 4'd0;
+  assign accept_pass = !vectored_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_spacing_event <= 1'b0;
+      drop_excess_event <= 1'b0;
+      drop_wait_event <= 1'b0;
+    end else begin
+      drop_spacing_event <= spacing;
+      drop_excess_event <= beat_valid && !previous_valid && excess;
+      drop_wait_event <= candidate && !(|(selected & room));
+    end
+  end
+
+  // Symbol index and sync flag
+  logic        sos_beat;
+  logic [15:0] upcoming_index;
+  logic        upcoming_sync;
+  logic        symbol_sync;
+  logic        current_sync;
+  logic [15:0] index_after;
+  logic [15:0] index_step;
+  logic [15:0] index_following;
+
+  assign sos_beat = beat_valid && beat_sos;
+  assign current_sync = sos_beat ? upcoming_sync : symbol_sync;
+  assign sync_start = sos_beat && upcoming_sync;
+  assign accept_capture = current_sync && (accept_position == 2'd0);
+
+  // A SYNC_PERIOD of 0 wraps at 65535, which the 16-bit sum does by itself
+  assign index_after = sos_beat ? upcoming_index : symbol_index;
+  assign index_step = index_after + 16'd1;
+  assign index_following = (index_step == sync_period) ? 16'd0 : index_step;
+
+  // The reset values follow from SYNC_PERIOD = 1 and SYNC_PHASE = 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_index <= 16'd0;
+      symbol_sync <= 1'b0;
+      upcoming_index <= 16'd0;
+      upcoming_sync <= 1'b1;
+    end else begin
+      symbol_index <= index_after;
+      symbol_sync <= current_sync;
+      upcoming_index <= index_following;
+      upcoming_sync <= (index_following == sync_phase);
+    end
+  end
+
+endmodule

@@ -1,0 +1,195 @@
+// Alignment FIFO and tone hand-off of one partition.
+// Admitted tones wait here in a three-entry FIFO until their partition's row schedule allows a
+// start. We keep that schedule ourselves: a start is issued the cycle the previous tone's last row
+// has been announced, and the tone's data follows on the tone bus one cycle later. The backlog
+// counter is the wait a new tone would see, so admission compares it with the budget alone.
+module xtc_top_alignment
+  import xtc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                admit,
+  input  logic [191:0]        accept_data,
+  input  logic [6:0]          accept_group,
+  input  logic [1:0]          accept_position,
+  input  logic [TAG_BITS-1:0] accept_tag,
+  input  logic                accept_capture,
+  input  logic                vector_enable,
+  input  logic                adapt_enable,
+
+  output logic                budget_ok,
+
+  output logic                tone_start,
+  output logic [6:0]          tone_group,
+  output logic [1:0]          tone_position,
+  output logic [TAG_BITS-1:0] tone_tag,
+  output logic                tone_vector,
+  output logic                tone_capture,
+  output logic [191:0]        tone_data
+);
+
+  localparam int ENTRIES = 3;
+  localparam int CONTROL_BITS = 7 + 2 + TAG_BITS + 1;
+
+  typedef logic [CONTROL_BITS-1:0] control_t;
+
+  // Schedule state
+  logic [4:0] backlog;
+  logic [4:0] free_count;
+  logic [1:0] count;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic       start_now;
+  logic       from_queue;
+  logic       pop;
+
+  assign budget_ok = (backlog <= 5'(WAIT_BUDGET));
+  assign from_queue = (count != 2'd0);
+  assign start_now = (free_count == 5'd0) && (from_queue || admit);
+  assign pop = tone_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backlog <= 5'd0;
+      free_count <= 5'd0;
+      count <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+    end else begin
+      if (admit) begin
+        backlog <= backlog + 5'(TONE_CYCLES - 1);
+      end else if (backlog != 5'd0) begin
+        backlog <= backlog - 5'd1;
+      end
+
+      if (start_now) begin
+        free_count <= 5'(TONE_CYCLES - 1);
+      end else if (free_count != 5'd0) begin
+        free_count <= free_count - 5'd1;
+      end
+
+      count <= count + {1'b0, admit} - {1'b0, pop};
+
+      if (admit) begin
+        write_pointer <= (write_pointer == 2'(ENTRIES - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'(ENTRIES - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // FIFO entries
+  wire  [ENTRIES-1:0][191:0] entry_data;
+  wire  [ENTRIES-1:0][CONTROL_BITS-1:0] entry_control;
+  logic [191:0] head_data;
+  control_t     head_control;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic         write_entry;
+    logic         entry_clock;
+    logic [191:0] data;
+    control_t     control;
+
+    assign write_entry = admit && (write_pointer == 2'(k));
+    assign entry_data[k] = data;
+    assign entry_control[k] = control;
+
+    xtc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_entry),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= accept_data;
+      control <= {accept_group, accept_position, accept_tag, accept_capture};
+    end
+  end
+
+  always_comb begin
+    head_data = '0;
+    head_control = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (read_pointer == 2'(k)) begin
+        head_data = head_data | entry_data[k];
+        head_control = head_control | entry_control[k];
+      end
+    end
+  end
+
+  // Start register, edge S
+  control_t start_control;
+  logic     start_capture;
+
+  assign start_control = from_queue ? head_control
+                                    : {accept_group, accept_position, accept_tag, accept_capture};
+  assign start_capture = start_control[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_start <= 1'b0;
+      tone_group <= 7'd0;
+      tone_position <= 2'd0;
+      tone_tag <= '0;
+      tone_vector <= 1'b0;
+      tone_capture <= 1'b0;
+    end else begin
+      tone_start <= start_now;
+      if (start_now) begin
+        {tone_group, tone_position, tone_tag} <= start_control[CONTROL_BITS-1:1];
+        tone_vector <= vector_enable;
+        tone_capture <= start_capture && adapt_enable;
+      end
+    end
+  end
+
+  // Tone bus, edge S+1, held for a whole tone time
+  logic bus_clock;
+
+  xtc_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (tone_start),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
+    tone_data <= head_data;
+  end
+
+  // Checks of the schedule
+  logic [5:0] since_start;
+  logic       first_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= '1;
+      first_start <= 1'b1;
+    end else begin
+      if (start_now) begin
+        since_start <= 6'd1;
+        first_start <= 1'b0;
+      end else if (since_start != '1) begin
+        since_start <= since_start + 6'd1;
+      end
+    end
+  end
+
+  no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+    admit |-> (count < 2'(ENTRIES)));
+
+  start_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    (start_now && !first_start) |-> (since_start >= 6'(TONE_CYCLES)));
+
+  waiting_tone_starts : assert property (@(posedge clk) disable iff (!rst_n)
+    (from_queue && !tone_start && !first_start && since_start == 6'(TONE_CYCLES)) |-> start_now);
+
+  backlog_matches_schedule : assert property (@(posedge clk) disable iff (!rst_n)
+    7'(backlog) == 7'(free_count) + 7'(TONE_CYCLES) * 7'(count - {1'b0, tone_start}));
+
+endmodule

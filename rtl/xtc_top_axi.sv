@@ -1,0 +1,198 @@
+// AXI4-Lite slave and the axi_clk side of the register bridge.
+// One transfer at a time: we take it, flip the request toggle and wait for the clk side's
+// completion toggle, whose response stays in clk-side registers until the next request. While the
+// clk domain is in reset we accept nothing and an open transfer ends with SLVERR. After our own
+// reset the readies stay low until the clk side reports that it is idle.
+module xtc_top_axi (
+  input  logic        axi_clk,
+  input  logic        rst_n,
+
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [19:2] s_axil_awaddr,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  output logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  input  logic [19:2] s_axil_araddr,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+
+  output logic        axi_hold,
+  output logic        request_toggle,
+  output logic        request_write,
+  output logic [19:2] request_address,
+  output logic [31:0] request_wdata,
+  output logic [3:0]  request_wstrb,
+
+  input  logic        clk_hold,
+  input  logic        master_busy,
+  input  logic        done_toggle,
+  input  logic [1:0]  response_code,
+  input  logic [31:0] response_data
+);
+
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+
+  typedef enum logic [2:0] {
+    WAIT_IDLE,
+    IDLE,
+    ACCEPT_WRITE,
+    ACCEPT_READ,
+    WAIT_RESPONSE,
+    WRITE_RESPONSE,
+    READ_RESPONSE
+  } state_t;
+
+  // Hold flag, set only through the synchronizer
+  xtc_sync_bit u_hold (
+    .clk      (axi_clk),
+    .async_in (!rst_n),
+    .sync_out (axi_hold)
+  );
+
+  state_t     state;
+  logic       hold_any;
+  logic       done_seen;
+  logic       done_pending;
+  logic       issue;
+  logic [1:0] response;
+
+  assign hold_any = axi_hold || clk_hold;
+  assign done_pending = (done_toggle != done_seen);
+  assign issue = (state == ACCEPT_WRITE || state == ACCEPT_READ) && !clk_hold;
+
+  // Toggles, without asynchronous reset
+  always_ff @(posedge axi_clk) begin
+    if (axi_hold) begin
+      request_toggle <= 1'b0;
+    end else if (issue) begin
+      request_toggle <= !request_toggle;
+    end
+
+    if (hold_any || state == WAIT_IDLE || (state == WAIT_RESPONSE && done_pending)) begin
+      done_seen <= done_toggle;
+    end
+  end
+
+  // Request fields, read by the clk side only after the toggle flips
+  always_ff @(posedge axi_clk) begin
+    if (state == ACCEPT_WRITE) begin
+      request_write <= 1'b1;
+      request_address <= s_axil_awaddr[19:2];
+      request_wdata <= s_axil_wdata;
+      request_wstrb <= s_axil_wstrb;
+    end else if (state == ACCEPT_READ) begin
+      request_write <= 1'b0;
+      request_address <= s_axil_araddr[19:2];
+    end
+  end
+
+  // Transfer sequence
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WAIT_IDLE;
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+      response <= 2'b00;
+      s_axil_rdata <= 32'd0;
+    end else begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+
+      case (state)
+        WAIT_IDLE: begin
+          if (!hold_any && !master_busy) begin
+            state <= IDLE;
+          end
+        end
+
+        IDLE: begin
+          if (!hold_any) begin
+            if (s_axil_awvalid && s_axil_wvalid) begin
+              state <= ACCEPT_WRITE;
+              s_axil_awready <= 1'b1;
+              s_axil_wready <= 1'b1;
+            end else if (s_axil_arvalid) begin
+              state <= ACCEPT_READ;
+              s_axil_arready <= 1'b1;
+            end
+          end
+        end
+
+        ACCEPT_WRITE: begin
+          if (clk_hold) begin
+            state <= WRITE_RESPONSE;
+            response <= RESPONSE_SLVERR;
+            s_axil_bvalid <= 1'b1;
+          end else begin
+            state <= WAIT_RESPONSE;
+          end
+        end
+
+        ACCEPT_READ: begin
+          if (clk_hold) begin
+            state <= READ_RESPONSE;
+            response <= RESPONSE_SLVERR;
+            s_axil_rdata <= 32'd0;
+            s_axil_rvalid <= 1'b1;
+          end else begin
+            state <= WAIT_RESPONSE;
+          end
+        end
+
+        // The hold flag wins over a completion seen in the same cycle
+        WAIT_RESPONSE: begin
+          if (clk_hold || done_pending) begin
+            response <= clk_hold ? RESPONSE_SLVERR : response_code;
+            if (request_write) begin
+              state <= WRITE_RESPONSE;
+              s_axil_bvalid <= 1'b1;
+            end else begin
+              state <= READ_RESPONSE;
+              s_axil_rdata <= clk_hold ? 32'd0 : response_data;
+              s_axil_rvalid <= 1'b1;
+            end
+          end
+        end
+
+        WRITE_RESPONSE: begin
+          if (s_axil_bready) begin
+            state <= IDLE;
+            s_axil_bvalid <= 1'b0;
+          end
+        end
+
+        READ_RESPONSE: begin
+          if (s_axil_rready) begin
+            state <= IDLE;
+            s_axil_rvalid <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= WAIT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign s_axil_bresp = response;
+  assign s_axil_rresp = response;
+
+  // Check of the handshake
+  one_request_per_transfer : assert property (@(posedge axi_clk) disable iff (!rst_n)
+    issue |-> !done_pending);
+
+endmodule
