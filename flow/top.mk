@@ -1,0 +1,132 @@
+# Top level: partition views, synthesis and layout through detailed placement
+
+TOP := $(BUILD)/xtc_top
+VIEWS := $(PART)/views
+
+include flow/top_config.mk
+
+.PHONY: views-part synth-top floorplan-top place-top picture-top tm2-spacing-top
+
+# Partition views, one session a corner. The clock port's driving cell would
+# count into every arc of a timing model, so the views read the partition's
+# SDC without its set_driving_cell lines.
+PART_VIEW_LIBS := $(foreach corner,$(PART_VIEW_CORNERS),$(VIEWS)/xtc_part_$(corner).lib)
+
+views-part: $(VIEWS)/xtc_part.lef $(VIEWS)/xtc_part.v $(PART_VIEW_LIBS)
+
+$(VIEWS)/views.hash: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(PART_VIEW_SOURCE) flow/abstract.tcl flow/load.tcl $(PART_SDC) flow/config.mk \
+		flow/top_config.mk -- $(FLOW_SETTINGS)
+
+$(VIEWS)/xtc_part.views.sdc: $(PART_SDC) $(VIEWS)/views.hash
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/%: export DESIGN_NAME := xtc_part
+$(VIEWS)/%: export RESULTS_DIR := $(VIEWS)
+$(VIEWS)/%: export VIEW_SOURCE := $(PART_VIEW_SOURCE)
+$(VIEWS)/%: export SDC_FILE := $(VIEWS)/xtc_part.views.sdc
+
+$(VIEWS)/xtc_part.lef $(VIEWS)/xtc_part.v &: $(VIEWS)/views.hash $(VIEWS)/xtc_part.views.sdc
+	mkdir -p $(VIEWS)/logs
+	VIEW_CORNER=slow VIEW_OUTPUTS="lef netlist" $(call PNR,flow/abstract.tcl,$(VIEWS)/logs/abstract.log) \
+		> /dev/null 2>&1 || (tail -30 $(VIEWS)/logs/abstract.log; exit 1)
+	test -f $(VIEWS)/xtc_part.lef && test -f $(VIEWS)/xtc_part.v
+
+$(VIEWS)/xtc_part_%.lib: $(VIEWS)/views.hash $(VIEWS)/xtc_part.views.sdc
+	mkdir -p $(VIEWS)/logs
+	VIEW_CORNER=$* VIEW_OUTPUTS=liberty $(call PNR,flow/abstract.tcl,$(VIEWS)/logs/liberty_$*.log) \
+		> /dev/null 2>&1 || (tail -30 $(VIEWS)/logs/liberty_$*.log; exit 1)
+	test -f $@
+
+# Top synthesis with the partition as a black box. Until the file list is
+# written, it is made from the top's sources, the package, the wrappers and the
+# partition's ports.
+ifeq ($(wildcard $(TOP_FILELIST)),)
+TOP_FILELIST_USED := $(TOP)/xtc_top.f
+TOP_LISTED = rtl/xtc_pkg.sv rtl/xtc_clock_gate.sv rtl/xtc_reset_sync.sv rtl/xtc_sync_bit.sv \
+	$(filter-out rtl/xtc_top.sv,$(wildcard rtl/xtc_top_*.sv)) rtl/xtc_top.sv rtl/xtc_part.sv
+else
+TOP_FILELIST_USED := $(TOP_FILELIST)
+endif
+TOP_SOURCES = $(shell grep -v '^[#+-]' $(TOP_FILELIST_USED) 2>/dev/null)
+
+synth-top: $(TOP)/1_synth.v
+
+$(TOP)/xtc_top.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_LISTED) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP)/1_synth.hash: $(if $(filter $(TOP)/xtc_top.f,$(TOP_FILELIST_USED)),$(TOP)/xtc_top.f) FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(TOP_FILELIST_USED) $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
+		flow/config.mk flow/top_config.mk $(LIB)/manifest.txt -- $(SYNTH_LIBERTY) $(SYNTH_LEF) $(DONT_USE) \
+		$(TOP_BLACKBOXES)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	mkdir -p $(TOP)/logs $(TOP)/reports/synth
+	$(call SYNTHESIZE,xtc_top,$(TOP_FILELIST_USED),$(TOP_SDC),$@,$(TOP)/reports/synth,$(TOP_BLACKBOXES)) \
+		> $(TOP)/logs/1_synth.log 2>&1 || (tail -20 $(TOP)/logs/1_synth.log; exit 1)
+	grep -h "FLOW-040" $(TOP)/logs/1_synth.log || true
+
+# Top layout. The partition's LEF and timing views join the libraries of
+# every stage, and the routing stack reaches TopMetal2.
+TOP_VIEW_FILES := $(VIEWS)/xtc_part.lef $(PART_VIEW_LIBS)
+TOP_LAYOUT_SETTINGS := flow/load.tcl flow/config.mk flow/top_config.mk flow/tracks.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
+
+$(TOP)/%: export DESIGN_NAME := xtc_top
+$(TOP)/%: export RESULTS_DIR := $(TOP)
+$(TOP)/%: export REPORTS_DIR := $(TOP)/reports
+$(TOP)/%: export NETLIST := $(TOP)/1_synth.v
+$(TOP)/%: export SDC_FILE := $(TOP_SDC)
+$(TOP)/%: export ADDITIONAL_LEFS := $(MACRO_LEF) $(VIEWS)/xtc_part.lef
+$(TOP)/%: export SLOW_LIB_FILES := $(LIB_SLOW) $(VIEWS)/xtc_part_slow.lib
+$(TOP)/%: export TYP_LIB_FILES := $(LIB_TYP) $(VIEWS)/xtc_part_typ.lib
+$(TOP)/%: export FAST_LIB_FILES := $(LIB_FAST) $(VIEWS)/xtc_part_fast.lib
+$(TOP)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
+$(TOP)/%: export ROUTING_LAYER_ADJUSTMENTS := $(TOP_ROUTING_LAYER_ADJUSTMENTS)
+$(TOP)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
+
+# stage name, script, previous stage
+define top_stage
+$(TOP)/$(1).hash: $(TOP)/$(3).hash $(TOP_VIEW_FILES) FORCE
+	@scripts/stamp.sh $$@ $(TOP)/$(3).hash flow/$(2).tcl $(TOP_LAYOUT_SETTINGS) -- $(FLOW_SETTINGS) \
+		$(foreach variable,$(TOP_VARIABLES),$(variable)=$(subst $(space),:,$($(variable))))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).hash | $(TOP)/$(3)$(if $(filter 1_synth,$(3)),.v,.odb)
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	$$(call PNR,flow/$(2).tcl,$(TOP)/logs/$(1).log) > /dev/null 2>&1 \
+		|| (tail -30 $(TOP)/logs/$(1).log; exit 1)
+	test -f $$@
+endef
+
+$(eval $(call top_stage,2_1_floorplan,top_floorplan,1_synth))
+$(eval $(call top_stage,2_3_pins,top_pins,2_1_floorplan))
+$(eval $(call top_stage,2_4_pdn,top_pdn,2_3_pins))
+$(eval $(call top_stage,2_5_scan_swap,scan_swap,2_4_pdn))
+$(eval $(call top_stage,3_1_global_place,global_place,2_5_scan_swap))
+$(eval $(call top_stage,3_2_scan_stitch,top_scan_stitch,3_1_global_place))
+$(eval $(call top_stage,3_3_detail_place,top_detail_place,3_2_scan_stitch))
+
+floorplan-top: $(TOP)/2_5_scan_swap.odb
+place-top: $(TOP)/3_3_detail_place.odb
+
+# TopMetal2 spacing of the grid, measured on the layout
+tm2-spacing-top: $(TOP)/reports/tm2_spacing.txt
+
+$(TOP)/reports/tm2_spacing.txt: $(TOP)/2_4_pdn.odb flow/top_tm2_spacing.tcl
+	TM2_ODB=$(TOP)/2_4_pdn.odb TM2_REPORT=$@.new $(call PNR,flow/top_tm2_spacing.tcl,$(TOP)/logs/tm2_spacing.log) \
+		> /dev/null 2>&1 || (tail -20 $(TOP)/logs/tm2_spacing.log; exit 1)
+	mv $@.new $@
+
+# Picture of the placed top
+TOP_PICTURE ?= runs/xtc_top_placed.png
+
+picture-top: $(TOP_PICTURE)
+
+$(TOP_PICTURE): export ADDITIONAL_LEFS := $(MACRO_LEF) $(VIEWS)/xtc_part.lef
+
+$(TOP_PICTURE): $(TOP)/3_3_detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(TOP)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
