@@ -1,0 +1,82 @@
+{
+  "top": "xtc_top",
+  "files": [
+    "rtl/xtc_pkg.sv",
+    "rtl/xtc_clock_gate.sv",
+    "rtl/xtc_sram.sv",
+    "rtl/xtc_part_lane.sv",
+    "rtl/xtc_part_datapath.sv",
+    "rtl/xtc_part_queue.sv",
+    "rtl/xtc_part_lms.sv",
+    "rtl/xtc_part_store.sv",
+    "rtl/xtc_part.sv",
+    "rtl/xtc_reset_sync.sv",
+    "rtl/xtc_sync_bit.sv",
+    "rtl/xtc_top_admission.sv",
+    "rtl/xtc_top_alignment.sv",
+    "rtl/xtc_top_error.sv",
+    "rtl/xtc_top_merge.sv",
+    "rtl/xtc_top_axi.sv",
+    "rtl/xtc_top_bridge.sv",
+    "rtl/xtc_top_registers.sv",
+    "rtl/xtc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xtc_tb",
+    "files": [
+      "tb/xtc_model_pkg.sv",
+      "tb/xtc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/xtc_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "xtc_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/xtc_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,32 @@
+# Sign-off runs and the checks of a landing
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-part signoff-top bench-part bench-top early-part early-top ci
+
+# Whole runs, partition first so that the top's check of levels finds it
+signoff-part:
+	signoff run signoff/xtc_part.toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	signoff run signoff/xtc_top.toml -j $(SIGNOFF_CORES)
+
+# Function checks that need only the sources, each in its own folder
+CI_CHECKS ?= lock,design,bench,mutants
+
+bench-part:
+	signoff run signoff/xtc_part.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench-part
+
+bench-top:
+	signoff run signoff/xtc_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench-top
+
+# Constraints and taps on the placed layout of each level
+PART_EARLY ?= $(PART)/3_3_detail_place.def
+TOP_EARLY ?= $(BUILD)/xtc_top/3_3_detail_place.def
+
+early-part: $(PART_EARLY)
+	signoff run signoff/xtc_part.toml --early $(PART_EARLY) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early-part
+
+early-top: $(TOP_EARLY)
+	signoff run signoff/xtc_top.toml --early $(TOP_EARLY) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early-top
