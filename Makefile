@@ -79,10 +79,11 @@ PART_PICTURE ?= runs/xtc_part_placed.png
 picture-part: $(PART_PICTURE)
 
 $(PART_PICTURE): $(PART)/3_3_detail_place.odb flow/picture.tcl
-	PICTURE_DEF=$(PART)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PART)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(PART)/logs/picture.log 2>&1
 
 FORCE:
 
+-include flow/top.mk
 -include tb/tb.mk
 -include signoff/signoff.mk
