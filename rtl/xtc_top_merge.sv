@@ -73,8 +73,7 @@ module xtc_top_merge
   assign last_partition = release_partition[STAGES-1];
   assign last_tag = release_tag[STAGES-1];
 
-  // Entry allocation and occupancy
-  logic [3:0][MERGE_DEPTH-1:0] busy;
+  // Entry allocation
   logic [3:0][MERGE_DEPTH-1:0] allocate_entry;
   logic [3:0][MERGE_DEPTH-1:0] release_entry;
 
@@ -92,22 +91,33 @@ module xtc_top_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocate_tag <= '0;
-      busy <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (accept && (accept_partition == p[1:0])) begin
           allocate_tag[p] <= allocate_tag[p] + 1'b1;
         end
       end
-      busy <= (busy & ~release_entry) | allocate_entry;
     end
   end
 
-  // A pass-through tone holds its entry from admission, so below 7 lanes a tone whose entry is
-  // still in use is dropped. At 7 lanes the schedule alone keeps entries apart.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      entry_free[p] = (ROW_CYCLES == 1) || !busy[p][allocate_tag[p]];
+  // At 7 lanes the schedule alone keeps a partition's tones n and n+4 apart in the merge. Below
+  // 7 lanes a pass-through tone holds its entry from admission, so an entry is busy from its
+  // allocation to its release, and a tone whose entry is still busy is dropped.
+  if (ROW_CYCLES == 1) begin : g_schedule_only
+    assign entry_free = '1;
+  end else begin : g_occupancy
+    logic [3:0][MERGE_DEPTH-1:0] busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy <= '0;
+      end else begin
+        busy <= (busy & ~release_entry) | allocate_entry;
+      end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_partition
+      assign entry_free[p] = !busy[p][allocate_tag[p]];
     end
   end
 
@@ -183,13 +193,37 @@ module xtc_top_merge
   end
 
   // Checks of the entries
-  for (genvar p = 0; p < 4; p++) begin : g_check
-    entry_free_at_allocation : assert property (@(posedge clk) disable iff (!rst_n)
-      (accept && accept_partition == 2'(p))
-        |-> !busy[p][allocate_tag[p]] || release_entry[p][allocate_tag[p]]);
+  logic [3:0][MERGE_DEPTH-1:0] first_write;
+  logic [3:0][MERGE_DEPTH-1:0] later_write;
+  logic [3:0][MERGE_DEPTH-1:0] held;
 
-    result_into_allocated_entry : assert property (@(posedge clk) disable iff (!rst_n)
-      result_valid[p] |-> busy[p][result_tag[p]] && !release_entry[p][result_tag[p]]);
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < MERGE_DEPTH; t++) begin
+        first_write[p][t] = (result_valid[p] && result_tag[p] == t[TAG_BITS-1:0]
+                             && result_victim[p] == 3'd0)
+                            || (ROW_CYCLES > 1 && allocate_entry[p][t] && accept_pass);
+        later_write[p][t] = result_valid[p] && result_tag[p] == t[TAG_BITS-1:0]
+                            && result_victim[p] != 3'd0;
+      end
+    end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= (held & ~release_entry) | first_write;
+    end
+  end
+
+  no_write_over_unreleased_tone : assert property (@(posedge clk) disable iff (!rst_n)
+    (first_write & held & ~release_entry) == '0);
+
+  results_follow_first_victim : assert property (@(posedge clk) disable iff (!rst_n)
+    (later_write & ~held) == '0);
+
+  release_of_written_entry : assert property (@(posedge clk) disable iff (!rst_n)
+    (release_entry & ~held) == '0);
 
 endmodule
