@@ -39,28 +39,27 @@ $(VIEWS)/xtc_part_%.lib: $(VIEWS)/views.hash $(VIEWS)/xtc_part.views.sdc
 		> /dev/null 2>&1 || (tail -30 $(VIEWS)/logs/liberty_$*.log; exit 1)
 	test -f $@
 
-# Top synthesis with the partition as a black box. Until the file list is
-# written, it is made from the top's sources, the package, the wrappers and the
-# partition's ports.
+# Top synthesis with the partition as a black box, whose ports come from its
+# own source. Until the top's file list is written, the top's sources, the
+# package and the wrappers stand in for it.
 ifeq ($(wildcard $(TOP_FILELIST)),)
-TOP_FILELIST_USED := $(TOP)/xtc_top.f
 TOP_LISTED = rtl/xtc_pkg.sv rtl/xtc_clock_gate.sv rtl/xtc_reset_sync.sv rtl/xtc_sync_bit.sv \
-	$(filter-out rtl/xtc_top.sv,$(wildcard rtl/xtc_top_*.sv)) rtl/xtc_top.sv rtl/xtc_part.sv
+	$(filter-out rtl/xtc_top.sv,$(wildcard rtl/xtc_top_*.sv)) rtl/xtc_top.sv
 else
-TOP_FILELIST_USED := $(TOP_FILELIST)
+TOP_LISTED = $(shell grep -v '^[#+-]' $(TOP_FILELIST))
 endif
-TOP_SOURCES = $(shell grep -v '^[#+-]' $(TOP_FILELIST_USED) 2>/dev/null)
+TOP_FILELIST_USED := $(TOP)/xtc_top.f
 
 synth-top: $(TOP)/1_synth.v
 
 $(TOP)/xtc_top.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(TOP_LISTED) > $@.new
+	@printf '%s\n' $(TOP_LISTED) $(TOP_BLACKBOX_SOURCES) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(TOP)/1_synth.hash: $(if $(filter $(TOP)/xtc_top.f,$(TOP_FILELIST_USED)),$(TOP)/xtc_top.f) FORCE
+$(TOP)/1_synth.hash: $(TOP)/xtc_top.f FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp.sh $@ $(TOP_FILELIST_USED) $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
+	@scripts/stamp.sh $@ $(TOP_FILELIST_USED) $(TOP_LISTED) $(TOP_BLACKBOX_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
 		flow/config.mk flow/top_config.mk $(LIB)/manifest.txt -- $(SYNTH_LIBERTY) $(SYNTH_LEF) $(DONT_USE) \
 		$(TOP_BLACKBOXES)
 
@@ -73,7 +72,8 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 # Top layout. The partition's LEF and timing views join the libraries of
 # every stage, and the routing stack reaches TopMetal2.
 TOP_VIEW_FILES := $(VIEWS)/xtc_part.lef $(PART_VIEW_LIBS)
-TOP_LAYOUT_SETTINGS := flow/load.tcl flow/config.mk flow/top_config.mk flow/tracks.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
+TOP_LAYOUT_SETTINGS := flow/load.tcl flow/config.mk flow/top_config.mk flow/tracks.tcl flow/top_tracks.tcl \
+	$(TOP_SDC) $(TOP_VIEW_FILES)
 
 $(TOP)/%: export DESIGN_NAME := xtc_top
 $(TOP)/%: export RESULTS_DIR := $(TOP)
@@ -87,11 +87,12 @@ $(TOP)/%: export FAST_LIB_FILES := $(LIB_FAST) $(VIEWS)/xtc_part_fast.lib
 $(TOP)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
 $(TOP)/%: export ROUTING_LAYER_ADJUSTMENTS := $(TOP_ROUTING_LAYER_ADJUSTMENTS)
 $(TOP)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
+$(TOP)/%: export TRACKS_TCL := flow/top_tracks.tcl
 
-# stage name, script, previous stage
+# stage name, script, previous stage, scripts that it sources
 define top_stage
 $(TOP)/$(1).hash: $(TOP)/$(3).hash $(TOP_VIEW_FILES) FORCE
-	@scripts/stamp.sh $$@ $(TOP)/$(3).hash flow/$(2).tcl $(TOP_LAYOUT_SETTINGS) -- $(FLOW_SETTINGS) \
+	@scripts/stamp.sh $$@ $(TOP)/$(3).hash flow/$(2).tcl $(4) $(TOP_LAYOUT_SETTINGS) -- $(FLOW_SETTINGS) \
 		$(foreach variable,$(TOP_VARIABLES),$(variable)=$(subst $(space),:,$($(variable))))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).hash | $(TOP)/$(3)$(if $(filter 1_synth,$(3)),.v,.odb)
@@ -104,10 +105,10 @@ endef
 $(eval $(call top_stage,2_1_floorplan,top_floorplan,1_synth))
 $(eval $(call top_stage,2_3_pins,top_pins,2_1_floorplan))
 $(eval $(call top_stage,2_4_pdn,top_pdn,2_3_pins))
-$(eval $(call top_stage,2_5_scan_swap,scan_swap,2_4_pdn))
+$(eval $(call top_stage,2_5_scan_swap,top_scan_swap,2_4_pdn,flow/scan_swap.tcl))
 $(eval $(call top_stage,3_1_global_place,global_place,2_5_scan_swap))
 $(eval $(call top_stage,3_2_scan_stitch,top_scan_stitch,3_1_global_place))
-$(eval $(call top_stage,3_3_detail_place,top_detail_place,3_2_scan_stitch))
+$(eval $(call top_stage,3_3_detail_place,top_detail_place,3_2_scan_stitch,flow/detail_place.tcl))
 
 floorplan-top: $(TOP)/2_5_scan_swap.odb
 place-top: $(TOP)/3_3_detail_place.odb
@@ -127,6 +128,6 @@ picture-top: $(TOP_PICTURE)
 
 $(TOP_PICTURE): export ADDITIONAL_LEFS := $(MACRO_LEF) $(VIEWS)/xtc_part.lef
 
-$(TOP_PICTURE): $(TOP)/3_3_detail_place.odb flow/picture.tcl
+$(TOP_PICTURE): $(TOP)/3_3_detail_place.odb flow/top_picture.tcl
 	PICTURE_DEF=$(TOP)/3_3_detail_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
+		openroad -no_splash -exit flow/top_picture.tcl > $(TOP)/logs/picture.log 2>&1

@@ -9,6 +9,7 @@ EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 TOP_FILELIST ?= rtl/xtc_top.f
 TOP_SDC := constraints/xtc_top.func.sdc
 TOP_BLACKBOXES := xtc_part
+TOP_BLACKBOX_SOURCES := rtl/xtc_part.sv
 
 # Floorplan
 TOP_PARTITIONS := u_part0 R0 south west u_part1 R0 south east u_part2 MX north west u_part3 MX north east
@@ -19,9 +20,9 @@ TOP_DIE_AREA_LIMIT := 7000000
 TOP_CHANNEL_WIDTH := 40.0
 TOP_MARGIN := 10.0
 TOP_PARTITION_HALO := 2.0
-TOP_SCAN_AREA_PER_FLOP := 16.3
-TOP_REPAIR_GROWTH := 0.15
-TOP_EAST_FENCE_WIDTH := 80.0
+TOP_SCAN_AREA_PER_FLOP := 14.5
+TOP_REPAIR_GROWTH := 0.10
+TOP_EAST_FENCE_WIDTH := 90.0
 TOP_WEST_FENCE_WIDTH := 80.0
 
 # Pins
