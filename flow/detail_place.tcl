@@ -1,7 +1,7 @@
 # Electrical and timing repair, then legal placement
 
 source [file join [file dirname [info script]] load.tcl]
-load_checkpoint $env(RESULTS_DIR)/3_2_scan_stitch.odb {slow fast}
+load_checkpoint $env(RESULTS_DIR)/3_2_scan_stitch.odb {slow typ fast}
 
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $env(ROUTING_LAYER_ADJUSTMENTS) {
@@ -62,6 +62,7 @@ puts $metrics [format "row_area_um2 %.1f" $row_area]
 puts $metrics [format "utilization %.4f" [expr {$cell_area / $row_area}]]
 puts $metrics [format "setup_wns_slow %.3f" [sta::worst_slack -corner slow -max]]
 puts $metrics [format "setup_tns_slow %.3f" [sta::total_negative_slack -corner slow -max]]
+puts $metrics [format "setup_wns_typ %.3f" [sta::worst_slack -corner typ -max]]
 puts $metrics [format "hold_wns_slow %.3f" [sta::worst_slack -corner slow -min]]
 puts $metrics [format "hold_wns_fast %.3f" [sta::worst_slack -corner fast -min]]
 close $metrics
