@@ -1,9 +1,8 @@
 // clk side of the register bridge and master of the register bus.
-// A flipped request toggle from the AXI side starts one access: address bits 19:16 select the top
-// registers or a partition, which answers with reg_ack when it can, and anything else gets DECERR at
-// once. The response is held here until the next request and announced by the completion toggle.
-// The toggles, their copies and the busy level have no asynchronous reset, so a reset on one side
-// never changes what the other side samples.
+// A flipped request toggle from the AXI side starts one access. Address bits 19:16 select the top
+// registers or a partition, which answers with reg_ack when it can, and any other value gets DECERR
+// at once. The response is held here until the next request and announced by the completion
+// toggle, and neither the toggles nor the busy level have an asynchronous reset.
 module xtc_top_bridge (
   input  logic             clk,
   input  logic             rst_n,
