@@ -5,7 +5,7 @@ VIEWS := $(PART)/views
 
 include flow/top_config.mk
 
-.PHONY: views-part synth-top floorplan-top place-top picture-top tm2-spacing-top
+.PHONY: views-part synth-top floorplan-top place-top picture-top tm2-spacing-top ir-top
 
 # Partition views, one session a corner. The clock port's driving cell would
 # count into every arc of a timing model, so the views read the partition's
@@ -120,6 +120,13 @@ $(TOP)/reports/tm2_spacing.txt: $(TOP)/2_4_pdn.odb flow/top_tm2_spacing.tcl
 	TM2_ODB=$(TOP)/2_4_pdn.odb TM2_REPORT=$@.new $(call PNR,flow/top_tm2_spacing.tcl,$(TOP)/logs/tm2_spacing.log) \
 		> /dev/null 2>&1 || (tail -20 $(TOP)/logs/tm2_spacing.log; exit 1)
 	mv $@.new $@
+
+# Static drop of the top's grid
+ir-top: $(TOP)/reports/ir_drop.txt
+
+$(TOP)/reports/ir_drop.txt: $(TOP)/3_3_detail_place.odb flow/top_ir.tcl
+	$(call PNR,flow/top_ir.tcl,$(TOP)/logs/ir_drop.log) > /dev/null 2>&1 || (tail -20 $(TOP)/logs/ir_drop.log; exit 1)
+	grep -E 'Supply voltage|Worstcase IR drop|Percentage drop|^Total ' $(TOP)/logs/ir_drop.log > $@
 
 # Picture of the placed top
 TOP_PICTURE ?= runs/xtc_top_placed.png

@@ -67,7 +67,7 @@ if {$core_height / $core_width < $env(TOP_ASPECT_MIN)} {
 
 # Snap to the site and row grid; the spine is whole rows
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
-set side [expr {max([snap_up $side $site_width], 0.0)}]
+set side [expr {$side > 0 ? [snap_up $side $site_width] : 0.0}]
 set spine [snap_up $spine $row_height]
 set margin_x [snap_up $env(TOP_MARGIN) $site_width]
 set margin_y [snap_up $env(TOP_MARGIN) $row_height]
