@@ -2,3 +2,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells,
 part-synth-1,2026-12-24,xtc_part,synthesis,0.12,-,-,-,-,466647.4,37095,-,4af4b15
 part-place-1,2026-12-24,xtc_part,detailed placement,0.171,0.000,0.095,0.0987,-,552528.3,42042,57.5,4af4b15
 part-place-2,2026-12-24,xtc_part,detailed placement,0.178,0.000,0.093,0.0996,-,556202.5,42747,62.0,c7fc2dc
+top-synth-1,2026-12-24,xtc_top,synthesis,0.02,-,-,-,-,452206.7,15391,-,4af4b15
+top-place-1,2026-12-24,xtc_top,detailed placement,-0.614,-1.380,0.107,0.0955,-,602741.9,20626,55.3,a2396d9+
+top-place-2,2026-12-24,xtc_top,detailed placement,-0.611,-1.526,0.105,0.0992,-,602807.2,20741,58.7,a2396d9+
