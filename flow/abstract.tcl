@@ -18,7 +18,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
+    extract_parasitics -for_timing -ext_model_file $env(EXTRACTION_RULES)
 } else {
     estimate_parasitics -placement
 }

@@ -13,7 +13,7 @@ set wide [expr {round($env(TOP_TM2_WIDE) * $dbu)}]
 set spacing [expr {round($env(TOP_TM2_WIDE_SPACING) * $dbu)}]
 set run [expr {round($env(TOP_TM2_PARALLEL_RUN) * $dbu)}]
 
-# Shapes of supply wires and of pins on the layer, as {x0 y0 x1 y1 net}
+# Shapes of supply wires and pins on the layer, as {x0 y0 x1 y1 net}
 set shapes {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -29,6 +29,18 @@ foreach bterm [$block getBTerms] {
             if {[$box getTechLayer] ne $layer} continue
             lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$bterm getNet] getName]]
         }
+    }
+}
+# Routed wires, once there are any
+set iterator [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
     }
 }
 if {![llength $shapes]} { error "top_tm2_spacing.tcl: no TopMetal2 shapes in $env(TM2_ODB)" }
@@ -47,8 +59,9 @@ for {set i 0} {$i < $count} {incr i} {
         if {$bx0 >= $ax1 + $spacing} break
         set bwidth [expr {min($bx1 - $bx0, $by1 - $by0)}]
         if {$awidth <= $wide && $bwidth <= $wide} continue
-        set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
-        set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        # A gap below zero is the length over which the two overlap
+        set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+        set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
         # Shapes of one net that touch are one line
         if {$anet eq $bnet && $gap_x <= 0 && $gap_y <= 0} continue
         if {$gap_y > 0 && $gap_x < 0} {
