@@ -16,8 +16,34 @@ sdc = ["constraints/xtc_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/xtc_part.shift.sdc"]
 
+# Views from the library set that the build derives from the kit
+[platform]
+lef = ["build/lib/sg13g2_tech.lef", "build/lib/sg13g2_stdcell.lef"]
+gds = ["build/lib/sg13g2_stdcell.gds"]
+netlist = ["build/lib/sg13g2_stdcell.cdl"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+netlist = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl"
+lib = { slow = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/lib/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # Every port is registered on both sides of the boundary, so the cycle is
 # split evenly between the top and the partition
