@@ -30,3 +30,15 @@ early-part: $(PART_EARLY)
 
 early-top: $(TOP_EARLY)
 	signoff run signoff/xtc_top.toml --early $(TOP_EARLY) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early-top
+
+# Every landing: the bench and mutants at both levels, the flow as far as
+# each level goes, the early sign-off runs, and the project's own checks
+CI_STEPS ?= lib test xcheck bench-part bench-top place-part views-part place-top \
+	early-part early-top check-withdrawn
+
+ci:
+	@for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory $$step || exit 1; \
+	done
+	@echo "=== all landing checks passed"
