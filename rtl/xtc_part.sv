@@ -11,7 +11,9 @@ module xtc_part
   import xtc_pkg::*;
 (
   input  logic                clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]          scan_in,
@@ -708,16 +710,14 @@ module xtc_part
 
   // Rule checks
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        window_write: assert (!(access_enable[bank] && access_write[bank] &&
-                                window_blocks(access_address[bank][8:2])));
-        claimed_slot: assert (!(row_read[bank] && (clear_writing || (coef_issue && request_bank == 1'(bank)))));
-      end
-      start_spacing: assert (!start_valid || !sequence_active ||
-                             (sequence_victim == 3'd7 && int'(sequence_chunk) == LAST_CHUNK));
-    end
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    window_write: assert property (@(posedge clk) disable iff (!rst_n)
+      !(access_enable[bank] && access_write[bank] && window_blocks(access_address[bank][8:2])));
+    claimed_slot: assert property (@(posedge clk) disable iff (!rst_n)
+      !(row_read[bank] && (clear_writing || (coef_issue && request_bank == 1'(bank)))));
   end
+
+  start_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    !start_valid || !sequence_active || (sequence_victim == 3'd7 && int'(sequence_chunk) == LAST_CHUNK));
 
 endmodule

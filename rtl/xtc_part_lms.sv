@@ -239,10 +239,15 @@ module xtc_part_lms (
     end
   end
 
-  assign update_load[0] = product_valid && !product_bank && !data_full[0];
-  assign update_load[1] = product_valid && product_bank && !data_full[1];
 
   // Engine state
+
+  logic [1:0] arrival;
+  logic [1:0] drop;
+
+  assign arrival = {product_valid && product_bank, product_valid && !product_bank};
+  assign drop = arrival & data_full;
+  assign update_load = arrival & ~data_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,21 +309,17 @@ module xtc_part_lms (
       endcase
 
       for (int bank = 0; bank < 2; bank++) begin
-        logic arrival;
-        logic drop;
-        arrival = product_valid && (product_bank == 1'(bank));
-        drop = arrival && data_full[bank];
         if (bank_read[bank]) begin
           read_pointer[bank] <= read_pointer[bank] + 3'd1;
         end
-        if (drop) begin
+        if (drop[bank]) begin
           read_pointer[bank] <= {1'b0, product_row};
         end
         if (bank_write[bank]) begin
           write_pointer[bank] <= write_pointer[bank] + 3'd1;
           data_full[bank] <= 1'b0;
         end
-        if (arrival && !drop) begin
+        if (arrival[bank] && !drop[bank]) begin
           data_full[bank] <= 1'b1;
         end
       end

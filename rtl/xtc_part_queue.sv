@@ -201,10 +201,6 @@ module xtc_part_queue (
   end
 
   // Rule checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      push_not_full: assert (!(push && queue_full));
-    end
-  end
+  push_not_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_full));
 
 endmodule
