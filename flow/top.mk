@@ -17,7 +17,7 @@ views-part: $(VIEWS)/xtc_part.lef $(VIEWS)/xtc_part.v $(PART_VIEW_LIBS)
 $(VIEWS)/views.hash: FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp.sh $@ $(PART_VIEW_SOURCE) flow/abstract.tcl flow/load.tcl $(PART_SDC) flow/config.mk \
-		flow/top_config.mk -- $(FLOW_SETTINGS)
+		-- $(FLOW_SETTINGS) $(PART_VIEW_CORNERS) $(EXTRACTION_RULES)
 
 $(VIEWS)/xtc_part.views.sdc: $(PART_SDC) $(VIEWS)/views.hash
 	grep -v '^ *set_driving_cell' $< > $@
@@ -59,15 +59,14 @@ $(TOP)/xtc_top.f: FORCE
 
 $(TOP)/1_synth.hash: $(TOP)/xtc_top.f FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp.sh $@ $(TOP_FILELIST_USED) $(TOP_LISTED) $(TOP_BLACKBOX_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk \
-		flow/config.mk flow/top_config.mk $(LIB)/manifest.txt -- $(SYNTH_LIBERTY) $(SYNTH_LEF) $(DONT_USE) \
-		$(TOP_BLACKBOXES)
+	@scripts/stamp.sh $@ $(TOP_FILELIST_USED) $(TOP_LISTED) $(TOP_BLACKBOX_SOURCES) $(TOP_SDC) tools/synth.tcl \
+		tools/tools.mk flow/config.mk $(LIB)/manifest.txt -- $(SYNTH_LIBERTY) $(SYNTH_LEF) $(DONT_USE) \
+		$(CLOCK_GATE_CELL) $(TOP_BLACKBOXES)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	mkdir -p $(TOP)/logs $(TOP)/reports/synth
 	$(call SYNTHESIZE,xtc_top,$(TOP_FILELIST_USED),$(TOP_SDC),$@,$(TOP)/reports/synth,$(TOP_BLACKBOXES)) \
 		> $(TOP)/logs/1_synth.log 2>&1 || (tail -20 $(TOP)/logs/1_synth.log; exit 1)
-	grep -h "FLOW-040" $(TOP)/logs/1_synth.log || true
 
 # Top layout. The partition's LEF and timing views join the libraries of
 # every stage, and the routing stack reaches TopMetal2.
