@@ -88,6 +88,10 @@ $(TOP)/%: export ROUTING_LAYER_ADJUSTMENTS := $(TOP_ROUTING_LAYER_ADJUSTMENTS)
 $(TOP)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
 $(TOP)/%: export TRACKS_TCL := flow/top_tracks.tcl
 
+# The partition's density cap between stacked macros would find the spine
+# between two partitions, so it stays off at the top
+$(TOP)/%: export CHANNEL_DENSITY := 1.0
+
 # stage name, script, previous stage, scripts that it sources
 define top_stage
 $(TOP)/$(1).hash: $(TOP)/$(3).hash $(TOP_VIEW_FILES) FORCE

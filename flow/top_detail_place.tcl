@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] detail_place.tcl]
 
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
 set floorplan {}
 set channel [open $env(REPORTS_DIR)/floorplan.txt]
 foreach line [split [read $channel] "\n"] {
