@@ -1,0 +1,786 @@
+// Runs of the testbench, selected by +test=NAME
+
+  // Full-rate symbols, two sync symbols with their error streams, and
+  // adapted symbols checked on every victim
+  task automatic test_workload();
+    longint first;
+    print_cycles = 1;
+    start_up();
+    write_reg(SYNC_PERIOD, 2);
+    write_reg(SYNC_PHASE, 0);
+    write_reg(MU, 11);
+    write_reg(CTRL, 3);
+    first = cyc + 12;
+    for (int k = 0; k < 5; k++) begin
+      void'(plan_symbol(first + k * SYMBOL, 2048, 2, 1));
+      if (k == 1 || k == 3) void'(plan_errors(first + k * SYMBOL + 150, 512, 8));
+    end
+
+    // Register traffic while the adapted symbols run
+    wait_edge(first + 2 * SYMBOL + 40);
+    read_random_coefficients(12);
+    read_check(ID);
+    read_check(CTRL);
+    read_check(SYMBOL_INDEX);
+    wait_edge(first + 4 * SYMBOL + 40);
+    read_random_coefficients(12);
+    drain();
+
+    check_counters();
+    check_idle_partitions();
+    read_captures(4);
+  endtask
+
+  // Early sos, beats one cycle apart, a short symbol followed at once by a
+  // full one, excess beats and a sos dropped for spacing
+  task automatic test_framing();
+    longint first;
+    longint last;
+    start_up();
+    adapt_all(11);
+
+    // sos at beat 1,000 of a full-rate symbol
+    first = cyc + 12;
+    last = plan_symbol(first, 1000, 2, 1);
+    void'(plan_symbol(last + 2, 2048, 2, 1));
+    drain();
+    check_counters();
+
+    // 40 beats one cycle apart inside a symbol
+    first = cyc + 12;
+    last = plan_symbol(first, 100, 2, 1);
+    last = plan_symbol(last + 1, 40, 1, 0);
+    void'(plan_symbol(last + 2, 600, 2, 0));
+    drain();
+    check_counters();
+
+    // 2,046 beats, then a full symbol right after
+    first = cyc + 12;
+    last = plan_symbol(first, 2046, 2, 1);
+    void'(plan_symbol(last + 2, 2048, 2, 1));
+    drain();
+    check_counters();
+
+    // Beats past tone 2,047, and a sos one cycle after a beat
+    first = cyc + 12;
+    last = plan_symbol(first, 2060, 2, 1);
+    last = plan_symbol(last + 2, 1, 2, 0);
+    last = plan_symbol(last + 1, 1, 2, 1);
+    void'(plan_symbol(last + 2, 30, 2, 0));
+    drain();
+    check_counters();
+
+    // A clean symbol is corrected again
+    void'(plan_symbol(cyc + 12, 2048, 2, 1));
+    drain();
+    check_counters();
+  endtask
+
+  function automatic bit [31:0] random_coef_word();
+    bit [8:0] i_part = $urandom;
+    bit [8:0] q_part = $urandom;
+    if (i_part == 0) i_part = 9'h0A5;
+    return {{7{i_part[8]}}, i_part, {7{q_part[8]}}, q_part};
+  endfunction
+
+  // Group 511's window: a time-out after 2,046 beats, an update and a
+  // register write held by it, a following symbol that closes it, and a
+  // clear that starts while it is open
+  task automatic test_window();
+    longint first;
+    longint last;
+    longint opened;
+    longint requested;
+    bit [31:0] status;
+    bit [31:0] word;
+    start_up();
+    adapt_all(11);
+
+    // A register write waits for the time-out
+    first = cyc + 12;
+    last = plan_symbol(first, 2046, 2, 1);
+    opened = last - 1;
+    wait_edge(last + 4);
+    word = random_coef_word();
+    write_reg(coef_address(511, 2, 3), word);
+    if (write_answered < opened + 2040 || write_answered > opened + 2048 + 80)
+      fail($sformatf("write to group 511 answered %0d cycles after its window opened", write_answered - opened));
+    read_expect(coef_address(511, 2, 3), word);
+    drain();
+
+    // An update waits for the time-out
+    model.update_deadline = 4000;
+    write_reg(CTRL, 3);
+    first = cyc + 12;
+    last = plan_symbol(first, 2046, 2, 1);
+    opened = last - 1;
+    void'(plan_errors(first + 150, 512, 8));
+    wait_edge(first + 150 + 511 * 8 + 20);
+    read_reg(part_address(3, PSTATUS), status);
+    if (status[4] != 1 || status[2:1] == 0)
+      fail($sformatf("PSTATUS of partition 3 reads %h while group 511 waits", status));
+    do read_reg(part_address(3, PSTATUS), status);
+    while (status[3:1] != 0 && cyc < opened + 2048 + 400);
+    if (cyc < opened + 2040 || cyc > opened + 2048 + 200)
+      fail($sformatf("update of group 511 done %0d cycles after its window opened", cyc - opened));
+    model.commit_group(511, cyc);
+    for (int v = 0; v < 8; v++) read_check(coef_address(511, v, $urandom_range(0, 6)));
+    write_reg(CTRL, 1);
+    model.update_deadline = UPDATE_DEADLINE;
+    drain();
+
+    // A full symbol right after 2,046 beats closes the window
+    first = cyc + 12;
+    last = plan_symbol(first, 2046, 2, 1);
+    void'(plan_symbol(last + 2, 2048, 2, 1));
+    wait_edge(last - 10);
+    write_reg(coef_address(511, 5, 1), random_coef_word());
+    if (write_answered > last + 2 + 24 + 100)
+      fail($sformatf("write to group 511 answered %0d cycles after the next symbol began", write_answered - last));
+    drain();
+
+    // Idle cycles early, tone 2,047 at a and the next sos at a+2, with a
+    // write to group 511 victim 6 during the last group's reads
+    for (int k = 0; k < 2; k++) begin
+      first = cyc + 12;
+      plan_beat(first, 1, random_tone());
+      last = plan_symbol(first + 200, 2047, 2, 0);
+      void'(plan_symbol(last + 2, 2048, 2, 1));
+      wait_edge(last - 14 + 4 * k);
+      write_reg(coef_address(511, 6, 4), random_coef_word());
+      drain();
+    end
+
+    // A clear while the window is open
+    first = cyc + 12;
+    last = plan_symbol(first, 2046, 2, 1);
+    wait_edge(last + 4);
+    requested = cyc;
+    write_reg(CLEAR, 1);
+    wait_clear(requested);
+    for (int v = 0; v < 8; v++) read_expect(coef_address(511, v, $urandom_range(0, 6)), 0);
+    void'(plan_symbol(cyc + 12, 2048, 2, 1));
+    drain();
+    check_counters();
+  endtask
+
+  // Resets of each domain alone and together, during transfers, symbols,
+  // updates and clears
+  task automatic test_resets();
+    bit [1:0] resp;
+    bit done;
+    bit [31:0] data;
+    bit [31:0] prior;
+    bit [31:0] word;
+    bit [19:0] address;
+    longint released;
+    longint started;
+    start_up();
+
+    // rst_n alone while a coefficient write waits behind the clear
+    reset_domains(1, 0, 4, 0);
+    started = cyc;
+    fork
+      axi_write(coef_address(5, 1, 2), 32'h0011_0022, 4'hF, resp, done);
+      begin
+        wait_edge(started + 100);
+        reset_domains(1, 0, 16, 0);
+      end
+    join
+    if (!done || resp != 2'b10) fail($sformatf("write open across rst_n answered %0d (done %0d)", resp, done));
+    released = cyc;
+    plan_beat(released + 3, 1, random_tone());
+    void'(plan_symbol(released + 5, 20, 2, 0));
+    read_expect(ID, 32'h5854_4301);
+    wait_clear(released);
+    drain();
+    read_check(coef_address(5, 1, 2));
+
+    // axi_rst_n alone while the same write waits: the write lands, the
+    // next read gets its own answer
+    reset_domains(1, 0, 4, 0);
+    released = cyc;
+    word = random_coef_word();
+    fork
+      axi_write(coef_address(9, 3, 4), word, 4'hF, resp, done);
+      begin
+        wait_edge(released + 100);
+        reset_domains(0, 1, 0, 4);
+      end
+    join
+    if (done) fail("write answered across axi_rst_n");
+    read_expect(ID, 32'h5854_4301);
+    wait_clear(released);
+    read_expect(coef_address(9, 3, 4), word);
+    model.write_done(coef_address(9, 3, 4), word, 4'hF, last_serial, 2'b00, cyc);
+
+    // Minimum-length resets, alone and together, at every cycle of a transfer
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        bit coef = offset[0];
+        address = coef ? coef_address(offset * 8 + mode, 4, 1) : SYNC_PHASE;
+        word = coef ? random_coef_word() : ($urandom & 32'hFFFF);
+        read_reg(address, prior);
+        started = cyc;
+        fork
+          axi_write(address, word, 4'hF, resp, done);
+          begin
+            wait_edge(started + offset);
+            reset_domains(mode != 1, mode != 0, 4, 4);
+          end
+        join
+        released = cyc;
+        $display("reset sweep: mode %0d offset %0d started %0d accepted %0d answered %0d done %0d response %0d released %0d",
+                 mode, offset, started, write_accepted, write_answered, done, resp, released);
+        if (mode != 1) begin
+          wait_clear(released);
+        end else if (!done) begin
+          axi_read(address, data, resp, done);
+          if (data != prior && data != word) fail($sformatf("%h reads %h after axi_rst_n", address, data));
+          if (!coef && data == word) model.sync_phase = word;
+        end
+        read_check(address);
+        word = coef ? random_coef_word() : ($urandom & 32'hFFFF);
+        write_reg(address, word);
+        read_check(address);
+      end
+    end
+
+    // A symbol cut by rst_n; beats before the next sos are dropped
+    $display("resets: symbol cut at %0d", cyc);
+    first_after_reset_symbol();
+
+    // rst_n during an update
+    $display("resets: update cut at %0d", cyc);
+    write_reg(MU, 10);
+    write_reg(CTRL, 3);
+    started = cyc + 12;
+    void'(plan_symbol(started, 2048, 2, 1));
+    void'(plan_errors(started + 150, 512, 8));
+    wait_edge(started + 150 + 100 * 8 + 3);
+    tone_plan.delete();
+    error_plan.delete();
+    reset_domains(1, 0, 4, 0);
+    released = cyc;
+    void'(plan_errors(released + 3, 10, 8));
+    wait_clear(released);
+    drain();
+    check_counters();
+    void'(plan_symbol(cyc + 12, 2048, 2, 1));
+    drain();
+
+    // rst_n during a clear
+    $display("resets: clear cut at %0d", cyc);
+    write_reg(CLEAR, 1);
+    wait_edge(cyc + 100);
+    reset_domains(1, 0, 4, 0);
+    released = cyc;
+    read_expect(STATUS, 32'hF);
+    wait_clear(released);
+
+    // Odd accesses ending in a coefficient write, then axi_rst_n alone
+    // and rst_n alone: nothing is created or replayed
+    $display("resets: replay case at %0d", cyc);
+    second_review_replay();
+  endtask
+
+  task automatic first_after_reset_symbol();
+    longint started = cyc + 12;
+    longint released;
+    void'(plan_symbol(started, 2048, 2, 1));
+    wait_edge(started + 1000);
+    tone_plan.delete();
+    reset_domains(1, 0, 4, 0);
+    released = cyc;
+    void'(plan_symbol(released + 3, 5, 2, 0));
+    void'(plan_symbol(released + 13, 100, 2, 1));
+    wait_clear(released);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic adapt_group_zero();
+    longint started;
+    write_reg(CTRL, 3);
+    started = cyc + 12;
+    void'(plan_symbol(started, 4, 2, 1));
+    void'(plan_errors(started + 60, 1, 8));
+    wait_edge(started + 60 + UPDATE_DEADLINE + 10);
+    drain();
+  endtask
+
+  task automatic second_review_replay();
+    bit [19:0] address = coef_address(0, 1, 2);
+    longint released;
+    reset_domains(1, 1, 4, 4);
+    released = cyc;
+    wait_clear(released);
+    write_reg(MU, 6);
+    if (clear_polls % 2 == 0) read_check(ID);
+    write_reg(address, random_coef_word());
+    adapt_group_zero();
+    reset_domains(0, 1, 0, 4);
+    repeat (20) @(negedge clk);
+    read_check(address);
+    read_check(ID);
+    write_reg(address, random_coef_word());
+    adapt_group_zero();
+    reset_domains(0, 1, 0, 4);
+    repeat (20) @(negedge clk);
+    reset_domains(1, 0, 4, 0);
+    released = cyc;
+    wait_clear(released);
+    read_check(address);
+    read_check(MU);
+  endtask
+
+  // Register accesses against full-rate tones on both axi_clk phases
+  task automatic test_handshake();
+    longint first;
+    longint requested;
+    bit [19:0] written[$];
+    bit [19:0] address;
+    start_up();
+
+    // Targets that answer at once
+    repeat (24) begin
+      case ($urandom_range(0, 3))
+        0: read_check(ID);
+        1: read_check(coef_address($urandom_range(0, 511), $urandom_range(0, 7), $urandom_range(0, 6)));
+        2: read_check(part_address($urandom_range(0, 3), ERR_STALE));
+        default: write_reg(MU, $urandom_range(0, 15));
+      endcase
+    end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      first = cyc + 12;
+      if (first % 2 != phase) first++;
+      void'(plan_symbol(first, 2048, 2, 1));
+      while (cyc < first + 4000) begin
+        case ($urandom_range(0, 5))
+          0, 1: begin
+            address = coef_address($urandom_range(0, 511), $urandom_range(0, 7), $urandom_range(0, 6));
+            write_reg(address, random_coef_word());
+            written.push_back(address);
+          end
+          2: read_check(coef_address($urandom_range(0, 511), $urandom_range(0, 7), $urandom_range(0, 6)));
+          3: if (written.size() > 0) read_check(written[$urandom_range(0, written.size() - 1)]);
+          4: read_check(part_address($urandom_range(0, 3), CAPTURE_SKIP));
+          default: begin
+            read_check(CTRL);
+            read_check(MU);
+          end
+        endcase
+      end
+      drain();
+    end
+
+    // Each CLEAR write clears once: a coefficient written after it survives
+    for (int k = 0; k < 3; k++) begin
+      void'(plan_symbol(cyc + 12 + k, 600, 2, 1));
+      requested = cyc;
+      write_reg(CLEAR, 1);
+      address = coef_address($urandom_range(0, 511), $urandom_range(0, 7), $urandom_range(0, 6));
+      write_reg(address, random_coef_word());
+      read_check(address);
+      wait_clear(requested);
+      read_check(address);
+      drain();
+    end
+
+    // A write and a read offered in the same idle cycle
+    write_read_together(MU, 32'h3);
+    write_read_together(coef_address(77, 3, 2), random_coef_word());
+    check_counters();
+  endtask
+
+  task automatic axi_wait_output(int which);
+    for (int age = 0; age < AXI_TIMEOUT; age++) begin
+      case (which)
+        1: if (s_axil_bvalid === 1'b1) return;
+        2: if (s_axil_arready === 1'b1) return;
+        default: if (s_axil_rvalid === 1'b1) return;
+      endcase
+      axi_step();
+    end
+    fail("AXI output never came");
+  endtask
+
+  task automatic write_read_together(bit [19:0] address, bit [31:0] data);
+    int age = 0;
+    bit [1:0] resp;
+    int serial;
+    read_t expected;
+    axi_step();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = address;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    s_axil_arvalid = 1;
+    s_axil_bready = 1;
+    s_axil_rready = 1;
+    do begin
+      axi_step();
+      if (s_axil_arready) fail("read taken ahead of the write offered with it");
+      age++;
+    end while (s_axil_awready !== 1'b1 && age < AXI_TIMEOUT);
+    serial = model.propose_write(address, data, 4'hF, cyc);
+    axi_step();
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    axi_wait_output(1);
+    resp = s_axil_bresp;
+    axi_step();
+    s_axil_bready = 0;
+    model.write_done(address, data, 4'hF, serial, resp, cyc);
+    void'(model.write_register(address, data, 4'hF, resp == 2'b00));
+    if (resp != 2'b00) fail($sformatf("write to %h answered %0d", address, resp));
+    axi_wait_output(2);
+    axi_step();
+    s_axil_arvalid = 0;
+    axi_wait_output(3);
+    expected = model.read_register(address, cyc);
+    if (s_axil_rresp != 2'b00 || s_axil_rdata != expected.values[$])
+      fail($sformatf("read offered with a write to %h gave %h, expected %h", address, s_axil_rdata, expected.values[$]));
+    axi_step();
+    s_axil_rready = 0;
+  endtask
+
+  // Error feedback: the queue against a waiting group, stale sets,
+  // overflow, and captures that replace samples whose beat was lost
+  task automatic test_errors();
+    bit [1:0] resp;
+    bit done;
+    longint first;
+    longint start_b;
+    int updated[4];
+    int beats[4];
+    bit [31:0] seen;
+    bit [31:0] overflow;
+    bit [31:0] stale;
+    start_up();
+    write_reg(SYNC_PERIOD, 3);
+    write_reg(SYNC_PHASE, 1);
+    write_reg(MU, 11);
+    write_reg(CTRL, 3);
+
+    // A sync symbol, then tones at 0, 80, 82, 84 while the beats for
+    // groups 0, 4 and 8 arrive at -2, 30 and 62
+    first = cyc + 12;
+    void'(plan_symbol(first, 2048, 2, 1));
+    start_b = first + SYMBOL;
+    $display("errors: sync symbol at %0d, next symbol at %0d", first, start_b);
+    void'(plan_errors(start_b - 2, 512, 8));
+    plan_beat(start_b, 1, random_tone());
+    void'(plan_symbol(start_b + 80, 2047, 2, 0));
+    void'(plan_symbol(start_b + SYMBOL, 2048, 2, 1));
+    drain();
+    check_counters();
+
+    // A sync symbol with no capture: every beat is stale
+    write_reg(SYNC_PERIOD, 1);
+    write_reg(SYNC_PHASE, 0);
+    write_reg(CTRL, 1);
+    first = cyc + 12;
+    void'(plan_symbol(first, 4, 2, 1));
+    void'(plan_errors(first + 20, 512, 8));
+    drain();
+    check_counters();
+    void'(plan_symbol(cyc + 12, 2048, 2, 1));
+    drain();
+
+    // Beats every 2 cycles: each group is either updated or dropped whole
+    write_reg(CTRL, 3);
+    first = cyc + 12;
+    void'(plan_symbol(first, 2048, 2, 1));
+    wait_edge(first + 4096);
+    error_groups.delete();
+    error_values.delete();
+    model.overflow_mode = 1;
+    void'(plan_errors(cyc + 12, 32, 2));
+    drain();
+    model.overflow_mode = 0;
+    repeat (UPDATE_DEADLINE) @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      updated[p] = 0;
+      beats[p] = 0;
+    end
+    foreach (error_groups[n]) begin
+      int group = error_groups[n];
+      int new_rows = 0;
+      row_t fresh_rows[8];
+      if (group < 0) continue;
+      beats[group & 3]++;
+      for (int v = 0; v < 8; v++) begin
+        int row = group * 8 + v;
+        int slot = 0;
+        fresh_rows[v] = lms_row(model.latest(row), model.capture[group], error_values[n], v, model.mu);
+        for (int s = 6; s >= 0; s--)
+          if (coef_word(fresh_rows[v], s) != coef_word(model.latest(row), s)) slot = s;
+        axi_read(coef_address(group, v, slot), seen, resp, done);
+        if (seen == coef_word(fresh_rows[v], slot) && seen != coef_word(model.latest(row), slot)) new_rows++;
+        else if (seen != coef_word(model.latest(row), slot))
+          fail($sformatf("group %0d victim %0d reads %h after the fast error stream", group, v, seen));
+      end
+      if (new_rows != 0 && new_rows != 8)
+        fail($sformatf("group %0d has %0d of 8 rows updated", group, new_rows));
+      if (new_rows == 8) begin
+        updated[group & 3]++;
+        model.fresh[group] = 0;
+        for (int v = 0; v < 8; v++) model.force_row(group * 8 + v, fresh_rows[v], cyc);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      axi_read(part_address(p, ERR_OVERFLOW), overflow, resp, done);
+      axi_read(part_address(p, ERR_STALE), stale, resp, done);
+      if (updated[p] + overflow + stale != beats[p])
+        fail($sformatf("partition %0d: %0d updated, %0d overflowed and %0d stale of %0d beats",
+                       p, updated[p], overflow, stale, beats[p]));
+      model.err_overflow[p] = overflow;
+      model.err_stale[p] = stale;
+    end
+
+    // The next sync symbol replaces the samples still waiting for a beat
+    first = cyc + 12;
+    void'(plan_symbol(first, 2048, 2, 1));
+    void'(plan_errors(first + 300, 32, 8));
+    drain();
+    repeat (UPDATE_DEADLINE) @(negedge clk);
+    check_counters();
+
+    // Every group's coefficients against the model
+    write_reg(CTRL, 1);
+    write_reg(SYNC_PERIOD, 2);
+    void'(plan_symbol(cyc + 12, 2048, 2, 1));
+    drain();
+    check_counters();
+    read_random_coefficients(16);
+  endtask
+
+  // Clears against an error stream and against coefficient writes
+  task automatic test_clear();
+    longint first;
+    longint requested;
+    bit [19:0] high;
+    bit [19:0] low;
+    int part;
+    start_up();
+    write_reg(MU, 10);
+    write_reg(CTRL, 3);
+
+    // A clear in the middle of an error stream
+    first = cyc + 12;
+    void'(plan_symbol(first, 400, 2, 1));
+    void'(plan_errors(first + 150, 100, 8));
+    wait_edge(first + 150 + 99 * 8 + 6);
+    requested = cyc;
+    write_reg(CLEAR, 1);
+    void'(plan_errors(cyc + 10, 100, 8));
+    wait_clear(requested);
+    drain();
+    check_counters();
+    for (int group = 90; group < 100; group++)
+      for (int v = 0; v < 8; v++) read_expect(coef_address(group, v, $urandom_range(0, 6)), 0);
+    write_reg(CTRL, 1);
+    void'(plan_symbol(cyc + 12, 2048, 2, 1));
+    drain();
+
+    // Coefficient writes issued while a clear runs survive it
+    for (int k = 0; k < 2; k++) begin
+      part = $urandom_range(0, 3);
+      high = coef_address(127 * 4 + part, $urandom_range(0, 7), $urandom_range(0, 6));
+      low = coef_address(part, $urandom_range(0, 7), $urandom_range(0, 6));
+      void'(plan_symbol(cyc + 12 + k, 2048, 2, 1));
+      requested = cyc;
+      write_reg(CLEAR, 1);
+      write_reg(high, random_coef_word());
+      write_reg(low, random_coef_word());
+      read_check(high);
+      read_check(low);
+      wait_clear(requested);
+      drain();
+      read_check(high);
+      read_check(low);
+    end
+
+    // A clear request while a clear runs is ignored
+    requested = cyc;
+    write_reg(CLEAR, 1);
+    wait_edge(requested + 300);
+    write_reg(CLEAR, 1);
+    wait_clear(requested);
+    check_counters();
+  endtask
+
+  // Reset values, strobes, sign extension, error responses, captures and counters
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit done;
+    bit [31:0] status;
+    bit [15:0] bad_offsets[$] = '{16'h9000, 16'hBFFC, 16'hC014, 16'hD000, 16'hFFFC, 16'h001C, 16'h7FFC};
+    int seen_one;
+    longint first;
+    reset_domains(1, 1, 8, 4);
+
+    // Reset values while the clear runs
+    read_expect(STATUS, 32'hF);
+    for (int p = 0; p < 4; p++) begin
+      read_reg(part_address(p, PSTATUS), status);
+      if (status != 32'h1) fail($sformatf("PSTATUS of partition %0d reads %h during the clear", p, status));
+    end
+    read_check(ID);
+    read_check(CTRL);
+    read_check(CLEAR);
+    read_check(MU);
+    read_check(SYNC_PERIOD);
+    read_check(SYNC_PHASE);
+    check_counters();
+    wait_clear(cyc - 40);
+    check_idle_partitions();
+
+    // Error beats before the first sync symbol
+    void'(plan_errors(cyc + 12, 5, 4));
+    drain();
+    read_check(ERR_EXCESS);
+
+    // Strobes and widths of the top registers
+    write_reg(CTRL, 32'hFFFF_FFFC);
+    read_check(CTRL);
+    write_reg(CTRL, 32'h3, 4'hE);
+    read_check(CTRL);
+    write_reg(CTRL, 32'h3, 4'h1);
+    read_check(CTRL);
+    write_reg(MU, 32'hFFFF_FFF5);
+    read_check(MU);
+    write_reg(MU, 32'h0, 4'hE);
+    read_check(MU);
+    write_reg(20'h00012, 32'hA);
+    read_check(MU);
+    write_reg(SYNC_PERIOD, 32'h1234_5678, 4'h2);
+    read_check(SYNC_PERIOD);
+    write_reg(SYNC_PERIOD, 32'h1234_5678, 4'h1);
+    read_check(SYNC_PERIOD);
+    write_reg(SYNC_PHASE, 32'hFFFF_FFFF, 4'hC);
+    read_check(SYNC_PHASE);
+    write_reg(SYNC_PHASE, 32'h0000_A5C3);
+    read_check(SYNC_PHASE);
+    read_check(20'h00003);
+    write_reg(SYNC_PERIOD, 32'h1);
+    write_reg(SYNC_PHASE, 32'h0);
+    write_reg(MU, 32'h8);
+    write_reg(CTRL, 32'h1);
+
+    // Read-only and unmapped locations, and targets outside the map
+    write_reg(ID, 32'h0);
+    write_reg(STATUS, 32'hF);
+    write_reg(SYMBOL_INDEX, 32'h5);
+    read_check(ID);
+    read_check(SYMBOL_INDEX);
+    read_check(20'h00030);
+    write_reg(20'h00030, 32'h1);
+    read_check(20'h0FFFC);
+    write_reg(20'h00100, 32'h1);
+    for (int target = 1; target < 16; target++) begin
+      if (target >= 4 && target <= 7) continue;
+      read_check({target[3:0], 16'h0000});
+      if (target % 3 == 0) write_reg({target[3:0], 16'h0004}, 32'h1);
+    end
+    for (int p = 0; p < 4; p++) begin
+      foreach (bad_offsets[k]) begin
+        read_check(part_address(p, bad_offsets[k]));
+        if ((k + p) % 2 == 0) write_reg(part_address(p, bad_offsets[k]), 32'h1);
+      end
+      write_reg(part_address(p, 16'h8008), 32'h1);
+      write_reg(part_address(p, PSTATUS), 32'h1);
+    end
+
+    // Coefficient words: sign extension and strobes
+    for (int p = 0; p < 4; p++) begin
+      bit [19:0] address = coef_address(p + 4 * $urandom_range(0, 127), $urandom_range(0, 7), $urandom_range(0, 6));
+      write_reg(address, 32'h01FF_01FF);
+      read_check(address);
+      write_reg(address, 32'h00FF_00FF);
+      read_check(address);
+      write_reg(address, 32'h0100_0100);
+      read_check(address);
+      write_reg(address, 32'hFFFF_FFFF, 4'h1 << p);
+      read_check(address);
+      write_reg(address, 32'h0000_0000, 4'h5);
+      read_check(address);
+      write_reg(address, 32'hFE5A_FE5A, 4'hA);
+      read_check(address);
+    end
+    repeat (16) begin
+      bit [19:0] address = coef_address($urandom_range(0, 511), $urandom_range(0, 7), $urandom_range(0, 6));
+      write_reg(address, $urandom, $urandom);
+      read_check(address);
+    end
+
+    // Captures of a short sync symbol
+    write_reg(CTRL, 3);
+    void'(plan_symbol(cyc + 12, 24, 2, 1));
+    drain();
+    for (int group = 0; group < 6; group++)
+      for (int k = 0; k < 4; k++)
+        for (int half = 0; half < 2; half++)
+          read_check(part_address(group & 3, 16'h8000 + (((group >> 2) * 4 + k) << 3) + (half << 2)));
+    check_counters();
+    write_reg(CTRL, 1);
+
+    // Drop counters and a clear while counting
+    first = cyc + 12;
+    void'(plan_symbol(first, 6, 1, 0));
+    void'(plan_symbol(first + 20, 2050, 2, 1));
+    drain();
+    check_counters();
+    seen_one = -1;
+    for (int offset = 0; offset < 16; offset++) begin
+      longint started = cyc;
+      plan_beat(started + offset + 4, 0, random_tone());
+      plan_beat(started + offset + 5, 0, random_tone());
+      write_reg(DROP_SPACING, 0);
+      drain();
+      axi_read(DROP_SPACING, data, resp, done);
+      if (data > 1) fail($sformatf("DROP_SPACING reads %0d after one drop", data));
+      if (data == 1 && seen_one < 0) seen_one = offset;
+      if (data == 0 && seen_one >= 0) fail("DROP_SPACING lost a drop after its clear");
+      model.drop_spacing = data;
+      model.drop_excess = 0;
+      write_reg(DROP_EXCESS, 0);
+    end
+    if (seen_one < 0) fail("no drop counted after a clearing write");
+    write_read_together(DROP_WAIT, 32'h0);
+    check_counters();
+  endtask
+
+  // Short run for the four-state simulation
+  task automatic test_xcheck();
+    reset_domains(1, 1, 8, 4);
+    repeat (20) @(negedge clk);
+    read_check(ID);
+    write_reg(MU, 9);
+    read_check(MU);
+    read_check(part_address(1, ERR_STALE));
+    void'(plan_symbol(cyc + 12, 16, 2, 1));
+    void'(plan_errors(cyc + 14, 2, 8));
+    drain();
+    read_check(DROP_EXCESS);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "framing": test_framing();
+      "window": test_window();
+      "resets": test_resets();
+      "handshake": test_handshake();
+      "errors": test_errors();
+      "clear": test_clear();
+      "registers": test_registers();
+      "xcheck": test_xcheck();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
