@@ -298,7 +298,7 @@ package xtc_model_pkg;
     endfunction
 
     function bit clear_pending(int row);
-      foreach (pending_free[row][k]) if (pending_free[row][k]) return 1;
+      for (int k = 0; k < pending_free[row].size(); k++) if (pending_free[row][k]) return 1;
       return 0;
     endfunction
 
@@ -316,7 +316,7 @@ package xtc_model_pkg;
 
     // Commit or drop the change with this serial
     function bit resolve(int row, int serial, bit landed, longint now);
-      foreach (pending_serial[row][k])
+      for (int k = 0; k < pending_serial[row].size(); k++)
         if (pending_serial[row][k] == serial) begin
           if (landed) begin
             commit(row, k, now);
@@ -487,18 +487,18 @@ package xtc_model_pkg;
           settle(row, now);
           if (correct_port(entry.data, v, current[row]) === port_seen)
             matched.push_back(current_serial[row]);
-          foreach (pending[row][k])
+          for (int k = 0; k < pending[row].size(); k++)
             if (correct_port(entry.data, v, pending[row][k]) === port_seen) begin
               matched.push_back(pending_serial[row][k]);
               pending_match = k;
             end
-          foreach (history[row][k])
+          for (int k = 0; k < history[row].size(); k++)
             if (entry.admit < history_until[row][k] &&
                 correct_port(entry.data, v, history[row][k]) === port_seen)
               matched.push_back(history_serial[row][k]);
           if (matched.size() == 0) begin
             string older = "";
-            foreach (history[row][k])
+            for (int k = 0; k < history[row].size(); k++)
               if (correct_port(entry.data, v, history[row][k]) === port_seen)
                 older = $sformatf(", the row replaced at %0d", history_until[row][k]);
             good = 0;
@@ -570,7 +570,7 @@ package xtc_model_pkg;
           end else begin
             settle(row, now);
             result.values.push_back(coef_word(current[row], slot));
-            foreach (pending[row][k]) result.values.push_back(coef_word(pending[row][k], slot));
+            for (int k = 0; k < pending[row].size(); k++) result.values.push_back(coef_word(pending[row][k], slot));
           end
         end else if (offset < 16'h9000) begin
           int memory_row = offset[11:3];

@@ -204,7 +204,8 @@ module xtc_tb;
 
   // Drive inputs at the falling edge for the next rising edge
   always @(negedge clk) begin
-    longint next = cyc + 1;
+    longint next;
+    next = cyc + 1;
     if (tone_plan.size() > 0 && tone_plan[0].at_edge < next) begin
       fail($sformatf("tone beat planned for edge %0d came too late", tone_plan[0].at_edge));
       tone_plan.delete();
