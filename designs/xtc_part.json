@@ -47,7 +47,14 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=framing",
+      "+test=window",
+      "+test=resets",
+      "+test=handshake",
+      "+test=errors",
+      "+test=clear",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,7 +58,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=framing",
+      "+test=window",
+      "+test=resets",
+      "+test=handshake",
+      "+test=errors",
+      "+test=clear",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

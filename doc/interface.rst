@@ -351,9 +351,10 @@ Accesses that meet
      - the write waits until the group's window closes, so all vectored tones
        of the group instance use one coefficient set
    * - tone reads and an LMS update of the same group
-     - the update's write-backs wait until the window closes; an update that
-       has already written a row before the window opened is seen by every
-       tone of that instance
+     - the update's write-backs wait until the window closes; rows it wrote
+       before the window opened are seen by every tone of that instance, and
+       the rest are written after the window closes while other groups'
+       updates go on
    * - register write and LMS update of the same row
      - a write to a row whose update is open waits for the write-back; a
        write before the update's read is the base of the update; a write after

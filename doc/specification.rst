@@ -403,9 +403,15 @@ named in the design review record.
    A clear request while a clear runs is ignored.
 
 The update engine takes the oldest queued beat whose group has no open or
-announced window, so one blocked group never stops the others. If a window of
-the group being updated opens during its update, the remaining write-backs
-wait until the window closes.
+announced window, so one blocked group never stops the others. A window can
+also open while its group is being updated, since a tone may arrive at any
+time. The engine then sets that group aside. Rows already written stay
+written, and every tone of the instance reads them. A row that was read but
+not yet written back is dropped. The queue entry stays, with the number of
+rows done, and the engine serves other groups. Once the window has closed it
+resumes the group at its first unwritten row, after reading the captured
+samples again. An error stream at the rated spacing is therefore never lost
+behind a group that is being read.
 
 Register access
 ---------------
