@@ -182,3 +182,25 @@ specification.
      - minor
      - Coefficient accesses wait until the clear has finished.
      - ``clear``
+
+Found later
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The R6 stream with the sync symbol's first error beat two cycles
+       ahead of the next ``sos``. The update of group 0 starts just before
+       its window opens, then holds its write-backs for the whole window,
+       and the beats for groups 12, 20 and 36 overflow the queue behind it.
+     - serious
+     - The engine sets a group aside when its window opens mid-update and
+       resumes it at its first unwritten row after the window closes.
+     - ``errors`` (open until the RTL follows)
