@@ -13,7 +13,8 @@ signoff-top:
 	signoff run signoff/xtc_top.toml -j $(SIGNOFF_CORES)
 
 # Function checks that need only the sources, each in its own folder
-CI_CHECKS ?= lock,design,bench,mutants
+# Mutants join once every bench run passes with no mutant on
+CI_CHECKS ?= lock,design,bench
 
 bench-part:
 	signoff run signoff/xtc_part.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench-part
