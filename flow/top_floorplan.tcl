@@ -118,7 +118,7 @@ foreach {inst orientation row column} $placements {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # The channels carry the north and south wires. Soft blockages keep the
-# global placer out, while port buffers and repairs may still use their rows.
+# global placer out, while port buffers may still use their rows.
 create_blockage -soft -region [list $channel_x0 $core_y0 $channel_x1 [expr {$spine_y0 - $halo}]]
 create_blockage -soft -region [list $channel_x0 [expr {$spine_y1 + $halo}] $channel_x1 $core_y1]
 

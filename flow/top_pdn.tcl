@@ -46,6 +46,53 @@ define_pdn_grid -name partitions -macro -cells xtc_part -voltage_domains CORE -h
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Rows in the channels are kept only at the die edge, for the port buffers.
+# Elsewhere in a channel the rails and the via stacks from Metal1 up to the
+# TopMetal1 pair would take about a third of the vertical tracks, and the
+# north channel needs nearly all of them for its 126 nets. The TopMetal1 pair
+# stays, since it joins the TopMetal2 straps of the two halves.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set edge_rows [expr {$env(TOP_CHANNEL_MOUTH_ROWS) * $row_height}]
+set core [$block getCoreArea]
+set channel_x0 [expr {round([dict get $floorplan channel_x0_um] * $dbu)}]
+set channel_x1 [expr {round([dict get $floorplan channel_x1_um] * $dbu)}]
+set bands [list [list [expr {[$core yMin] + $edge_rows}] [expr {round([dict get $floorplan spine_y0_um] * $dbu)}]] \
+    [list [expr {round([dict get $floorplan spine_y1_um] * $dbu)}] [expr {[$core yMax] - $edge_rows}]]]
+proc in_channel_band {box} {
+    global channel_x0 channel_x1 bands
+    if {[$box xMin] < $channel_x0 || [$box xMax] > $channel_x1} { return 0 }
+    foreach band $bands {
+        lassign $band y0 y1
+        if {[$box yMin] >= $y0 && [$box yMax] <= $y1} { return 1 }
+    }
+    return 0
+}
+set removed_shapes 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![in_channel_band $box]} continue
+            if {[$box isVia]} {
+                set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+                if {[[$via getTopLayer] getName] eq "TopMetal2"} continue
+            } elseif {[[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+                continue
+            }
+            odb::dbSBox_destroy $box
+            incr removed_shapes
+        }
+    }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+    if {[in_channel_band [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+puts "pdn: $removed_rows channel rows and $removed_shapes rail and via shapes removed, $env(TOP_CHANNEL_MOUTH_ROWS) rows kept at each die edge"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

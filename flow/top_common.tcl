@@ -1,0 +1,161 @@
+# Procedures shared by the top's stages from the clock tree on
+
+source [file join [file dirname [info script]] load.tcl]
+
+# The flow leaves scan_en free so that shift paths get hold repair. Its setup
+# at the functional period is dropped in the flow alone, after every read of
+# the SDC: functional mode holds the enable low and shift mode gives it a
+# 40 ns cycle, and both are timed by sign-off as the SDC says.
+proc top_flow_constraints {} {
+    set_false_path -setup -from [get_ports $::env(SCAN_ENABLE)]
+}
+
+proc load_top {odb} {
+    load_checkpoint $odb {slow typ fast}
+    top_flow_constraints
+}
+
+proc read_floorplan {} {
+    set floorplan {}
+    set channel [open $::env(REPORTS_DIR)/floorplan.txt]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] == 2} { dict set floorplan {*}$line }
+    }
+    close $channel
+    return $floorplan
+}
+
+proc set_top_routing {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Registers that a data port reaches, or that reach one, by instance name.
+# The enables and resets reach every register and have no port budget of
+# their own in either mode of sign-off.
+proc port_registers {} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[lsearch -exact [concat $::env(TOP_PORT_SKEW_SKIP) [lmap clock [all_clocks] { get_name $clock }]] $name] >= 0} continue
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    set names {}
+    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] { lappend names [get_full_name $cell] }
+    foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] { lappend names [get_full_name $cell] }
+    return [lsort -unique $names]
+}
+
+# Distance of each port register's clock arrival from its clock's mean, at
+# every corner, against the larger of 2% of the period and 300 ps
+proc report_port_skew {path} {
+    set out [open $path w]
+    set registers [port_registers]
+    set worst 0.0
+    set over 0
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set limit [expr {max(0.02 * [get_property $clock period], 0.3)}]
+        dict for {corner pins} [::clock_arrival::sinks $name] {
+            set mean [::clock_arrival::mean $pins]
+            set low 1e9
+            set high -1e9
+            set checked 0
+            dict for {pin time} $pins {
+                set low [expr {min($low, $time)}]
+                set high [expr {max($high, $time)}]
+                if {[lsearch -sorted -exact $registers [get_full_name [$pin instance]]] < 0} continue
+                incr checked
+                set gap [expr {abs($time - $mean)}]
+                set worst [expr {max($worst, $gap)}]
+                if {$gap > $limit} {
+                    incr over
+                    puts $out [format "  over: %s %s %.3f ns from the mean" $corner [get_full_name $pin] $gap]
+                }
+            }
+            puts $out [format "%-8s %-6s registers %5d, arrival %.3f to %.3f ns, mean %.3f ns, port registers %4d" \
+                $name $corner [dict size $pins] $low $high $mean $checked]
+        }
+    }
+    puts $out [format "worst port register gap %.3f ns, %d over the limit" $worst $over]
+    close $out
+    return [list $worst $over]
+}
+
+# Cells by kind and the top's utilization over the core less partitions and
+# channels. Fill cells are no part of the cell area.
+proc top_cell_figures {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set floorplan [read_floorplan]
+    set figures [dict create cells 0 buffers 0 clock_buffers 0 diodes 0 flops 0 cell_area_um2 0.0 partition_area_um2 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            dict set figures partition_area_um2 [expr {[dict get $figures partition_area_um2] + $area}]
+            continue
+        }
+        if {[$master isFiller] || [$master getType] ne "CORE" && [$master getType] ne "CORE_ANTENNACELL"} continue
+        dict incr figures cells
+        dict set figures cell_area_um2 [expr {[dict get $figures cell_area_um2] + $area}]
+        set name [$master getName]
+        if {[string match sg13g2_antennanp $name]} { dict incr figures diodes }
+        if {[string match sg13g2_buf* $name] || [string match sg13g2_inv* $name]} {
+            dict incr figures buffers
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    dict incr figures clock_buffers
+                }
+            }
+        }
+        if {[$master isSequential]} { dict incr figures flops }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    set channel_area [expr {[dict get $floorplan channel_width_um] * ([dict get $floorplan core_height_um] \
+        - [dict get $floorplan spine_height_um])}]
+    set free_area [expr {$core_area - [dict get $figures partition_area_um2] - $channel_area}]
+    dict set figures free_area_um2 $free_area
+    dict set figures top_utilization [expr {[dict get $figures cell_area_um2] / $free_area}]
+    foreach key {die_width_um die_height_um die_area_um2 aspect channel_width_um} {
+        dict set figures $key [dict get $floorplan $key]
+    }
+    return $figures
+}
+
+# Slack of each clock and corner, with scan_en held low as in functional sign-off
+proc clock_slacks {} {
+    set figures {}
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+    foreach clock {clk axi_clk} {
+        foreach {corner side} {slow max fast min slow min} {
+            set ends [find_timing_paths -path_delay $side -corner $corner -to [get_clocks $clock] \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30 -sort_by_slack]
+            set worst [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 0.0}]
+            set total 0.0
+            foreach end $ends {
+                set slack [get_property $end slack]
+                if {$slack >= 0} break
+                set total [expr {$total + $slack}]
+            }
+            set kind [expr {$side eq "max" ? "setup" : "hold"}]
+            dict set figures ${clock}_${kind}_wns_$corner $worst
+            dict set figures ${clock}_${kind}_tns_$corner $total
+        }
+    }
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    return $figures
+}
+
+proc write_top_metrics {name figures} {
+    set metrics [open $::env(REPORTS_DIR)/$name.top.metrics w]
+    dict for {key value} $figures {
+        puts $metrics [format "%s %s" $key [expr {[string is integer $value] ? $value : [format %.4f $value]}]]
+    }
+    close $metrics
+}
