@@ -5,7 +5,7 @@ VIEWS := $(PART)/views
 
 include flow/top_config.mk
 
-.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top picture-top tm2-spacing-top ir-top
+.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top picture-top tm2-spacing-top ir-top
 
 # Partition views, one session a corner. The clock port's driving cell would
 # count into every arc of a timing model, so the views read the partition's
@@ -114,11 +114,17 @@ $(eval $(call top_stage,3_2_scan_stitch,top_scan_stitch,3_1_global_place))
 $(eval $(call top_stage,3_3_detail_place,top_detail_place,3_2_scan_stitch,flow/detail_place.tcl))
 $(eval $(call top_stage,4_1_cts,top_cts,3_3_detail_place,flow/top_common.tcl))
 $(eval $(call top_stage,5_1_grt,top_global_route,4_1_cts,flow/top_common.tcl))
+$(eval $(call top_stage,5_2_drt,top_detail_route,5_1_grt,flow/top_common.tcl))
+$(eval $(call top_stage,final,top_final,5_2_drt,flow/top_common.tcl))
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 floorplan-top: $(TOP)/2_5_scan_swap.odb
 place-top: $(TOP)/3_3_detail_place.odb
 cts-top: $(TOP)/4_1_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_drt.odb
+final-top: $(TOP)/final.odb
 
 # TopMetal2 spacing of the grid, measured on the layout
 tm2-spacing-top: $(TOP)/reports/tm2_spacing.txt
