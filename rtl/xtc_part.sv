@@ -166,26 +166,34 @@ module xtc_part
     if (!rst_n) begin
       sequence_active <= 1'b0;
       sequence_victim <= '0;
-      sequence_chunk <= '0;
       sequence_vectored <= 1'b0;
     end else begin
       if (start_valid) begin
         sequence_active <= 1'b1;
         sequence_victim <= '0;
-        sequence_chunk <= '0;
         sequence_vectored <= announce_vectored;
-      end else if (sequence_active) begin
-        if (int'(sequence_chunk) == LAST_CHUNK) begin
-          sequence_chunk <= '0;
-          sequence_victim <= sequence_victim + 3'd1;
-          if (sequence_victim == 3'd7) begin
-            sequence_active <= 1'b0;
-          end
-        end else begin
-          sequence_chunk <= sequence_chunk + 2'd1;
+      end else if (sequence_active && int'(sequence_chunk) == LAST_CHUNK) begin
+        sequence_victim <= sequence_victim + 3'd1;
+        if (sequence_victim == 3'd7) begin
+          sequence_active <= 1'b0;
         end
       end
     end
+  end
+
+  // At 7 lanes a row is one cycle, and the chunk needs no register
+  if (ROW_CYCLES > 1) begin : g_chunk
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sequence_chunk <= '0;
+      end else if (start_valid || (sequence_active && int'(sequence_chunk) == LAST_CHUNK)) begin
+        sequence_chunk <= '0;
+      end else if (sequence_active) begin
+        sequence_chunk <= sequence_chunk + 2'd1;
+      end
+    end
+  end else begin : g_single_chunk
+    assign sequence_chunk = '0;
   end
 
   // Tone register loads three cycles after the start register
@@ -240,8 +248,10 @@ module xtc_part
     end
   end
 
-  function automatic logic window_blocks(input logic [6:0] group);
-    return (window_open && window_group == group) || (announce_vectored && start_group == group);
+  // Every input is an argument, so simulation sees each change
+  function automatic logic window_blocks(input logic [6:0] group, input logic open, input logic [6:0] open_group,
+                                         input logic announce, input logic [6:0] announce_group);
+    return (open && open_group == group) || (announce && announce_group == group);
   endfunction
 
   // Error queue
@@ -465,7 +475,8 @@ module xtc_part
 
   assign coef_issue = request_pending && target_coef && !clear_busy && !lms_rows_open &&
                       !row_claim[request_bank] &&
-                      !(request_write && window_blocks(request_group));
+                      !(request_write && window_blocks(request_group, window_open, window_group,
+                                                       announce_vectored, start_group));
   assign capture_register_read = request_pending && target_capture && !capture_write && !lms_capture_read;
 
   always_comb begin
@@ -549,8 +560,11 @@ module xtc_part
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_write) begin
+  // The address has a reset, so the macro never samples an unknown address
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_address <= '0;
+    end else if (capture_write) begin
       capture_address <= {start_group, 2'(capture_step - 3'd2)};
     end else if (lms_capture_read) begin
       capture_address <= lms_capture_address;
@@ -590,7 +604,7 @@ module xtc_part
   logic [8:0] access_address [2];
   logic [1:0] access_full_mask;
   logic [1:0] word_load;
-  logic [1:0] update_load;
+  logic       update_load;
   logic [125:0] update_row;
 
   always_comb begin
@@ -642,7 +656,7 @@ module xtc_part
     .access_slot      (request_slot),
     .access_strobe    (request_strobe),
     .clear_load       (flush),
-    .word_load        (word_load),
+    .word_load        (|word_load),
     .word             (request_word),
     .update_load      (update_load),
     .update_row       (update_row),
@@ -712,7 +726,8 @@ module xtc_part
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_check
     window_write: assert property (@(posedge clk) disable iff (!rst_n)
-      !(access_enable[bank] && access_write[bank] && window_blocks(access_address[bank][8:2])));
+      !(access_enable[bank] && access_write[bank] &&
+        window_blocks(access_address[bank][8:2], window_open, window_group, announce_vectored, start_group)));
     claimed_slot: assert property (@(posedge clk) disable iff (!rst_n)
       !(row_read[bank] && (clear_writing || (coef_issue && request_bank == 1'(bank)))));
   end

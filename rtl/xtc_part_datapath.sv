@@ -54,34 +54,66 @@ module xtc_part_datapath
 
   // Row control pipe
 
-  logic       address_valid;
-  logic [2:0] address_victim;
-  logic [1:0] address_chunk;
-  logic       address_vectored;
-  logic       select_valid;
-  logic [2:0] select_victim;
-  logic [1:0] select_chunk;
-  logic       select_vectored;
+  logic             address_valid;
+  logic [2:0]       address_victim;
+  logic [1:0]       address_chunk;
+  logic             address_vectored;
+  logic             select_valid;
+  logic [2:0]       select_victim;
+  logic [1:0]       select_chunk;
+  logic             select_vectored;
+  logic [3:0]       select_bank;
+  logic [LANES-1:0] select_lower;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
       address_victim <= '0;
-      address_chunk <= '0;
       address_vectored <= 1'b0;
       select_valid <= 1'b0;
       select_victim <= '0;
-      select_chunk <= '0;
       select_vectored <= 1'b0;
     end else begin
       address_valid <= row_valid;
       address_victim <= row_victim;
-      address_chunk <= row_chunk;
       address_vectored <= row_vectored;
       select_valid <= address_valid;
       select_victim <= address_victim;
-      select_chunk <= address_chunk;
       select_vectored <= address_vectored;
+    end
+  end
+
+  // The chunk is always 0 at 7 lanes and gets no register there
+  if (CHUNKS > 1) begin : g_chunk
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address_chunk <= '0;
+        select_chunk <= '0;
+      end else begin
+        address_chunk <= row_chunk;
+        select_chunk <= address_chunk;
+      end
+    end
+  end else begin : g_single_chunk
+    logic unused_chunk;
+
+    assign unused_chunk = ^row_chunk;
+    assign address_chunk = '0;
+    assign select_chunk = '0;
+  end
+
+  // Bank and disturber selects are decoded a cycle early, and the bank select
+  // is built four times, because the multiply stage is the longest of the
+  // data path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_bank <= '0;
+      select_lower <= '0;
+    end else begin
+      select_bank <= {4{address_victim[0]}};
+      for (int lane = 0; lane < LANES; lane++) begin
+        select_lower[lane] <= int'(address_chunk) * LANES + lane < int'(address_victim);
+      end
     end
   end
 
@@ -91,14 +123,16 @@ module xtc_part_datapath
   logic [17:0]  lane_coef [LANES];
   logic [23:0]  lane_sample [LANES];
 
-  assign coef_row = select_victim[0] ? bank1_row : bank0_row;
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bank_select
+    assign coef_row[32*quarter +: 32] = select_bank[quarter] ? bank1_row[32*quarter +: 32] : bank0_row[32*quarter +: 32];
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
     always_comb begin
       int slot;
       int disturber;
       slot = int'(select_chunk) * LANES + lane;
-      disturber = (slot < int'(select_victim)) ? slot : slot + 1;
+      disturber = select_lower[lane] ? slot : slot + 1;
       lane_coef[lane] = '0;
       lane_sample[lane] = '0;
       for (int s = 0; s < 7; s++) begin
@@ -160,8 +194,16 @@ module xtc_part_datapath
   always_ff @(posedge multiply_clk) begin
     multiply_own <= tone_register[24*select_victim +: 24];
     multiply_victim <= select_victim;
-    multiply_first <= (select_chunk == 2'd0);
-    multiply_last <= (int'(select_chunk) == CHUNKS - 1);
+  end
+
+  if (CHUNKS > 1) begin : g_chunk_flags
+    always_ff @(posedge multiply_clk) begin
+      multiply_first <= (select_chunk == 2'd0);
+      multiply_last <= (int'(select_chunk) == CHUNKS - 1);
+    end
+  end else begin : g_single_flags
+    assign multiply_first = 1'b1;
+    assign multiply_last = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,11 +2,12 @@
 //
 // The engine takes the entry that the queue offers, reads the group's three
 // captured rows into the sample register, then read-modify-writes the group's
-// eight coefficient rows in the bank slots that nobody above it needs. Each
-// bank keeps up to two rows in flight against one write-data register, so a
-// row read whose data finds that register still waiting for its write-back is
-// dropped and read again. Write-backs wait while the group has an open or
-// announced window.
+// eight coefficient rows in the bank slots that nobody above it needs. Four
+// slot units form a row's products in two passes (slots 0 to 3, then 4 to 6)
+// while its read is in flight, so rows are read at most every other cycle.
+// Both banks share one write-data register, and a row whose data finds it
+// taken, or that is not the next of its bank to be written, is dropped and read
+// again. Write-backs wait while the group has an open or announced window.
 module xtc_part_lms (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,12 +46,14 @@ module xtc_part_lms (
   output logic [8:0]   bank_address [2],
   input  logic [127:0] bank0_row,
   input  logic [127:0] bank1_row,
-  output logic [1:0]   update_load,
+  output logic         update_load,
   output logic [125:0] update_row,
 
   output logic         busy,
   output logic         rows_open
 );
+
+  localparam int UNITS = 4;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -58,19 +61,37 @@ module xtc_part_lms (
     ROWS
   } state_t;
 
-  state_t     state;
-  logic [1:0] serve_index;
-  logic [6:0] serve_group;
-  logic [1:0] load_count;
-  logic [1:0] shift_count;
-  logic [2:0] load_pipe;
-  logic [2:0] read_pointer [2];
-  logic [2:0] write_pointer [2];
-  logic [1:0] data_full;
-  logic       group_blocked;
-  logic       rows_done;
+  state_t       state;
+  logic [1:0]   serve_index;
+  logic [6:0]   serve_group;
+  logic [127:0] error_row;
+  logic [1:0]   load_count;
+  logic [2:0]   load_pipe;
+  logic [2:0]   read_pointer [2];
+  logic [2:0]   write_pointer [2];
+  logic         data_full;
+  logic         data_bank;
+  logic         group_blocked;
+  logic         rows_done;
 
-  assign serve_group = entry_group[serve_index];
+  // The queue has three entries, so index 3 never occurs
+  always_comb begin
+    case (serve_index)
+      2'd1: begin
+        serve_group = entry_group[1];
+        error_row = entry_data[1];
+      end
+      2'd2: begin
+        serve_group = entry_group[2];
+        error_row = entry_data[2];
+      end
+      default: begin
+        serve_group = entry_group[0];
+        error_row = entry_data[0];
+      end
+    endcase
+  end
+
   assign busy = (state != IDLE);
   assign rows_open = (read_pointer[0] != write_pointer[0]) || (read_pointer[1] != write_pointer[1]);
   assign rows_done = (write_pointer[0] == 3'd4) && (write_pointer[1] == 3'd4);
@@ -82,17 +103,18 @@ module xtc_part_lms (
   assign capture_read = (state == LOAD) && (load_count != 2'd3) && !stop && capture_available;
   assign capture_address = {serve_group, load_count};
 
-  // Row reads, one per cycle, and write-backs
+  // Row reads, at most every other cycle, and write-backs
 
   logic [1:0] read_wish;
   logic [1:0] write_wish;
   logic       read_bank;
+  logic       issue_valid;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      write_wish[bank] = (state == ROWS) && data_full[bank] && !group_blocked &&
+      write_wish[bank] = (state == ROWS) && data_full && data_bank == 1'(bank) && !group_blocked &&
                          bank_available[bank];
-      read_wish[bank] = (state == ROWS) && !stop && !register_pending &&
+      read_wish[bank] = (state == ROWS) && !stop && !register_pending && !issue_valid &&
                         (read_pointer[bank] != 3'd4) &&
                         (read_pointer[bank] - write_pointer[bank] < 3'd2) &&
                         bank_available[bank] && !write_wish[bank];
@@ -111,39 +133,55 @@ module xtc_part_lms (
     end
   end
 
-  // Product pipe: row read issued, operands fetched, products, row update
+  // Row pipe: first pass, second pass, row update. The victim, bank and error
+  // of a read hold through both passes, since the next read comes two cycles
+  // later.
 
-  logic       issue_valid;
-  logic       issue_bank;
-  logic [2:0] issue_victim;
-  logic       fetch_valid;
-  logic       fetch_bank;
-  logic [2:0] fetch_victim;
-  logic       product_valid;
-  logic       product_bank;
-  logic [1:0] product_row;
+  logic              issue_bank;
+  logic [2:0]        issue_victim;
+  logic [2:0]        read_victim;
+  logic signed [7:0] error_i;
+  logic signed [7:0] error_q;
+  logic              second_pass;
+  logic              product_valid;
+  logic              product_bank;
+  logic [1:0]        product_row;
+  logic [UNITS-1:0]  unit_lower;
+
+  assign read_victim = bank_read[1] ? {read_pointer[1][1:0], 1'b1} : {read_pointer[0][1:0], 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_bank <= 1'b0;
       issue_victim <= '0;
-      fetch_valid <= 1'b0;
-      fetch_bank <= 1'b0;
-      fetch_victim <= '0;
+      error_i <= '0;
+      error_q <= '0;
+      second_pass <= 1'b0;
       product_valid <= 1'b0;
       product_bank <= 1'b0;
       product_row <= '0;
+      unit_lower <= '0;
     end else begin
       issue_valid <= |bank_read && !flush;
-      issue_bank <= bank_read[1];
-      issue_victim <= bank_read[1] ? {read_pointer[1][1:0], 1'b1} : {read_pointer[0][1:0], 1'b0};
-      fetch_valid <= issue_valid && !flush;
-      fetch_bank <= issue_bank;
-      fetch_victim <= issue_victim;
-      product_valid <= fetch_valid && !flush;
-      product_bank <= fetch_bank;
-      product_row <= fetch_victim[2:1];
+      if (|bank_read) begin
+        issue_bank <= bank_read[1];
+        issue_victim <= read_victim;
+        error_i <= error_row[16*read_victim + 8 +: 8];
+        error_q <= error_row[16*read_victim +: 8];
+      end
+      // A unit below the victim takes its own slot's port, else the next one
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (|bank_read) begin
+          unit_lower[unit] <= 3'(unit) < read_victim;
+        end else if (issue_valid) begin
+          unit_lower[unit] <= 4'(unit + 4) < {1'b0, issue_victim};
+        end
+      end
+      second_pass <= issue_valid && !flush;
+      product_valid <= second_pass && !flush;
+      product_bank <= issue_bank;
+      product_row <= issue_victim[2:1];
     end
   end
 
@@ -165,36 +203,42 @@ module xtc_part_lms (
 
   // Products e times conj(x) with the rounding constant of the step
 
-  logic [127:0]       error_row;
-  logic signed [7:0]  error_i;
-  logic signed [7:0]  error_q;
   logic signed [20:0] round_constant;
-  logic signed [20:0] product_i [7];
-  logic signed [20:0] product_q [7];
-  logic signed [20:0] next_product_i [7];
-  logic signed [20:0] next_product_q [7];
+  logic signed [20:0] next_product_i [UNITS];
+  logic signed [20:0] next_product_q [UNITS];
+  logic signed [20:0] product_i [UNITS];
+  logic signed [20:0] product_q [UNITS];
   logic               product_clk;
 
-  assign error_row = entry_data[serve_index];
-  assign error_i = error_row[16*fetch_victim + 8 +: 8];
-  assign error_q = error_row[16*fetch_victim +: 8];
   assign round_constant = (mu == 4'd0) ? 21'sd0 : 21'sd1 <<< (mu - 4'd1);
 
-  for (genvar slot = 0; slot < 7; slot++) begin : g_product
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     logic [23:0]        disturber_sample;
     logic signed [11:0] sample_i;
     logic signed [11:0] sample_q;
 
-    assign disturber_sample = (3'(slot) < fetch_victim) ? sample[24*slot +: 24] : sample[24*(slot+1) +: 24];
+    // Slot unit, then unit + 4 in the second pass; slot 7 does not exist
+    if (unit < 3) begin : g_second
+      always_comb begin
+        if (!second_pass) begin
+          disturber_sample = unit_lower[unit] ? sample[24*unit +: 24] : sample[24*(unit+1) +: 24];
+        end else begin
+          disturber_sample = unit_lower[unit] ? sample[24*(unit+4) +: 24] : sample[24*(unit+5) +: 24];
+        end
+      end
+    end else begin : g_first
+      assign disturber_sample = unit_lower[unit] ? sample[24*unit +: 24] : sample[24*(unit+1) +: 24];
+    end
+
     assign sample_i = disturber_sample[23:12];
     assign sample_q = disturber_sample[11:0];
-    assign next_product_i[slot] = 21'(error_i) * 21'(sample_i) + 21'(error_q) * 21'(sample_q) + round_constant;
-    assign next_product_q[slot] = 21'(error_q) * 21'(sample_i) - 21'(error_i) * 21'(sample_q) + round_constant;
+    assign next_product_i[unit] = 21'(error_i) * 21'(sample_i) + 21'(error_q) * 21'(sample_q) + round_constant;
+    assign next_product_q[unit] = 21'(error_q) * 21'(sample_i) - 21'(error_i) * 21'(sample_q) + round_constant;
   end
 
   xtc_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (fetch_valid),
+    .enable      (issue_valid || second_pass),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -204,21 +248,50 @@ module xtc_part_lms (
     product_q <= next_product_q;
   end
 
-  // Row update c' = sat9(c - r)
+  // Step r, clamped to ten bits; the first pass is kept for the row update
 
-  function automatic logic [8:0] step(input logic [8:0] coef, input logic signed [20:0] product, input logic [3:0] shift);
+  function automatic logic signed [9:0] clamp(input logic signed [20:0] product, input logic [3:0] shift);
     logic signed [20:0] rounded;
-    logic signed [9:0]  clamped;
-    logic signed [10:0] difference;
     rounded = product >>> shift;
     if (rounded > 21'sd511) begin
-      clamped = 10'sd511;
-    end else if (rounded < -21'sd512) begin
-      clamped = -10'sd512;
-    end else begin
-      clamped = rounded[9:0];
+      return 10'sd511;
     end
-    difference = 11'(signed'(coef)) - 11'(clamped);
+    if (rounded < -21'sd512) begin
+      return -10'sd512;
+    end
+    return rounded[9:0];
+  endfunction
+
+  logic signed [9:0] step_i [UNITS];
+  logic signed [9:0] step_q [UNITS];
+  logic signed [9:0] first_i [UNITS];
+  logic signed [9:0] first_q [UNITS];
+  logic              first_clk;
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      step_i[unit] = clamp(product_i[unit], mu);
+      step_q[unit] = clamp(product_q[unit], mu);
+    end
+  end
+
+  xtc_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (second_pass),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_i <= step_i;
+    first_q <= step_q;
+  end
+
+  // Row update c' = sat9(c - r)
+
+  function automatic logic [8:0] subtract(input logic [8:0] coef, input logic signed [9:0] step);
+    logic signed [10:0] difference;
+    difference = 11'(signed'(coef)) - 11'(step);
     if (difference > 11'sd255) begin
       return 9'h0FF;
     end
@@ -234,29 +307,40 @@ module xtc_part_lms (
 
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
-      update_row[18*slot + 9 +: 9] = step(current_row[18*slot + 9 +: 9], product_i[slot], mu);
-      update_row[18*slot +: 9] = step(current_row[18*slot +: 9], product_q[slot], mu);
+      if (slot < UNITS) begin
+        update_row[18*slot + 9 +: 9] = subtract(current_row[18*slot + 9 +: 9], first_i[slot]);
+        update_row[18*slot +: 9] = subtract(current_row[18*slot +: 9], first_q[slot]);
+      end else begin
+        update_row[18*slot + 9 +: 9] = subtract(current_row[18*slot + 9 +: 9], step_i[slot - UNITS]);
+        update_row[18*slot +: 9] = subtract(current_row[18*slot +: 9], step_q[slot - UNITS]);
+      end
     end
   end
 
-
   // Engine state
 
-  logic [1:0] arrival;
+  logic [2:0] next_write [2];
+  logic       accept;
   logic [1:0] drop;
 
-  assign arrival = {product_valid && product_bank, product_valid && !product_bank};
-  assign drop = arrival & data_full;
-  assign update_load = arrival & ~data_full;
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      next_write[bank] = write_pointer[bank] + 3'((data_full && data_bank == 1'(bank)) ? 1 : 0);
+    end
+  end
+
+  assign accept = product_valid && !data_full && {1'b0, product_row} == write_pointer[product_bank];
+  assign drop = {product_valid && !accept && product_bank, product_valid && !accept && !product_bank};
+  assign update_load = accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       serve_index <= '0;
       load_count <= '0;
-      shift_count <= '0;
       load_pipe <= '0;
-      data_full <= '0;
+      data_full <= 1'b0;
+      data_bank <= 1'b0;
       for (int bank = 0; bank < 2; bank++) begin
         read_pointer[bank] <= '0;
         write_pointer[bank] <= '0;
@@ -264,9 +348,8 @@ module xtc_part_lms (
     end else if (flush) begin
       state <= IDLE;
       load_count <= '0;
-      shift_count <= '0;
       load_pipe <= '0;
-      data_full <= '0;
+      data_full <= 1'b0;
       for (int bank = 0; bank < 2; bank++) begin
         read_pointer[bank] <= '0;
         write_pointer[bank] <= '0;
@@ -280,21 +363,18 @@ module xtc_part_lms (
             state <= LOAD;
             serve_index <= offer_index;
             load_count <= '0;
-            shift_count <= '0;
           end
         end
         LOAD: begin
           if (capture_read) begin
             load_count <= load_count + 2'd1;
           end
-          if (load_pipe[2]) begin
-            shift_count <= shift_count + 2'd1;
-            if (shift_count == 2'd2) begin
-              state <= ROWS;
-              for (int bank = 0; bank < 2; bank++) begin
-                read_pointer[bank] <= '0;
-                write_pointer[bank] <= '0;
-              end
+          // The last capture row reaches the sample register before the first pass
+          if (load_count == 2'd3 && load_pipe[1] && !load_pipe[0]) begin
+            state <= ROWS;
+            for (int bank = 0; bank < 2; bank++) begin
+              read_pointer[bank] <= '0;
+              write_pointer[bank] <= '0;
             end
           end
         end
@@ -313,15 +393,18 @@ module xtc_part_lms (
           read_pointer[bank] <= read_pointer[bank] + 3'd1;
         end
         if (drop[bank]) begin
-          read_pointer[bank] <= {1'b0, product_row};
+          read_pointer[bank] <= next_write[bank];
         end
         if (bank_write[bank]) begin
           write_pointer[bank] <= write_pointer[bank] + 3'd1;
-          data_full[bank] <= 1'b0;
         end
-        if (arrival[bank] && !drop[bank]) begin
-          data_full[bank] <= 1'b1;
-        end
+      end
+      if (|bank_write) begin
+        data_full <= 1'b0;
+      end
+      if (accept) begin
+        data_full <= 1'b1;
+        data_bank <= product_bank;
       end
     end
   end

@@ -12,11 +12,11 @@ module xtc_part_store (
   input  logic [2:0]   access_slot,
   input  logic [3:0]   access_strobe,
 
-  // write data per bank
+  // write data, shared by both banks
   input  logic         clear_load,
-  input  logic [1:0]   word_load,
+  input  logic         word_load,
   input  logic [17:0]  word,
-  input  logic [1:0]   update_load,
+  input  logic         update_load,
   input  logic [125:0] update_row,
 
   output logic [127:0] bank0_row,
@@ -29,7 +29,7 @@ module xtc_part_store (
   logic [1:0]   command_full_mask;
   logic [2:0]   command_slot [2];
   logic [3:0]   command_strobe [2];
-  logic [125:0] write_row [2];
+  logic [125:0] write_row;
   logic [127:0] write_mask [2];
   logic [127:0] read_row [2];
   logic [63:0]  low_read [2];
@@ -47,10 +47,27 @@ module xtc_part_store (
     end
   end
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic data_clk;
-    logic data_load;
+  // Write data register, shared by both banks
+  logic data_clk;
 
+  xtc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (clear_load || word_load || update_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (clear_load) begin
+      write_row <= '0;
+    end else if (word_load) begin
+      write_row <= {7{word}};
+    end else begin
+      write_row <= update_row;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     always_ff @(posedge clk) begin
       if (access_enable[bank]) begin
         command_address[bank] <= access_address[bank];
@@ -59,30 +76,6 @@ module xtc_part_store (
         command_strobe[bank] <= access_strobe;
       end
     end
-
-    // Write data register
-    assign data_load = clear_load || word_load[bank] || update_load[bank];
-
-    xtc_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (data_load),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
-
-    logic [125:0] data_register;
-
-    always_ff @(posedge data_clk) begin
-      if (clear_load) begin
-        data_register <= '0;
-      end else if (word_load[bank]) begin
-        data_register <= {7{word}};
-      end else begin
-        data_register <= update_row;
-      end
-    end
-
-    assign write_row[bank] = data_register;
 
     // Bit mask of a register write covers one slot, byte lanes by strobe
     always_comb begin
@@ -111,7 +104,7 @@ module xtc_part_store (
     .enable     (command_enable[0]),
     .write      (command_write[0]),
     .address    (command_address[0]),
-    .write_data (write_row[0][63:0]),
+    .write_data (write_row[63:0]),
     .write_mask (write_mask[0][63:0]),
     .read_data  (low_read[0])
   );
@@ -121,7 +114,7 @@ module xtc_part_store (
     .enable     (command_enable[0]),
     .write      (command_write[0]),
     .address    (command_address[0]),
-    .write_data ({2'b00, write_row[0][125:64]}),
+    .write_data ({2'b00, write_row[125:64]}),
     .write_mask (write_mask[0][127:64]),
     .read_data  (high_read[0])
   );
@@ -131,7 +124,7 @@ module xtc_part_store (
     .enable     (command_enable[1]),
     .write      (command_write[1]),
     .address    (command_address[1]),
-    .write_data (write_row[1][63:0]),
+    .write_data (write_row[63:0]),
     .write_mask (write_mask[1][63:0]),
     .read_data  (low_read[1])
   );
@@ -141,7 +134,7 @@ module xtc_part_store (
     .enable     (command_enable[1]),
     .write      (command_write[1]),
     .address    (command_address[1]),
-    .write_data ({2'b00, write_row[1][125:64]}),
+    .write_data ({2'b00, write_row[125:64]}),
     .write_mask (write_mask[1][127:64]),
     .read_data  (high_read[1])
   );
