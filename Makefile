@@ -8,7 +8,7 @@ PART := $(BUILD)/xtc_part
 include tools/tools.mk
 include flow/config.mk
 
-.PHONY: all lib check-withdrawn synth-part floorplan-part place-part picture-part FORCE
+.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part picture-part FORCE
 
 all: lib
 
@@ -49,12 +49,12 @@ $(PART)/%: export REPORTS_DIR := $(PART)/reports
 $(PART)/%: export NETLIST := $(PART)/1_synth.v
 $(PART)/%: export SDC_FILE := $(PART_SDC)
 
-# stage name, script, previous stage
+# stage name, script, previous stage, and the database it writes if not STAGE.odb
 define part_stage
 $(PART)/$(1).hash: $(PART)/$(3).hash FORCE
 	@scripts/stamp.sh $$@ $(PART)/$(3).hash flow/$(2).tcl $(PART_LAYOUT_SETTINGS) -- $(FLOW_SETTINGS)
 
-$(PART)/$(1).odb: $(PART)/$(1).hash | $(PART)/$(3)$(if $(filter 1_synth,$(3)),.v,.odb)
+$(PART)/$(or $(4),$(1)).odb: $(PART)/$(1).hash | $(PART)/$(3)$(if $(filter 1_synth,$(3)),.v,.odb)
 	mkdir -p $(PART)/logs $(PART)/reports
 	$$(call PNR,flow/$(2).tcl,$(PART)/logs/$(1).log) > /dev/null 2>&1 \
 		|| (tail -30 $(PART)/logs/$(1).log; exit 1)
@@ -69,9 +69,23 @@ $(eval $(call part_stage,2_5_scan_swap,scan_swap,2_4_pdn))
 $(eval $(call part_stage,3_1_global_place,global_place,2_5_scan_swap))
 $(eval $(call part_stage,3_2_scan_stitch,scan_stitch,3_1_global_place))
 $(eval $(call part_stage,3_3_detail_place,detail_place,3_2_scan_stitch))
+$(eval $(call part_stage,4_1_cts,cts,3_3_detail_place))
+$(eval $(call part_stage,5_1_grt,global_route,4_1_cts))
+$(eval $(call part_stage,5_2_drt,detail_route,5_1_grt))
+$(eval $(call part_stage,6_final,final,5_2_drt,final))
+
+# Stream of the final layout, the kit's cells and the macros merged by KLayout
+$(PART)/final.gds: $(PART)/final.odb flow/gds.py $(LIB)/manifest.txt
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design=$(PART)/final.def -rd stream=$@ \
+		-rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(LIB)/sg13g2_stdcell.gds $(MACRO_GDS)" \
+		-rd tech=$(KLAYOUT_TECH) -r flow/gds.py > $(PART)/logs/6_gds.log 2>&1 || (tail -20 $(PART)/logs/6_gds.log; exit 1)
 
 floorplan-part: $(PART)/2_5_scan_swap.odb
 place-part: $(PART)/3_3_detail_place.odb
+cts-part: $(PART)/4_1_cts.odb
+grt-part: $(PART)/5_1_grt.odb
+route-part: $(PART)/5_2_drt.odb
+final-part: $(PART)/final.gds
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 PART_PICTURE ?= runs/xtc_part_placed.png

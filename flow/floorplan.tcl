@@ -32,7 +32,7 @@ set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu
 set margin $env(CORE_MARGIN)
 set pin_halo $env(MACRO_PIN_HALO)
 set side_halo $env(MACRO_SIDE_HALO)
-set channel [expr {$env(CHANNEL_ROWS) * $row_height + 2 * $pin_halo}]
+set channel [expr {($env(CHANNEL_ROWS) + $env(CHANNEL_ROUTING_ROWS)) * $row_height + 2 * $pin_halo}]
 set column_height $pin_halo
 set channel_rows_height 0.0
 foreach {item orientation} $env(MACRO_COLUMN) {

@@ -36,9 +36,36 @@ proc read_wire_rc {} {
 # reads the functional SDC otherwise as sign-off does.
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
+    if {![info exists ::clock_tree_built] && [clock_tree_present]} {
+        set ::clock_tree_built 1
+        read_sdc $::env(SDC_FILE)
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     foreach port [env_or FLOW_FREE_PORTS ""] {
         unset_case_analysis [get_ports $port]
     }
+}
+
+# A clock whose source net reaches no register directly has its tree. The
+# SDC's port budgets then count from the tree's mean arrival, so a checkpoint
+# after the tree reads the SDC a second time with clock_tree_built set.
+proc clock_tree_present {} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+            set net [$port getNet]
+            set registers 0
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isSequential] || [$master isBlock]} { incr registers }
+            }
+            if {$registers == 0 && [llength [$net getITerms]] > 0} { return 1 }
+        }
+    }
+    return 0
 }
 
 proc load_netlist {netlist corners} {
@@ -70,4 +97,63 @@ proc report_stage {name} {
     report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $path
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
     report_design_area >> $path
+}
+
+# Figures of a stage, one per line, for the run records and the layout check.
+# Fill cells are no part of the cell area.
+proc write_metrics {name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set cell_area 0.0
+    set cells 0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+    }
+    set core [$block getCoreArea]
+    set metrics [open $::env(REPORTS_DIR)/$name.metrics w]
+    puts $metrics [format "cells %d" $cells]
+    puts $metrics [format "cell_area_um2 %.1f" $cell_area]
+    puts $metrics [format "macro_area_um2 %.1f" $macro_area]
+    puts $metrics [format "core_area_um2 %.1f" [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]]
+    puts $metrics [format "row_area_um2 %.1f" $row_area]
+    puts $metrics [format "utilization %.4f" [expr {$cell_area / $row_area}]]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        puts $metrics [format "setup_wns_%s %.3f" $corner [sta::worst_slack -corner $corner -max]]
+        puts $metrics [format "setup_tns_%s %.3f" $corner [sta::total_negative_slack -corner $corner -max]]
+        puts $metrics [format "hold_wns_%s %.3f" $corner [sta::worst_slack -corner $corner -min]]
+        puts $metrics [format "hold_tns_%s %.3f" $corner [sta::total_negative_slack -corner $corner -min]]
+    }
+    close $metrics
+}
+
+# Channels between macros of the column, as boxes in database units
+proc macro_channels {block} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set macros [lsort -integer -index 1 $macros]
+    set channels {}
+    foreach below [lrange $macros 0 end-1] above [lrange $macros 1 end] {
+        if {[lindex $above 1] - [lindex $below 3] > 20 * [$block getDefUnits]} {
+            lappend channels [list [lindex $below 0] [lindex $below 3] [lindex $below 2] [lindex $above 1]]
+        }
+    }
+    return $channels
 }

@@ -30,6 +30,8 @@ proc next_row {y} {
     expr {$core_y + ceil(($y - $core_y) / $row_height - 1e-6) * $row_height}
 }
 
+set routing_gaps {}
+
 # Walk up the column. A channel holds CHANNEL_ROWS whole rows between the
 # pin halos of the macros on either side of it.
 set y $core_y
@@ -37,7 +39,10 @@ set placed {}
 foreach {item orientation} $env(MACRO_COLUMN) {
     switch $item {
         channel {
-            set y [expr {[next_row [expr {$y + $env(MACRO_PIN_HALO)}]] + $env(CHANNEL_ROWS) * $row_height + $env(MACRO_PIN_HALO)}]
+            set first_row [next_row [expr {$y + $env(MACRO_PIN_HALO)}]]
+            set routing_y [expr {$first_row + $env(CHANNEL_ROWS) / 2 * $row_height}]
+            lappend routing_gaps [list $routing_y [expr {$routing_y + $env(CHANNEL_ROUTING_ROWS) * $row_height}]]
+            set y [expr {$first_row + ($env(CHANNEL_ROWS) + $env(CHANNEL_ROUTING_ROWS)) * $row_height + $env(MACRO_PIN_HALO)}]
         }
         gap {
             set y [expr {$y + $env(MACRO_GAP)}]
@@ -58,5 +63,31 @@ foreach inst $macros { $inst setPlacementStatus FIRM }
 
 # No rows under the macros and their halos; the pin halo keeps cells off the pin edge
 cut_rows -halo_width_x $env(MACRO_SIDE_HALO) -halo_width_y $env(MACRO_PIN_HALO)
+
+# The middle rows of each channel hold no cells: their rows start east of the
+# macro's side halo. Every wire between the macros and the logic leaves by the
+# channel's east mouth on Metal3 and Metal5, and with rows all across the
+# channel the cells' own wires filled the mouth.
+set macro_east [expr {$core_x + [[[$block findInst [lindex $placed 0]] getMaster] getWidth] / double($dbu)}]
+set row_start [expr {round(($macro_east + $env(MACRO_SIDE_HALO)) * $dbu)}]
+foreach gap $routing_gaps {
+    lassign $gap y0 y1
+    set trimmed 0
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        if {$y < round($y0 * $dbu) || $y >= round($y1 * $dbu) || $x >= $row_start} continue
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set skip [expr {int(ceil(double($row_start - $x) / $step))}]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set count [expr {[$row getSiteCount] - $skip}]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site [expr {$x + $skip * $step}] $y $orient HORIZONTAL $count $step
+        incr trimmed
+    }
+    puts [format "macros: %d routing rows from y = %.2f to %.2f um start at x = %.2f um" \
+        $trimmed $y0 $y1 [expr {$row_start / double($dbu)}]]
+}
 
 save_checkpoint 2_2_macros

@@ -1,0 +1,42 @@
+# Clock tree, then setup and hold repair on the propagated clocks
+
+source [file join [file dirname [info script]] load.tcl]
+load_checkpoint $env(RESULTS_DIR)/3_3_detail_place.odb {slow typ fast}
+
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# The kit's fanout limit of 8 holds on clock nets too, so the leaf clusters
+# stay at 8 sinks. Without a skew bound the builder spends skew on timing and
+# moves the port registers away from the mean arrival.
+clock_tree_synthesis -sink_clustering_size $env(CTS_CLUSTER_SIZE) -max_skew $env(CTS_MAX_SKEW) \
+    -apply_ndr $env(CTS_NDR)
+report_cts -out_file $env(REPORTS_DIR)/4_1_cts_tree.txt
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+
+repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_1_cts
+write_metrics 4_1_cts
+
+# Worst read of each macro, with the clock arrivals at the macro and at the register
+foreach macro [get_cells -hierarchical -filter "ref_name == $env(MACRO_NAME)"] {
+    report_checks -path_delay max -corner slow -from $macro -format full_clock_expanded -digits 3 \
+        >> $env(REPORTS_DIR)/4_1_cts.rpt
+}
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 >> $env(REPORTS_DIR)/4_1_cts.rpt
+save_checkpoint 4_1_cts 1
