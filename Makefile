@@ -8,7 +8,7 @@ PART := $(BUILD)/xtc_part
 include tools/tools.mk
 include flow/config.mk
 
-.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part picture-part FORCE
+.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part picture-part FORCE
 
 all: lib
 
@@ -86,6 +86,22 @@ cts-part: $(PART)/4_1_cts.odb
 grt-part: $(PART)/5_1_grt.odb
 route-part: $(PART)/5_2_drt.odb
 final-part: $(PART)/final.gds
+
+# Floorplan, scan and routing targets on the final layout, or the placed one before routing exists
+PART_CHECKED ?= $(if $(wildcard $(PART)/final.odb),final,3_3_detail_place)
+PART_CHECKED_METRICS = $(PART)/reports/$(if $(filter final,$(PART_CHECKED)),6_final,$(PART_CHECKED)).metrics
+
+check-layout-part: export DESIGN_NAME := xtc_part
+check-layout-part: export SDC_FILE := $(PART_SDC)
+check-layout-part: export RESULTS_DIR := $(PART)
+check-layout-part: export REPORTS_DIR := $(PART)/reports
+check-layout-part: export CHECK_ODB = $(PART)/$(PART_CHECKED).odb
+check-layout-part: export CHECK_METRICS = $(PART_CHECKED_METRICS)
+
+check-layout-part:
+	mkdir -p $(PART)/logs
+	$(call PNR,scripts/check_layout.tcl,$(PART)/logs/check_layout.log) > /dev/null 2>&1; status=$$?; \
+		grep "check_layout:" $(PART)/logs/check_layout.log || tail -20 $(PART)/logs/check_layout.log; exit $$status
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 PART_PICTURE ?= runs/xtc_part_placed.png
