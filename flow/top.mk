@@ -5,7 +5,7 @@ VIEWS := $(PART)/views
 
 include flow/top_config.mk
 
-.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top picture-top tm2-spacing-top ir-top
+.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top check-layout-top picture-top tm2-spacing-top ir-top
 
 # Partition views, one session a corner. The clock port's driving cell would
 # count into every arc of a timing model, so the views read the partition's
@@ -140,6 +140,18 @@ ir-top: $(TOP)/reports/ir_drop.txt
 $(TOP)/reports/ir_drop.txt: $(TOP)/3_3_detail_place.odb flow/top_ir.tcl
 	$(call PNR,flow/top_ir.tcl,$(TOP)/logs/ir_drop.log) > /dev/null 2>&1 || (tail -20 $(TOP)/logs/ir_drop.log; exit 1)
 	grep -E 'Supply voltage|Worstcase IR drop|Percentage drop|^Total ' $(TOP)/logs/ir_drop.log > $@
+
+# Floorplan, scan and timing targets, on the final layout once it exists
+CHECK_LAYOUT_ODB ?= $(if $(wildcard $(TOP)/final.odb),$(TOP)/final.odb,$(TOP)/3_3_detail_place.odb)
+
+check-layout-top: $(TOP)/reports/check_layout_func.txt $(TOP)/reports/check_layout_shift.txt
+
+$(TOP)/reports/check_layout_%.txt: FORCE
+	@mkdir -p $(@D) $(TOP)/logs
+	@CHECK_MODE=$* CHECK_ODB=$(CHECK_LAYOUT_ODB) CHECK_SPEF=$(TOP)/final.spef \
+		$(call PNR,scripts/top_check_layout.tcl,$(TOP)/logs/check_layout_$*.log) > /dev/null 2>&1; \
+		status=$$?; grep -h '^check-layout-top:' $(TOP)/logs/check_layout_$*.log | tee $@; \
+		grep -h '^Error' $(TOP)/logs/check_layout_$*.log; exit $$status
 
 # Picture of the placed top
 TOP_PICTURE ?= runs/xtc_top_placed.png
