@@ -14,3 +14,7 @@ SIMULATE_VERILATE = poppy verilate
 
 # Equivalence: $(call EQUIVALENCE,job.yaml)
 EQUIVALENCE = eqcheck --config $(1)
+
+# Netlist simulation in two states, built into a binary: $(call SIMULATE_NETLIST,dir,top,sources and options)
+SIMULATE_NETLIST = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+	--output-split 20000 --output-split-cfuncs 2000 --top-module $(2) -Mdir $(1) $(3)
