@@ -8,7 +8,7 @@ PART := $(BUILD)/xtc_part
 include tools/tools.mk
 include flow/config.mk
 
-.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part picture-part FORCE
+.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part scan-sim-part picture-part FORCE
 
 all: lib
 
@@ -102,6 +102,25 @@ check-layout-part:
 	mkdir -p $(PART)/logs
 	$(call PNR,scripts/check_layout.tcl,$(PART)/logs/check_layout.log) > /dev/null 2>&1; status=$$?; \
 		grep "check_layout:" $(PART)/logs/check_layout.log || tail -20 $(PART)/logs/check_layout.log; exit $$status
+
+# Scan shift through every chain of the final netlist, with cell models from
+# Liberty and the clock gate's own model. This and the equivalence check take
+# the netlist as it stands, and build nothing.
+SCAN_SIM := $(PART)/scan_sim
+
+scan-sim-part:
+	test -f $(PART)/final.v
+	rm -rf $(SCAN_SIM) && mkdir -p $(SCAN_SIM)
+	yosys -q -p "read_liberty -ignore_miss_func $(word 1,$(LIB_TYP)); write_verilog -noattr $(SCAN_SIM)/cells.v" \
+		> $(SCAN_SIM)/cells.log 2>&1
+	yosys -q -p "read_liberty -lib $(word 2,$(LIB_TYP)); write_verilog -blackboxes $(SCAN_SIM)/macro.v" \
+		>> $(SCAN_SIM)/cells.log 2>&1
+	$(call SIMULATE_NETLIST,$(SCAN_SIM)/obj,scan_sim_tb,+define+SCAN_CHAINS=$(SCAN_CHAINS) +define+SCAN_TOP=xtc_part \
+		scripts/scan_sim_gate.v $(SCAN_SIM)/cells.v $(SCAN_SIM)/macro.v $(PART)/final.v scripts/scan_sim_tb.sv) \
+		> $(SCAN_SIM)/build.log 2>&1 || (tail -20 $(SCAN_SIM)/build.log; exit 1)
+	scripts/scan_lengths.sh $(PART)/reports/scan_chains.txt $(PART)/final.v $(SCAN_CHAINS) > $(SCAN_SIM)/lengths.txt
+	$(SCAN_SIM)/obj/Vscan_sim_tb $$(cat $(SCAN_SIM)/lengths.txt) > $(SCAN_SIM)/run.log 2>&1; status=$$?; \
+		grep "scan_sim:" $(SCAN_SIM)/run.log; exit $$status
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 PART_PICTURE ?= runs/xtc_part_placed.png
