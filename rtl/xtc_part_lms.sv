@@ -93,7 +93,6 @@ module xtc_part_lms (
   end
 
   assign busy = (state != IDLE);
-  assign rows_open = (read_pointer[0] != write_pointer[0]) || (read_pointer[1] != write_pointer[1]);
   assign rows_done = (write_pointer[0] == 3'd4) && (write_pointer[1] == 3'd4);
   assign group_blocked = (window_open && window_group == serve_group) ||
                          (announce_vectored && announce_group == serve_group);
@@ -184,6 +183,12 @@ module xtc_part_lms (
       product_row <= issue_victim[2:1];
     end
   end
+
+  // A dropped row can rewind its bank's read pointer while an older read of
+  // the same row is still in flight, so reads in the pipe and a row waiting in
+  // the write-data register count as open too.
+  assign rows_open = (read_pointer[0] != write_pointer[0]) || (read_pointer[1] != write_pointer[1]) ||
+                     issue_valid || second_pass || product_valid || data_full;
 
   // Sample register, filled from the capture memory three rows at a time
 
