@@ -59,3 +59,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis; the RTL only declares the ports"
+
+# A register-bus word carries at most the two 9-bit fields of a coefficient
+# (bits 24:16 and 8:0); the partition's own registers are narrower still
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 15:9 and 31:25 of a written word are sign extension or unused in every partition register"
