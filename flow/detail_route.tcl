@@ -17,12 +17,14 @@ detailed_route -output_drc $env(REPORTS_DIR)/5_2_drt_violations.rpt -bottom_rout
 # One round of repair on the extracted wires: a long net read up to 0.75 ns
 # later, and slower in slew, than its global route had foretold. The fill
 # makes way for the new cells, and the router goes on from the wires it keeps.
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $env(RCX_RULES)
+write_spef $env(RESULTS_DIR)/5_2_drt_first.spef
+read_corner_parasitics $env(RESULTS_DIR)/5_2_drt_first.spef
 puts "detail_route: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns before repair"
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -40,7 +42,9 @@ save_checkpoint 5_2_drt 1
 
 check_antennas -report_file $env(REPORTS_DIR)/5_2_drt_antenna.rpt
 report_wire_length -detailed_route -summary
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $env(RCX_RULES)
+write_spef $env(RESULTS_DIR)/5_2_drt.spef
+read_corner_parasitics $env(RESULTS_DIR)/5_2_drt.spef
 report_stage 5_2_drt
 write_metrics 5_2_drt
 set metrics [open $env(REPORTS_DIR)/5_2_drt.metrics a]

@@ -10,7 +10,7 @@ write_verilog $name.v
 
 extract_parasitics -ext_model_file $env(RCX_RULES)
 write_spef $name.spef
-read_spef $name.spef
+read_corner_parasitics $name.spef
 
 report_stage 6_final
 write_metrics 6_final

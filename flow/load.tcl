@@ -157,3 +157,39 @@ proc macro_channels {block} {
     }
     return $channels
 }
+
+# Parasitics of the routed layout at each corner: sign-off takes the nominal
+# extraction's capacitance times 1.12 at the slow corner and 0.88 at the fast
+# one, and the flow times what sign-off will time. Resistance stays nominal.
+proc read_corner_parasitics {spef} {
+    foreach {corner factor} $::env(RC_CORNER_SCALE) {
+        if {$factor == 1.0} {
+            read_spef -corner $corner $spef
+            continue
+        }
+        set scaled [file rootname $spef]_$corner.spef
+        scale_spef_capacitance $spef $scaled $factor
+        read_spef -corner $corner $scaled
+    }
+}
+
+proc scale_spef_capacitance {from to factor} {
+    set in [open $from]
+    set out [open $to w]
+    set in_cap 0
+    while {[gets $in line] >= 0} {
+        if {[string match "\*D_NET *" $line]} {
+            lassign $line keyword net total
+            set line "$keyword $net [expr {$total * $factor}]"
+        } elseif {$line eq "*CAP"} {
+            set in_cap 1
+        } elseif {[string index $line 0] eq "*"} {
+            set in_cap 0
+        } elseif {$in_cap && $line ne ""} {
+            set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $factor}]"
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
