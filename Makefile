@@ -8,7 +8,7 @@ PART := $(BUILD)/xtc_part
 include tools/tools.mk
 include flow/config.mk
 
-.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part scan-sim-part picture-part FORCE
+.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part scan-sim-part eqcheck-part picture-part FORCE
 
 all: lib
 
@@ -121,6 +121,11 @@ scan-sim-part:
 	scripts/scan_lengths.sh $(PART)/reports/scan_chains.txt $(PART)/final.v $(SCAN_CHAINS) > $(SCAN_SIM)/lengths.txt
 	$(SCAN_SIM)/obj/Vscan_sim_tb $$(cat $(SCAN_SIM)/lengths.txt) > $(SCAN_SIM)/run.log 2>&1; status=$$?; \
 		grep "scan_sim:" $(SCAN_SIM)/run.log; exit $$status
+
+# Equivalence of the final netlist and the RTL, with the scan enable held low
+eqcheck-part:
+	$(call EQUIVALENCE_LEVEL,$(PART)/eqcheck,xtc_part,$(PART)/final.v,$(PART_FILELIST),$(PART)/reports/synth/stages,\
+		$(LIB_SLOW),clk,$(SCAN_ENABLE),$(SCAN_OUT))
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 PART_PICTURE ?= runs/xtc_part_placed.png
