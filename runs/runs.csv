@@ -5,3 +5,4 @@ part-place-2,2026-12-24,xtc_part,detailed placement,0.178,0.000,0.093,0.0996,-,5
 top-synth-1,2026-12-24,xtc_top,synthesis,0.02,-,-,-,-,452206.7,15391,-,4af4b15
 top-place-1,2026-12-24,xtc_top,detailed placement,-0.614,-1.380,0.107,0.0955,-,602741.9,20626,55.3,a2396d9+
 top-place-2,2026-12-24,xtc_top,detailed placement,-0.611,-1.526,0.105,0.0992,-,602807.2,20741,58.7,a2396d9+
+part-route-1,2026-12-24,xtc_part,final (routed),-0.047,-0.058,0.14,0.0999,0,493642.0,36333,64.4,426069f

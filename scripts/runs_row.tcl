@@ -1,14 +1,15 @@
 #!/usr/bin/env tclsh
-# Appends one row to runs/runs.csv from a level's placement metrics
-# usage: runs_row.tcl RUN LEVEL STAGE BUILD_DIR
+# Appends one row to runs/runs.csv from a level's metrics, those of detailed placement by default
+# usage: runs_row.tcl RUN LEVEL STAGE BUILD_DIR [METRICS]
 
-lassign $argv run level stage folder
-if {[llength $argv] != 4} {
-    puts stderr "usage: runs_row.tcl RUN LEVEL STAGE BUILD_DIR"
+lassign $argv run level stage folder metrics_name
+if {[llength $argv] ni {4 5}} {
+    puts stderr "usage: runs_row.tcl RUN LEVEL STAGE BUILD_DIR \[METRICS\]"
     exit 2
 }
+if {$metrics_name eq ""} { set metrics_name 3_3_detail_place }
 
-set metrics_path [file join $folder reports 3_3_detail_place.metrics]
+set metrics_path [file join $folder reports $metrics_name.metrics]
 if {![file exists $metrics_path]} {
     puts stderr "runs_row: no $metrics_path"
     exit 1
@@ -37,7 +38,8 @@ if {[string trim [exec git status --porcelain --untracked-files=no -- Makefile f
 set row [list $run [clock format [clock seconds] -format %Y-%m-%d] $level $stage \
     [dict get $metrics setup_wns_slow] [dict get $metrics setup_tns_slow] \
     [expr {min([dict get $metrics hold_wns_slow], [dict get $metrics hold_wns_fast])}] \
-    $overflow - [dict get $metrics cell_area_um2] [dict get $metrics cells] \
+    $overflow [expr {[dict exists $metrics router_violations] ? [dict get $metrics router_violations] : "-"}] \
+    [dict get $metrics cell_area_um2] [dict get $metrics cells] \
     [format %.1f [expr {100 * [dict get $metrics utilization]}]] $commit]
 
 set csv runs/runs.csv
