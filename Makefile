@@ -49,6 +49,11 @@ $(PART)/%: export REPORTS_DIR := $(PART)/reports
 $(PART)/%: export NETLIST := $(PART)/1_synth.v
 $(PART)/%: export SDC_FILE := $(PART_SDC)
 
+# The partition's own settings hold for its stages even where they are built
+# as prerequisites of the top, whose target-specific settings (routing up to
+# TopMetal2, the top's tracks and libraries) would otherwise reach them
+$(foreach variable,$(FLOW_VARIABLES),$(eval $(PART)/%: export $(variable) := $($(variable))))
+
 # stage name, script, previous stage, and the database it writes if not STAGE.odb
 define part_stage
 $(PART)/$(1).hash: $(PART)/$(3).hash FORCE
