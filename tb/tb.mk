@@ -17,16 +17,16 @@ TB_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 TB_FILES := tb/xtc_model_pkg.sv tb/xtc_tb.sv
 TB_SOURCES = +define+FUNCTIONAL -Itb $(RTL_FILES) $(TB_MODELS) $(TB_FILES)
 
-.PHONY: test test-lanes xcheck
+.PHONY: test test-lanes test-random xcheck
 
 # Every run of the bench; the last line of a passing run, before the
 # simulator's own closing lines, is BENCH PASS
 define run_bench
 	@passed=0; failed=0; \
 	for run in $(2); do \
-		log=$(1)/$$run.log; \
+		log=$(or $(4),$(1))/$$run.log; \
 		start=$$(date +%s.%N); \
-		$(call SIM_BINARY,$(1),xtc_tb) +test=$$run $(TB_PERIOD) > $$log 2>&1; \
+		$(call SIM_BINARY,$(1),xtc_tb) +test=$$run $(TB_PERIOD) $(3) > $$log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		verdict=$$(grep -v '^- \|^FIGURE ' $$log | tail -n 1); \
 		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
@@ -61,6 +61,26 @@ test-lanes: $(TB_BUILD)/lanes4/Vxtc_tb $(TB_BUILD)/lanes3/Vxtc_tb
 
 tb-lanes-run:
 	$(call run_bench,$(LANES_DIR),workload framing)
+
+# Every run from random start states and from all ones, as the netlist
+# runs of sign-off start
+TB_STARTS ?= 1 2 3 ones
+
+$(TB_BUILD)/random/Vxtc_tb: $(RTL_FILES) $(TB_FILES) tb/xtc_tb_tests.svh tb/cells/sg13g2_slgcp_1.v
+	@mkdir -p $(@D)
+	$(call SIM_BUILD_RANDOM,$(@D),xtc_tb,$(TB_SOURCES)) > $(@D)/build.log 2>&1 || (grep -A3 "%Error" $(@D)/build.log | head -40; exit 1)
+
+test-random: $(TB_BUILD)/random/Vxtc_tb
+	@status=0; \
+	for start in $(TB_STARTS); do \
+		echo "start $$start"; \
+		mkdir -p $(TB_BUILD)/random/$$start; \
+		$(MAKE) --no-print-directory tb-random-run START=$$start || status=1; \
+	done; \
+	exit $$status
+
+tb-random-run:
+	$(call run_bench,$(TB_BUILD)/random,$(TB_RUNS),$(call SIM_START,$(START)),$(TB_BUILD)/random/$(START))
 
 # Four-state run: no control output unknown once reset has acted
 xcheck:

@@ -784,8 +784,8 @@ module xtc_tb;
   // Run selection and the run watchdog
   initial begin
     int seed;
-    rst_n = 0;
-    axi_rst_n = 0;
+    rst_n = 1;
+    axi_rst_n = 1;
     tone_in_valid = 0;
     tone_in_sos = 0;
     tone_in_data = '0;
@@ -816,6 +816,13 @@ module xtc_tb;
     model = new();
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Both resets fall at 1 ns, before the first rising edge at 4 ns, so
+    // every flop leaves its random start state at once. Falling from a
+    // driven high also gives a real edge whatever the start value was.
+    #1;
+    rst_n = 0;
+    axi_rst_n = 0;
     run_test();
     finish_run();
   end

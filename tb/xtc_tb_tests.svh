@@ -535,11 +535,11 @@
     for (int p = 0; p < 4; p++) begin
       axi_read(part_address(p, ERR_OVERFLOW), overflow, resp, done);
       axi_read(part_address(p, ERR_STALE), stale, resp, done);
-      if (updated[p] + overflow + stale != beats[p])
-        fail($sformatf("partition %0d: %0d updated, %0d overflowed and %0d stale of %0d beats",
-                       p, updated[p], overflow, stale, beats[p]));
+      // Counters hold earlier parts of the run, so compare what the stream added
+      if (updated[p] + overflow - model.err_overflow[p] != beats[p] || stale != model.err_stale[p])
+        fail($sformatf("partition %0d: %0d updated, %0d overflowed and %0d stale of %0d fresh beats",
+                       p, updated[p], overflow - model.err_overflow[p], stale - model.err_stale[p], beats[p]));
       model.err_overflow[p] = overflow;
-      model.err_stale[p] = stale;
     end
 
     // The next sync symbol replaces the samples still waiting for a beat
