@@ -13,6 +13,67 @@ proc top_flow_constraints {} {
 proc load_top {odb} {
     load_checkpoint $odb {slow typ fast}
     top_flow_constraints
+    keep_port_buffers
+}
+
+# Every port that switches has a buffer of its own beside its pin. Repair
+# removes some of them, and the port buffers skip inputs under case
+# analysis, so the tree stage adds those that are missing and every stage
+# keeps them.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { return "" }
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} { return $inst }
+    return ""
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc keep_port_buffers {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set buffer [port_buffer $bterm]
+        if {$buffer ne ""} { set_dont_touch [get_cells [$buffer getName]] }
+    }
+}
+
+proc add_port_buffers {cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set clocks [lmap clock [all_clocks] { get_name $clock }]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clocks} continue
+        if {![llength [$net getITerms]] || [port_buffer $bterm] ne ""} continue
+        set name [$bterm getName]
+        set inst [odb::dbInst_create $block $master "port_buffer_$added"]
+        set port_net [odb::dbNet_create $block "port_net_$added"]
+        $bterm disconnect
+        $bterm connect $port_net
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$inst findITerm A] connect $port_net
+            [$inst findITerm X] connect $net
+        } else {
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $port_net
+        }
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        $inst setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setPlacementStatus PLACED
+        puts "port buffer: $name"
+        incr added
+    }
+    return $added
 }
 
 proc read_floorplan {} {

@@ -3,6 +3,12 @@
 source [file join [file dirname [info script]] top_common.tcl]
 load_top $env(RESULTS_DIR)/3_3_detail_place.odb
 set_top_routing
+
+set added [add_port_buffers $env(TOP_PORT_BUFFER_CELL)]
+keep_port_buffers
+connect_supplies
+detailed_placement
+puts "cts: $added port buffers added"
 estimate_parasitics -placement
 
 # The partitions' timing views carry their own insertion delay at the clock

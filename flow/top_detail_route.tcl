@@ -19,9 +19,7 @@ foreach key [dict keys $figures *_wns_*] {
 
 # Plain fill cells only: the kit's decap cells break Metal1 spacing
 filler_placement $env(TOP_FILL_CELLS)
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 check_placement -verbose
 
 detailed_route -output_drc $env(REPORTS_DIR)/5_2_drt.rpt -droute_end_iter 64 -verbose 1

@@ -44,9 +44,7 @@ foreach partition [$block getInsts] {
 }
 puts "global_route: $diodes diodes at the partitions' pins"
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 detailed_placement
 check_placement -verbose
 
@@ -129,7 +127,14 @@ repair_antennas $env(TOP_DIODE_CELL) -ratio_margin $env(TOP_ANTENNA_MARGIN)
 check_placement -verbose
 set antennas [check_antennas -report_file $env(REPORTS_DIR)/5_1_grt_antennas.rpt]
 
+# A last route with more passes where the repairs left overflow
 set overflow [overflow_count $congestion]
+for {set passes 200} {$overflow > 0 && $passes <= 800} {set passes [expr {2 * $passes}]} {
+    file delete -force $congestion
+    global_route -allow_congestion -congestion_iterations $passes -congestion_report_file $congestion
+    set overflow [overflow_count $congestion]
+    puts "global_route: $overflow congested gcell edges after a route of $passes passes"
+}
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 >> $env(REPORTS_DIR)/5_1_grt.rpt
