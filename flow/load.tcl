@@ -28,8 +28,37 @@ proc read_physical {} {
     foreach lef [env_or ADDITIONAL_LEFS ""] { read_lef $lef }
 }
 
+# The platform's via resistances are a tenth of the kit's, and sign-off
+# extracts with the kit's. Taking the platform's made long routed nets read up
+# to 0.13 ns faster in the flow than at sign-off, so the cut layers get the
+# values of the technology LEF back, for estimates and extraction alike.
 proc read_wire_rc {} {
     source $::env(SET_RC_TCL)
+    foreach {layer ohms} [cut_resistances $::env(TECH_LEF)] {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+}
+
+proc cut_resistances {lef} {
+    set stream [open $lef]
+    set layer ""
+    set cut 0
+    set found {}
+    while {[gets $stream line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER { set layer [lindex $words 1]; set cut 0 }
+            TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+            RESISTANCE {
+                if {$layer ne "" && $cut && [string is double -strict [lindex $words 1]]} {
+                    lappend found $layer [lindex $words 1]
+                }
+            }
+            END { if {[lindex $words 1] eq $layer} { set layer "" } }
+        }
+    }
+    close $stream
+    return $found
 }
 
 # The flow leaves scan_en free, so that shift paths get hold repair, and
@@ -43,8 +72,11 @@ proc read_constraints {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+    # A free port is held constant in every sign-off mode, so its setup paths
+    # are never timed there and only its hold paths are kept
     foreach port [env_or FLOW_FREE_PORTS ""] {
         unset_case_analysis [get_ports $port]
+        set_false_path -setup -from [get_ports $port]
     }
 }
 
@@ -178,15 +210,17 @@ proc scale_spef_capacitance {from to factor} {
     set out [open $to w]
     set in_cap 0
     while {[gets $in line] >= 0} {
-        if {[string match "\*D_NET *" $line]} {
-            lassign $line keyword net total
-            set line "$keyword $net [expr {$total * $factor}]"
+        # Only the number at the end of a line changes. Read as a Tcl list,
+        # a node with a bus index such as A_DOUT[0] came back in braces, and
+        # the timer then lost the macro's pin nodes.
+        if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)(.*)$} $line -> head total tail]} {
+            set line "$head[expr {$total * $factor}]$tail"
         } elseif {$line eq "*CAP"} {
             set in_cap 1
         } elseif {[string index $line 0] eq "*"} {
             set in_cap 0
-        } elseif {$in_cap && $line ne ""} {
-            set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $factor}]"
+        } elseif {$in_cap && [regexp {^(.*\s)(\S+)(\s*)$} $line -> head value tail]} {
+            set line "$head[expr {$value * $factor}]$tail"
         }
         puts $out $line
     }
