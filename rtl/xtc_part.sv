@@ -266,6 +266,9 @@ module xtc_part
   logic [2:0]   entry_valid;
   logic [6:0]   entry_group [3];
   logic [127:0] entry_data [3];
+  logic [5:0]   entry_written [3];
+  logic         set_aside;
+  logic [5:0]   rows_written;
   logic [1:0]   occupancy;
   logic         push;
   logic [6:0]   push_group;
@@ -293,11 +296,14 @@ module xtc_part
     .announce_group    (start_group),
     .release_entry     (release_entry),
     .release_index     (release_index),
+    .set_aside         (set_aside),
+    .rows_written      (rows_written),
     .offer_valid       (offer_valid),
     .offer_index       (offer_index),
     .entry_valid       (entry_valid),
     .entry_group       (entry_group),
     .entry_data        (entry_data),
+    .entry_written     (entry_written),
     .occupancy         (occupancy),
     .push              (push),
     .push_group        (push_group),
@@ -675,8 +681,11 @@ module xtc_part
     .offer_index       (offer_index),
     .entry_group       (entry_group),
     .entry_data        (entry_data),
+    .entry_written     (entry_written),
     .release_entry     (release_entry),
     .release_index     (release_index),
+    .set_aside         (set_aside),
+    .rows_written      (rows_written),
     .stop              (clear_busy),
     .flush             (flush),
     .register_pending  (request_pending && target_coef),

@@ -7,7 +7,11 @@
 // while its read is in flight, so rows are read at most every other cycle.
 // Both banks share one write-data register, and a row whose data finds it
 // taken, or that is not the next of its bank to be written, is dropped and read
-// again. Write-backs wait while the group has an open or announced window.
+// again. When the group's window opens or is announced mid-update, the
+// engine sets the group aside: it drops the rows in flight, leaves the rows
+// written so far with the queue entry and goes on with other entries. The
+// entry resumes at its first unwritten row, samples reloaded, once the window
+// has closed.
 module xtc_part_lms (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,8 +23,11 @@ module xtc_part_lms (
   input  logic [1:0]   offer_index,
   input  logic [6:0]   entry_group [3],
   input  logic [127:0] entry_data [3],
+  input  logic [5:0]   entry_written [3],
   output logic         release_entry,
   output logic [1:0]   release_index,
+  output logic         set_aside,
+  output logic [5:0]   rows_written,
 
   // clear engine and register bus
   input  logic         stop,
@@ -73,6 +80,7 @@ module xtc_part_lms (
   logic         data_bank;
   logic         group_blocked;
   logic         rows_done;
+  logic [5:0]   resume_rows;
 
   // The queue has three entries, so index 3 never occurs
   always_comb begin
@@ -97,6 +105,19 @@ module xtc_part_lms (
   assign group_blocked = (window_open && window_group == serve_group) ||
                          (announce_vectored && announce_group == serve_group);
 
+  // Set aside
+
+  assign set_aside = group_blocked && (state == LOAD || (state == ROWS && !rows_done));
+  assign rows_written = {write_pointer[1], write_pointer[0]};
+
+  always_comb begin
+    case (offer_index)
+      2'd1: resume_rows = entry_written[1];
+      2'd2: resume_rows = entry_written[2];
+      default: resume_rows = entry_written[0];
+    endcase
+  end
+
   // Capture reads
 
   assign capture_read = (state == LOAD) && (load_count != 2'd3) && !stop && capture_available;
@@ -113,7 +134,7 @@ module xtc_part_lms (
     for (int bank = 0; bank < 2; bank++) begin
       write_wish[bank] = (state == ROWS) && data_full && data_bank == 1'(bank) && !group_blocked &&
                          bank_available[bank];
-      read_wish[bank] = (state == ROWS) && !stop && !register_pending && !issue_valid &&
+      read_wish[bank] = (state == ROWS) && !stop && !register_pending && !issue_valid && !group_blocked &&
                         (read_pointer[bank] != 3'd4) &&
                         (read_pointer[bank] - write_pointer[bank] < 3'd2) &&
                         bank_available[bank] && !write_wish[bank];
@@ -177,8 +198,8 @@ module xtc_part_lms (
           unit_lower[unit] <= 4'(unit + 4) < {1'b0, issue_victim};
         end
       end
-      second_pass <= issue_valid && !flush;
-      product_valid <= second_pass && !flush;
+      second_pass <= issue_valid && !flush && !set_aside;
+      product_valid <= second_pass && !flush && !set_aside;
       product_bank <= issue_bank;
       product_row <= issue_victim[2:1];
     end
@@ -334,7 +355,8 @@ module xtc_part_lms (
     end
   end
 
-  assign accept = product_valid && !data_full && {1'b0, product_row} == write_pointer[product_bank];
+  assign accept = product_valid && (state == ROWS) && !set_aside && !data_full &&
+                  {1'b0, product_row} == write_pointer[product_bank];
   assign drop = {product_valid && !accept && product_bank, product_valid && !accept && !product_bank};
   assign update_load = accept;
 
@@ -377,10 +399,6 @@ module xtc_part_lms (
           // The last capture row reaches the sample register before the first pass
           if (load_count == 2'd3 && load_pipe[1] && !load_pipe[0]) begin
             state <= ROWS;
-            for (int bank = 0; bank < 2; bank++) begin
-              read_pointer[bank] <= '0;
-              write_pointer[bank] <= '0;
-            end
           end
         end
         ROWS: begin
@@ -410,6 +428,23 @@ module xtc_part_lms (
       if (accept) begin
         data_full <= 1'b1;
         data_bank <= product_bank;
+      end
+
+      // A resumed entry starts at its first unwritten row
+      if (state == IDLE) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          read_pointer[bank] <= resume_rows[3*bank +: 3];
+          write_pointer[bank] <= resume_rows[3*bank +: 3];
+        end
+      end
+
+      // Rows read but not written back are dropped
+      if (set_aside) begin
+        state <= IDLE;
+        data_full <= 1'b0;
+        for (int bank = 0; bank < 2; bank++) begin
+          read_pointer[bank] <= write_pointer[bank];
+        end
       end
     end
   end

@@ -4,6 +4,7 @@
 // free; accepting it clears the fresh bit. Entries stay valid until the update
 // engine releases them, and the engine is offered the oldest entry whose group
 // has no open or announced window, so a blocked group never holds up the rest.
+// An entry that the engine sets aside keeps the rows it has written.
 module xtc_part_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,12 +35,15 @@ module xtc_part_queue (
   // update engine
   input  logic         release_entry,
   input  logic [1:0]   release_index,
+  input  logic         set_aside,
+  input  logic [5:0]   rows_written,
   output logic         offer_valid,
   output logic [1:0]   offer_index,
 
   output logic [2:0]   entry_valid,
   output logic [6:0]   entry_group [3],
   output logic [127:0] entry_data [3],
+  output logic [5:0]   entry_written [3],
   output logic [1:0]   occupancy,
   output logic         push,
   output logic [6:0]   push_group,
@@ -144,6 +148,24 @@ module xtc_part_queue (
         for (int entry = 0; entry < 3; entry++) begin
           older[entry][push_index] <= (2'(entry) != push_index);
           older[push_index][entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Rows written before the entry was set aside, per bank
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 3; entry++) begin
+        entry_written[entry] <= '0;
+      end
+    end else begin
+      for (int entry = 0; entry < 3; entry++) begin
+        if (push && push_index == 2'(entry)) begin
+          entry_written[entry] <= '0;
+        end else if (set_aside && release_index == 2'(entry)) begin
+          entry_written[entry] <= rows_written;
         end
       end
     end
