@@ -5,7 +5,7 @@ VIEWS := $(PART)/views
 
 include flow/top_config.mk
 
-.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top check-layout-top picture-top tm2-spacing-top ir-top
+.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top check-layout-top flat-timing scan-sim-top picture-top tm2-spacing-top ir-top
 
 # Partition views, one session a corner. The clock port's driving cell would
 # count into every arc of a timing model, so the views read the partition's
@@ -141,6 +141,27 @@ $(TOP)/reports/ir_drop.txt: $(TOP)/3_3_detail_place.odb flow/top_ir.tcl
 	$(call PNR,flow/top_ir.tcl,$(TOP)/logs/ir_drop.log) > /dev/null 2>&1 || (tail -20 $(TOP)/logs/ir_drop.log; exit 1)
 	grep -E 'Supply voltage|Worstcase IR drop|Percentage drop|^Total ' $(TOP)/logs/ir_drop.log > $@
 
+# GDS of the top, with the kit's cells and the partition's own GDS. The
+# partition's GDS is read as it stands and never built from here: as a
+# prerequisite it would be built with the top's settings.
+TOP_GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(VIEWS)/xtc_part.lef
+TOP_GDS_LIBRARIES := $(LIB)/sg13g2_stdcell.gds $(LIB)/$(MACRO_NAME).gds
+
+gds-top: $(TOP)/final.gds
+
+$(TOP)/gds.hash: FORCE
+	@test -f $(PART)/final.gds || (echo "gds-top: no $(PART)/final.gds, run make final-part"; exit 1)
+	@scripts/stamp.sh $@ $(PART)/final.gds $(VIEWS)/xtc_part.lef $(TOP_GDS_LIBRARIES)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/gds.hash scripts/top_gds.py
+	klayout -zz -r scripts/top_gds.py -rd layout_def=$(TOP)/final.def -rd lef_files="$(TOP_GDS_LEFS)" \
+		-rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd library_gds="$(TOP_GDS_LIBRARIES)" \
+		-rd block_gds="xtc_part=$(PART)/final.gds" -rd out_gds=$(TOP)/final.new.gds > $(TOP)/logs/gds.log 2>&1 \
+		|| (tail -20 $(TOP)/logs/gds.log; exit 1)
+	grep '^top_gds:' $(TOP)/logs/gds.log
+	! grep -m 5 -E 'Invalid via name|Macro not found|not found in LEF' $(TOP)/logs/gds.log
+	mv $(TOP)/final.new.gds $@
+
 # Floorplan, scan and timing targets, on the final layout once it exists
 CHECK_LAYOUT_ODB ?= $(if $(wildcard $(TOP)/final.odb),$(TOP)/final.odb,$(TOP)/3_3_detail_place.odb)
 
@@ -152,6 +173,55 @@ $(TOP)/reports/check_layout_%.txt: FORCE
 		$(call PNR,scripts/top_check_layout.tcl,$(TOP)/logs/check_layout_$*.log) > /dev/null 2>&1; \
 		status=$$?; grep -h '^check-layout-top:' $(TOP)/logs/check_layout_$*.log | tee $@; \
 		grep -h '^Error' $(TOP)/logs/check_layout_$*.log; exit $$status
+
+# Flat timing of the whole block in each mode at the slow and fast corners.
+# Each level's netlist and parasitics come from its sign-off run where that
+# run judged the present layout, and from the flow's extraction otherwise.
+FLAT := $(TOP)/flat
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+flat_signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
+	@cat $^
+	@! grep -h ' WNS *-' $^ || (echo "flat-timing: negative slack"; exit 1)
+
+$(FLAT)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+		FLAT_SIGNOFF_CORNER=$(call flat_signoff_corner,$(word 2,$(subst _, ,$*))) \
+		FLAT_LIBS="$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(LIB_SLOW),$(LIB_FAST))" \
+		FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
+		FLAT_TOP_DIR=$(TOP) FLAT_TOP_SIGNOFF=$(BUILD)/signoff/xtc_top \
+		FLAT_PART_DIR=$(PART) FLAT_PART_SIGNOFF=$(BUILD)/signoff/xtc_part \
+		$(call PNR,flow/top_flat_timing.tcl,$(FLAT)/$*.log) > /dev/null 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
+	@grep -h '^flat_timing: .* from ' $(FLAT)/$*.log
+	@test -s $@
+
+# Scan shift through the top's own chains of the final netlist. The
+# partitions are empty boxes here, so only chains 16 to 20 are shifted. The
+# flops' outputs get a delay of 1 ps: with none, a flop behind a deeper
+# branch of the tree samples its neighbour's new value in the same edge.
+TOP_SCAN_SIM := $(TOP)/scan_sim
+TOP_SCAN_FIRST := 16
+TOP_SCAN_LAST := 20
+
+scan-sim-top:
+	test -f $(TOP)/final.v
+	rm -rf $(TOP_SCAN_SIM) && mkdir -p $(TOP_SCAN_SIM)
+	yosys -q -p "read_liberty -ignore_miss_func $(word 1,$(LIB_TYP)); write_verilog -noattr $(TOP_SCAN_SIM)/cells.v" \
+		> $(TOP_SCAN_SIM)/cells.log 2>&1
+	sed -i 's/^  assign Q = IQ;/  assign #1 Q = IQ;/' $(TOP_SCAN_SIM)/cells.v
+	yosys -q -p "read_liberty -lib $(VIEWS)/xtc_part_typ.lib; write_verilog -blackboxes $(TOP_SCAN_SIM)/partition.v" \
+		>> $(TOP_SCAN_SIM)/cells.log 2>&1
+	$(call SIMULATE_NETLIST,$(TOP_SCAN_SIM)/obj,top_scan_sim_tb,+define+SCAN_FIRST=$(TOP_SCAN_FIRST) \
+		+define+SCAN_LAST=$(TOP_SCAN_LAST) scripts/scan_sim_gate.v $(TOP_SCAN_SIM)/cells.v $(TOP_SCAN_SIM)/partition.v \
+		$(TOP)/final.v scripts/top_scan_sim_tb.sv) > $(TOP_SCAN_SIM)/build.log 2>&1 || (tail -20 $(TOP_SCAN_SIM)/build.log; exit 1)
+	sed -n 's/^chain \([0-9]*\): [a-z_]*, \([0-9]*\) flops.*/+chain\1=\2/p' $(TOP)/reports/scan_chains.txt \
+		| tr '\n' ' ' > $(TOP_SCAN_SIM)/lengths.txt
+	test $$(wc -w < $(TOP_SCAN_SIM)/lengths.txt) -eq $$(($(TOP_SCAN_LAST) - $(TOP_SCAN_FIRST) + 1))
+	$(TOP_SCAN_SIM)/obj/Vtop_scan_sim_tb $$(cat $(TOP_SCAN_SIM)/lengths.txt) > $(TOP_SCAN_SIM)/run.log 2>&1; status=$$?; \
+		grep "scan_sim:" $(TOP_SCAN_SIM)/run.log; exit $$status
 
 # Picture of the placed top
 TOP_PICTURE ?= runs/xtc_top_placed.png
