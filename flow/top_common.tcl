@@ -54,16 +54,21 @@ proc add_port_buffers {cell} {
         if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clocks} continue
         if {![llength [$net getITerms]] || [port_buffer $bterm] ne ""} continue
         set name [$bterm getName]
+        # The port keeps its own net and the cells move to the new one. A
+        # netlist names a port's net after the port, so a port moved onto a
+        # new net would leave the buffer's input open in the written Verilog.
         set inst [odb::dbInst_create $block $master "port_buffer_$added"]
-        set port_net [odb::dbNet_create $block "port_net_$added"]
-        $bterm disconnect
-        $bterm connect $port_net
+        set inner_net [odb::dbNet_create $block "port_net_$added"]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner_net
+        }
         if {[$bterm getIoType] eq "INPUT"} {
-            [$inst findITerm A] connect $port_net
-            [$inst findITerm X] connect $net
-        } else {
             [$inst findITerm A] connect $net
-            [$inst findITerm X] connect $port_net
+            [$inst findITerm X] connect $inner_net
+        } else {
+            [$inst findITerm A] connect $inner_net
+            [$inst findITerm X] connect $net
         }
         set box [$bterm getBBox]
         set core [$block getCoreArea]
