@@ -28,9 +28,10 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 
+# Nominal extraction, and its slow and fast copies as sign-off scales them
 extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
 write_spef $env(RESULTS_DIR)/final.spef
-read_spef $env(RESULTS_DIR)/final.spef
+read_corner_parasitics $env(RESULTS_DIR)/final.spef
 
 report_stage 6_final
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 >> $env(REPORTS_DIR)/6_final.rpt
