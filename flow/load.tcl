@@ -72,6 +72,10 @@ proc read_constraints {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+    # The kit allows 2.5 ns of slew at the slow corner, and a repaired xor2_1
+    # that drove 0.18 pF at 2.25 ns cost 1.8 ns on the multiplier paths. The
+    # flow's repair holds every net to a tighter limit of its own.
+    set_max_transition [env_or FLOW_MAX_SLEW 2.5] [current_design]
     # A free port is held constant in every sign-off mode, so its setup paths
     # are never timed there and only its hold paths are kept
     foreach port [env_or FLOW_FREE_PORTS ""] {
