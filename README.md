@@ -16,18 +16,18 @@ below.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 125 MHz, slow corner, 5% OCV | partition placed WNS +0.178 ns; top placed WNS -0.611 ns | part-place-2, top-place-2 | open (top) |
-| tone latency | 40 cycles on every tone | not yet measured by the bench | | open |
-| symbol rate | 2,048 tones within 4,096 cycles | not yet measured by the bench | | open |
-| die area | at most 7.0 mm2 | 7.949 mm2 (placed top) | top-place-2 | open |
-| partition utilization | 64% | 62.0% at placement | part-place-2 | open until routed |
-| aspect ratio | 1.0 to 1.3 | 1.027 | top-place-2 | met at placement |
+| core clock | 125 MHz, slow corner, 5% OCV | partition routed: sign-off setup -0.158 ns (capture macro read); top routed: flow setup +0.713 ns, fast hold -0.004 ns | part-route-1, top final of 10:54 | open |
+| tone latency | 40 cycles on every tone | 40 on every tone, every run | sign-off bench, 20b9192 | met |
+| symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles | sign-off bench, 20b9192 | met |
+| die area | at most 7.0 mm2 | 7.781 mm2 (routed top) | top final of 10:54 | open |
+| partition utilization | 64% | 64.4% routed | part-route-1 | met |
+| aspect ratio | 1.0 to 1.3 | 1.241 | top final of 10:54 | met |
 | plain channels | at most 40 um | 39.84 um | top-place-2 | met at placement |
-| static IR drop | 2.0% partition, 1.0% top | not yet measured | | open |
-| sign-off | SIGNOFF PASS at both levels | not run whole yet | | open |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.067% (sign-off); top not measured by sign-off | partition whole run of 08:28 | open (top) |
+| sign-off | SIGNOFF PASS at both levels | partition FAIL (slack, gatesim, record; DRC, LVS, equivalence, IR passed); top not completed | partition whole run of 08:28 | open |
 
-Figures come from the runs named in `runs/runs.csv`, at commit 21f2b79 and
-later commits recorded there.
+Figures come from the runs named in `runs/runs.csv` and the sign-off reports
+under build/signoff, at commits up to 6b494d4.
 
 ## What is closed and what is open
 
@@ -36,8 +36,12 @@ Closed: the specification (`doc/specification.rst`), the interface
 RTL of both levels, the library set without the withdrawn 1024x64 macro, the
 constraints of both modes at both levels, and placement of both levels.
 
-Open: the bench and its figures, the clock trees, routing, GDS, the sign-off
-runs, and the die area (see `runs/floorplan_top.rst`).
+Open: setup at the slow corner on the partition's capture-macro read, the
+top's fast-corner hold (-0.004 ns) and four router markers, gate-level runs,
+coverage and mutants not yet run on the final RTL, LANES 3 overflowing its
+error queue at the rated spacing (make test-lanes), the die area (see
+`runs/floorplan_top.rst` and signoff/pending), and whole sign-off runs of both
+levels on the final layouts.
 
 ## Building
 
