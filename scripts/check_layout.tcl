@@ -329,9 +329,11 @@ if {[file exists signoff/pending]} {
     }
     close $channel
 }
+# Sign-off names a corner by its library (slow_1p08V_125C) where the flow
+# says slow, so a key that ends in a flow corner also covers those rows
 proc pending_covers {pending key} {
     foreach row $pending {
-        if {[string match $row $key] || [string match "$row:*" $key]} { return 1 }
+        if {[string match $row $key] || [string match "$row:*" $key] || [string match "${key}_*" $row]} { return 1 }
     }
     return 0
 }
