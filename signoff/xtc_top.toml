@@ -122,3 +122,9 @@ output_ns = [0.0, 20.0]
 name = "test_mode"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
+
+# Address bits 1:0 select a byte in a 32-bit word; every register is a word
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a whole 32-bit word, so the byte offset of an address is ignored, as the interface states"
