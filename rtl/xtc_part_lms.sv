@@ -205,9 +205,9 @@ module xtc_part_lms (
     end
   end
 
-  // A dropped row can rewind its bank's read pointer while an older read of
-  // the same row is still in flight, so reads in the pipe and a row waiting in
-  // the write-data register count as open too.
+  // A dropped row rewinds its bank's read pointer while other reads may still
+  // be in flight, so reads in the pipe and a row waiting in the write-data
+  // register count as open too.
   assign rows_open = (read_pointer[0] != write_pointer[0]) || (read_pointer[1] != write_pointer[1]) ||
                      issue_valid || second_pass || product_valid || data_full;
 
@@ -346,12 +346,21 @@ module xtc_part_lms (
   // Engine state
 
   logic [2:0] next_write [2];
+  logic [2:0] next_read [2];
   logic       accept;
   logic [1:0] drop;
 
+  // A dropped row is read again from that row, and only if no newer read of
+  // it is on its way. Rewinding further back would read a row twice, and the
+  // second write-back would leave the read pointer behind the write pointer,
+  // where the engine stalls.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       next_write[bank] = write_pointer[bank] + 3'((data_full && data_bank == 1'(bank)) ? 1 : 0);
+      next_read[bank] = read_pointer[bank] + 3'(bank_read[bank]);
+      if (drop[bank] && {1'b0, product_row} >= next_write[bank] && {1'b0, product_row} < next_read[bank]) begin
+        next_read[bank] = {1'b0, product_row};
+      end
     end
   end
 
@@ -412,12 +421,7 @@ module xtc_part_lms (
       endcase
 
       for (int bank = 0; bank < 2; bank++) begin
-        if (bank_read[bank]) begin
-          read_pointer[bank] <= read_pointer[bank] + 3'd1;
-        end
-        if (drop[bank]) begin
-          read_pointer[bank] <= next_write[bank];
-        end
+        read_pointer[bank] <= next_read[bank];
         if (bank_write[bank]) begin
           write_pointer[bank] <= write_pointer[bank] + 3'd1;
         end
