@@ -53,6 +53,7 @@ module xtc_tb;
   // Design under test
   logic rst_n;
   logic axi_rst_n;
+  logic test_mode;
   logic tone_in_valid;
   logic tone_in_sos;
   logic [191:0] tone_in_data;
@@ -86,7 +87,7 @@ module xtc_tb;
     .rst_n          (rst_n),
     .axi_rst_n      (axi_rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (21'd0),
     .scan_out       (scan_out),
     .tone_in_valid  (tone_in_valid),
@@ -554,6 +555,10 @@ module xtc_tb;
     bit [3:0]  strb;
   } request_t;
 
+  // Events wake the waiters. Plain waits on the queue and the counter were
+  // evaluated at every step of the scheduler, in three quarters of the run time.
+  event axi_request_made;
+  event axi_request_served;
   request_t axi_requests[$];
   int axi_tickets;
   int axi_served;
@@ -566,10 +571,11 @@ module xtc_tb;
     axi_tickets = 0;
     axi_served = 0;
     forever begin
-      wait (axi_requests.size() > 0);
+      while (axi_requests.size() == 0) @(axi_request_made);
       request = axi_requests.pop_front();
       serve(request);
       axi_served++;
+      ->axi_request_served;
     end
   end
 
@@ -624,7 +630,8 @@ module xtc_tb;
     request.data = data;
     request.strb = strb;
     axi_requests.push_back(request);
-    wait (axi_served > ticket);
+    ->axi_request_made;
+    while (axi_served <= ticket) @(axi_request_served);
   endtask
 
   task automatic axi_write(input bit [19:0] address, input bit [31:0] data, input bit [3:0] strb,
@@ -786,6 +793,7 @@ module xtc_tb;
     int seed;
     rst_n = 1;
     axi_rst_n = 1;
+    test_mode = 0;
     tone_in_valid = 0;
     tone_in_sos = 0;
     tone_in_data = '0;

@@ -101,6 +101,15 @@
     last = plan_symbol(first, 2046, 2, 1);
     opened = last - 1;
     wait_edge(last + 4);
+
+    // Groups of partition 3 that differ from 511 in one bit are not held
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      int group = ((127 ^ (1 << bit_index)) << 2) + 3;
+      requested = cyc;
+      write_reg(coef_address(group, 2, 3), random_coef_word());
+      if (write_answered > requested + 100)
+        fail($sformatf("write to group %0d held %0d cycles by group 511's window", group, write_answered - requested));
+    end
     word = random_coef_word();
     write_reg(coef_address(511, 2, 3), word);
     if (write_answered < opened + 2040 || write_answered > opened + 2048 + 80)
@@ -246,6 +255,29 @@
       end
     end
 
+    // Reads across rst_n alone: one that waits behind the clear, then one
+    // at every cycle of a transfer. An open read ends with SLVERR and 0.
+    reset_domains(1, 0, 4, 0);
+    for (int offset = -1; offset < 12; offset++) begin
+      address = (offset < 0 || offset[0]) ? coef_address(offset * 8 + 11, 6, 5) : ID;
+      started = cyc;
+      fork
+        axi_read(address, data, resp, done);
+        begin
+          wait_edge(started + (offset < 0 ? 100 : offset));
+          reset_domains(1, 0, 4, 0);
+        end
+      join
+      released = cyc;
+      if (!done)
+        fail($sformatf("read of %h lost across rst_n", address));
+      else if (resp == 2'b10 ? data != 0 : (resp != 2'b00 || data != (address == ID ? 32'h5854_4301 : 0)))
+        fail($sformatf("read of %h across rst_n gave %h (response %0d)", address, data, resp));
+      else if (offset < 0 && resp != 2'b10)
+        fail("read waiting behind the clear was answered across rst_n");
+      wait_clear(released);
+    end
+
     // A symbol cut by rst_n; beats before the next sos are dropped
     $display("resets: symbol cut at %0d", cyc);
     first_after_reset_symbol();
@@ -282,6 +314,25 @@
     // and rst_n alone: nothing is created or replayed
     $display("resets: replay case at %0d", cyc);
     second_review_replay();
+
+    // Both resets in test mode, which bypasses the synchronizers. Test mode
+    // ends after both synchronizers have caught up, so no reset falls again.
+    $display("resets: test mode at %0d", cyc);
+    @(negedge clk);
+    rst_n = 0;
+    axi_rst_n = 0;
+    test_mode = 1;
+    repeat (8) @(negedge clk);
+    rst_n = 1;
+    axi_rst_n = 1;
+    repeat (8) @(negedge clk);
+    test_mode = 0;
+    released = cyc;
+    wait_clear(released - 8);
+    read_check(ID);
+    write_reg(MU, 5);
+    read_check(MU);
+    check_counters();
   endtask
 
   task automatic first_after_reset_symbol();
@@ -605,12 +656,17 @@
       read_check(low);
     end
 
-    // A clear request while a clear runs is ignored
+    // A clear request while a clear runs is ignored, and the captures of a
+    // sync symbol during the clear are skipped and counted
+    write_reg(CTRL, 3);
     requested = cyc;
     write_reg(CLEAR, 1);
+    void'(plan_symbol(cyc + 12, 24, 2, 1));
     wait_edge(requested + 300);
     write_reg(CLEAR, 1);
     wait_clear(requested);
+    write_reg(CTRL, 1);
+    drain();
     check_counters();
   endtask
 
@@ -718,6 +774,18 @@
       write_reg(address, $urandom, $urandom);
       read_check(address);
     end
+
+    // Each strobe lane of every slot in both banks of every partition, on and off
+    for (int part = 0; part < 4; part++)
+      for (int victim = 2; victim < 4; victim++)
+        for (int slot = 0; slot < 7; slot++) begin
+          bit [19:0] address = coef_address(4 * (25 + slot) + part, victim, slot);
+          write_reg(address, 32'h01FF_01FF);
+          write_reg(address, 32'h0, 4'h5);
+          read_check(address);
+          write_reg(address, 32'h00FF_00FF, 4'hA);
+          read_check(address);
+        end
 
     // Captures of a short sync symbol
     write_reg(CTRL, 3);
