@@ -8,3 +8,4 @@ top-place-2,2026-12-24,xtc_top,detailed placement,-0.611,-1.526,0.105,0.0992,-,6
 part-route-1,2026-12-24,xtc_part,final (routed),-0.047,-0.058,0.14,0.0999,0,493642.0,36333,64.4,426069f
 top-route-1,2026-12-24,xtc_top,global route (placed partition views),1.010,0.000,0.09,0 edges,-,641481.1,24949,67.4,2e4c957
 top-route-2,2026-12-24,xtc_top,final (routed partition views),0.713,0.000,-0.004,0 edges,0,642705.8,25299,67.1,fbac374
+part-route-2,2026-12-24,xtc_part,final (routed),-0.086,-0.340,0.127,0.0992,0,506839.9,37952,65.8,16d34fb
