@@ -733,15 +733,28 @@ module xtc_part
 
   // Rule checks
 
+  // The checks wait until the reset has been seen low. Before that the
+  // synchronized reset is only the random start state of its flops, and in
+  // a gate-level run it can read high while the reset port is low.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_check
-    window_write: assert property (@(posedge clk) disable iff (!rst_n)
+    window_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(access_enable[bank] && access_write[bank] &&
         window_blocks(access_address[bank][8:2], window_open, window_group, announce_vectored, start_group)));
-    claimed_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    claimed_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(row_read[bank] && (clear_writing || (coef_issue && request_bank == 1'(bank)))));
   end
 
-  start_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  start_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !start_valid || !sequence_active || (sequence_victim == 3'd7 && int'(sequence_chunk) == LAST_CHUNK));
 
 endmodule

@@ -223,6 +223,21 @@ module xtc_part_queue (
   end
 
   // Rule checks
-  push_not_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_full));
+
+  // The checks wait until the reset has been seen low. Before that the
+  // synchronized reset is only the random start state of its flops, and in
+  // a gate-level run it can read high while the reset port is low.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  push_not_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(push && queue_full));
 
 endmodule

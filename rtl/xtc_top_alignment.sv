@@ -180,16 +180,29 @@ module xtc_top_alignment
     end
   end
 
-  no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait until the reset has been seen low. Before that the
+  // synchronized reset is only the random start state of its flops, and in
+  // a gate-level run it can read high while the reset port is low.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     admit |-> (count < 2'(ENTRIES)));
 
-  start_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  start_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (start_now && !first_start) |-> (since_start >= 6'(TONE_CYCLES)));
 
-  waiting_tone_starts : assert property (@(posedge clk) disable iff (!rst_n)
+  waiting_tone_starts : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (from_queue && !tone_start && !first_start && since_start == 6'(TONE_CYCLES)) |-> start_now);
 
-  backlog_matches_schedule : assert property (@(posedge clk) disable iff (!rst_n)
+  backlog_matches_schedule : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     7'(backlog) == 7'(free_count) + 7'(TONE_CYCLES) * 7'(count - {1'b0, tone_start}));
 
 endmodule

@@ -192,7 +192,20 @@ module xtc_top_axi (
   assign s_axil_rresp = response;
 
   // Check of the handshake
-  one_request_per_transfer : assert property (@(posedge axi_clk) disable iff (!rst_n)
+  // The checks wait until the reset has been seen low. Before that the
+  // synchronized reset is only the random start state of its flops, and in
+  // a gate-level run it can read high while the reset port is low.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_request_per_transfer : assert property (@(posedge axi_clk) disable iff (!rst_n || !reset_seen)
     issue |-> !done_pending);
 
 endmodule

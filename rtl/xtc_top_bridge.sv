@@ -172,19 +172,32 @@ module xtc_top_bridge (
   assign requests = {top_request, partition_request};
   assign request_issued = |requests;
 
-  one_target_per_request : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait until the reset has been seen low. Before that the
+  // synchronized reset is only the random start state of its flops, and in
+  // a gate-level run it can read high while the reset port is low.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_target_per_request : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (requests & (requests - 5'd1)) == 5'd0);
 
-  request_only_after_take : assert property (@(posedge clk) disable iff (!rst_n)
+  request_only_after_take : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     request_issued |-> state == WAIT_ACK);
 
-  one_request_per_access : assert property (@(posedge clk) disable iff (!rst_n)
+  one_request_per_access : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (state == WAIT_ACK && !any_ack) |=> !request_issued);
 
-  no_take_while_busy : assert property (@(posedge clk) disable iff (!rst_n)
+  no_take_while_busy : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     take |-> !master_busy);
 
-  ack_only_when_waiting : assert property (@(posedge clk) disable iff (!rst_n)
+  ack_only_when_waiting : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     any_ack |-> state == WAIT_ACK);
 
 endmodule

@@ -217,13 +217,26 @@ module xtc_top_merge
     end
   end
 
-  no_write_over_unreleased_tone : assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait until the reset has been seen low. Before that the
+  // synchronized reset is only the random start state of its flops, and in
+  // a gate-level run it can read high while the reset port is low.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_write_over_unreleased_tone : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (first_write & held & ~release_entry) == '0);
 
-  results_follow_first_victim : assert property (@(posedge clk) disable iff (!rst_n)
+  results_follow_first_victim : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (later_write & ~held) == '0);
 
-  release_of_written_entry : assert property (@(posedge clk) disable iff (!rst_n)
+  release_of_written_entry : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (release_entry & ~held) == '0);
 
 endmodule
