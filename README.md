@@ -16,15 +16,15 @@ below.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 125 MHz, slow corner, 5% OCV | partition routed: sign-off setup -0.158 ns (capture macro read); top routed: flow setup +0.713 ns, fast hold -0.004 ns | part-route-1, top final of 10:54 | open |
+| core clock | 125 MHz, slow corner, 5% OCV | partition routed: sign-off setup -0.051 ns on 2 endpoints (capture macro read); top routed: flow setup +0.713 ns, fast hold -0.004 ns | part-route-1, top final of 10:54 | open |
 | tone latency | 40 cycles on every tone | 40 on every tone, every run | sign-off bench, 20b9192 | met |
 | symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles | sign-off bench, 20b9192 | met |
 | die area | at most 7.0 mm2 | 7.781 mm2 (routed top) | top final of 10:54 | open |
 | partition utilization | 64% | 64.4% routed | part-route-1 | met |
 | aspect ratio | 1.0 to 1.3 | 1.241 | top final of 10:54 | met |
 | plain channels | at most 40 um | 39.84 um | top-place-2 | met at placement |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.067% (sign-off); top not measured by sign-off | partition whole run of 08:28 | open (top) |
-| sign-off | SIGNOFF PASS at both levels | partition FAIL (slack, gatesim, record; DRC, LVS, equivalence, IR passed); top not completed | partition whole run of 08:28 | open |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.053% (sign-off); top not measured by sign-off | runs/part-signoff-1.rst | open (top) |
+| sign-off | SIGNOFF PASS at both levels | partition FAIL on slack and mutants (24 of 30 caught); the other 26 checks passed, DRC, LVS, gatesim, coverage and equivalence among them; top not completed | runs/part-signoff-1.rst | open |
 
 Figures come from the runs named in `runs/runs.csv` and the sign-off reports
 under build/signoff, at commits up to 6b494d4.
