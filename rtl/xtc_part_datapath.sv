@@ -37,9 +37,12 @@ module xtc_part_datapath
 
   localparam int CHUNKS = ROW_CYCLES;
 
-  // Tone register
+  // Tone register, with the sum x_I + x_Q of each port beside it. The sums
+  // are formed from the tone bus, so the multiplier takes a register on that
+  // side too, and the multiply stage no longer holds the pre-add.
 
-  logic tone_clk;
+  logic        tone_clk;
+  logic [12:0] tone_sum [8];
 
   xtc_clock_gate u_tone_gate (
     .clk         (clk),
@@ -50,6 +53,9 @@ module xtc_part_datapath
 
   always_ff @(posedge tone_clk) begin
     tone_register <= tone_data;
+    for (int port = 0; port < 8; port++) begin
+      tone_sum[port] <= 13'(signed'(tone_data[24*port + 12 +: 12])) + 13'(signed'(tone_data[24*port +: 12]));
+    end
   end
 
   // Row control pipe
@@ -122,6 +128,7 @@ module xtc_part_datapath
   logic [127:0] coef_row;
   logic [17:0]  lane_coef [LANES];
   logic [23:0]  lane_sample [LANES];
+  logic [12:0]  lane_sum [LANES];
 
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bank_select
     assign coef_row[32*quarter +: 32] = select_bank[quarter] ? bank1_row[32*quarter +: 32] : bank0_row[32*quarter +: 32];
@@ -135,6 +142,7 @@ module xtc_part_datapath
       disturber = select_lower[lane] ? slot : slot + 1;
       lane_coef[lane] = '0;
       lane_sample[lane] = '0;
+      lane_sum[lane] = '0;
       for (int s = 0; s < 7; s++) begin
         if (slot == s) begin
           lane_coef[lane] = coef_row[18*s +: 18];
@@ -143,6 +151,7 @@ module xtc_part_datapath
       for (int d = 0; d < 8; d++) begin
         if (disturber == d) begin
           lane_sample[lane] = tone_register[24*d +: 24];
+          lane_sum[lane] = tone_sum[d];
         end
       end
       if (!select_vectored) begin
@@ -175,13 +184,14 @@ module xtc_part_datapath
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     xtc_part_lane u_lane (
-      .coef_i   (lane_coef[lane][17:9]),
-      .coef_q   (lane_coef[lane][8:0]),
-      .sample_i (lane_sample[lane][23:12]),
-      .sample_q (lane_sample[lane][11:0]),
-      .k1       (lane_k1[lane]),
-      .k2       (lane_k2[lane]),
-      .k3       (lane_k3[lane])
+      .coef_i     (lane_coef[lane][17:9]),
+      .coef_q     (lane_coef[lane][8:0]),
+      .sample_i   (lane_sample[lane][23:12]),
+      .sample_q   (lane_sample[lane][11:0]),
+      .sample_sum (lane_sum[lane]),
+      .k1         (lane_k1[lane]),
+      .k2         (lane_k2[lane]),
+      .k3         (lane_k3[lane])
     );
 
     always_ff @(posedge multiply_clk) begin
