@@ -27,7 +27,11 @@ below.
 | sign-off | SIGNOFF PASS at both levels | partition FAIL on slack and mutants (24 of 30 caught); the other 26 checks passed, DRC, LVS, gatesim, coverage and equivalence among them; top not completed | runs/part-signoff-1.rst | open |
 
 Figures come from the runs named in `runs/runs.csv` and the sign-off reports
-under build/signoff, at commits up to 6b494d4.
+under build/signoff. The layouts were built from the RTL of 20b9192. Three
+RTL commits came after them (fca90cd, a repeated-row deadlock in the LMS
+engine; a72a82a, assertions idle until a reset; b8749bf, the pre-add moved
+to the tone register): the bench passes on them, but no layout or sign-off
+run has been made from them yet.
 
 ## What is closed and what is open
 
