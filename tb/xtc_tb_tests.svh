@@ -518,17 +518,21 @@
     write_reg(CTRL, 3);
 
     // A sync symbol, then tones at 0, 80, 82, 84 while the beats for
-    // groups 0, 4 and 8 arrive at -2, 30 and 62
-    first = cyc + 12;
-    void'(plan_symbol(first, 2048, 2, 1));
-    start_b = first + SYMBOL;
-    $display("errors: sync symbol at %0d, next symbol at %0d", first, start_b);
-    void'(plan_errors(start_b - 2, 512, 8));
-    plan_beat(start_b, 1, random_tone());
-    void'(plan_symbol(start_b + 80, 2047, 2, 0));
-    void'(plan_symbol(start_b + SYMBOL, 2048, 2, 1));
-    drain();
-    check_counters();
+    // groups 0, 4 and 8 arrive at -2, 30 and 62. Each partition gets its
+    // turn, with the gap after the first tone of its own group 0 to 3.
+    for (int part = 0; part < 4; part++) begin
+      longint gap_at;
+      first = cyc + 12;
+      void'(plan_symbol(first, 2048, 2, 1));
+      start_b = first + SYMBOL;
+      $display("errors: sync symbol at %0d, next symbol at %0d, gap in partition %0d", first, start_b, part);
+      void'(plan_errors(start_b - 2, 512, 8));
+      gap_at = plan_symbol(start_b, 4 * part + 1, 2, 1);
+      void'(plan_symbol(gap_at + 80, 2047 - 4 * part, 2, 0));
+      void'(plan_symbol(start_b + SYMBOL, 2048, 2, 1));
+      drain();
+      check_counters();
+    end
 
     // A sync symbol with no capture: every beat is stale
     write_reg(SYNC_PERIOD, 1);
