@@ -740,7 +740,7 @@ module xtc_part
 
   initial reset_seen = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end

@@ -199,7 +199,7 @@ module xtc_top_axi (
 
   initial reset_seen = 1'b0;
 
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
