@@ -12,6 +12,37 @@ set_dont_use $env(DONT_USE_CELLS)
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) \
     -pad_left $env(CELL_PAD_IN_SITES) -pad_right $env(CELL_PAD_IN_SITES)
 
+# Macro read-data registers at the pins
+# Timing-driven placement pulls some read registers toward their loads, up to
+# 400 um from the pin. After the macro's access time of about 6.8 ns at the
+# slow corner the read then misses setup on that wire, so every register that
+# a data output drives directly is put back against its pin, just outside the
+# pin halo, and detailed placement legalizes it there.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [[$pin getMTerm] getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$pin getAvgXY] found x y
+        if {$y - [$box yMin] > [$box yMax] - $y} {
+            set y [expr {[$box yMax] + 2 * $row_height}]
+        } else {
+            set y [expr {[$box yMin] - 3 * $row_height}]
+        }
+        foreach sink [$net getITerms] {
+            set register [$sink getInst]
+            if {$register eq $macro || [[$sink getMTerm] getName] ne "D"} continue
+            $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+            incr moved
+        }
+    }
+}
+puts "global_place: $moved macro read registers moved to their pins"
+
 estimate_parasitics -placement
 report_stage 3_1_global_place
 save_checkpoint 3_1_global_place
