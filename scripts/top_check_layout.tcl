@@ -83,10 +83,17 @@ with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_
 # count as endpoints here, though no path starts at them.
 set gaps {}
 foreach line [split [string trim $text] "\n"] {
-    if {[regexp {^\[INFO|^\s*$|^Warning: There are} $line]} continue
+    if {[regexp {^\[(INFO|WARNING)|^\s*$|^Warning: There are} $line]} continue
     set port [$block findBTerm [string trim $line]]
     if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
         figure "unread input" [string trim $line]
+        continue
+    }
+    # An endpoint that only an asynchronous input reaches is timed by the
+    # set_max_delay on that input alone, which check_setup does not count
+    set pins [get_pins -quiet [string trim $line]]
+    if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {
+        figure "bounded by set_max_delay" [string trim $line]
         continue
     }
     lappend gaps [string trim $line]
