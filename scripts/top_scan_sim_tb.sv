@@ -30,11 +30,15 @@ module top_scan_sim_tb;
 
   int length [LAST - FIRST + 1];
   int longest = 0;
-  logic [31:0] lfsr [LAST - FIRST + 1];
-  bit pattern [LAST - FIRST + 1][$];
+  logic [31:0] source [LAST - FIRST + 1];
+  logic [31:0] expected [LAST - FIRST + 1];
   int errors [LAST - FIRST + 1];
   int wrong = 0;
   int found;
+
+  function automatic logic [31:0] advance(logic [31:0] state);
+    return {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
+  endfunction
 
   initial begin
     for (int chain = FIRST; chain <= LAST; chain++) begin
@@ -44,7 +48,8 @@ module top_scan_sim_tb;
       if (!found || length[chain - FIRST] < 1)
         $fatal(1, "scan_sim: no length for chain %0d", chain);
       longest = length[chain - FIRST] > longest ? length[chain - FIRST] : longest;
-      lfsr[chain - FIRST] = 32'h1234_5678 ^ (32'h9e37_79b9 * (chain + 1));
+      source[chain - FIRST] = 32'h1234_5678 ^ (32'h9e37_79b9 * (chain + 1));
+      expected[chain - FIRST] = source[chain - FIRST];
       errors[chain - FIRST] = 0;
     end
 
@@ -53,20 +58,24 @@ module top_scan_sim_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Bit n goes in ahead of edge n and comes out ahead of edge n + length
+    // Bit n goes in ahead of edge n and comes out ahead of edge n + length.
+    // A second copy of each chain's generator runs length cycles behind the
+    // first and gives the bit expected at the far end. The simulator lost
+    // track of an array of queues here and expected every chain's stream to
+    // be the same.
     for (int cycle = 0; cycle < 3 * longest; cycle++) begin
       for (int chain = FIRST; chain <= LAST; chain++) begin
         if (cycle >= length[chain - FIRST] && cycle < 3 * length[chain - FIRST]) begin
-          if (scan_out[chain] !== pattern[chain - FIRST][cycle - length[chain - FIRST]]) begin
+          expected[chain - FIRST] = advance(expected[chain - FIRST]);
+          if (scan_out[chain] !== expected[chain - FIRST][0]) begin
             if (errors[chain - FIRST] < 5)
               $display("scan_sim: chain %0d bit %0d came out as %b, expected %b", chain,
-                       cycle - length[chain - FIRST], scan_out[chain], pattern[chain - FIRST][cycle - length[chain - FIRST]]);
+                       cycle - length[chain - FIRST], scan_out[chain], expected[chain - FIRST][0]);
             errors[chain - FIRST]++;
           end
         end
-        lfsr[chain - FIRST] = {lfsr[chain - FIRST][30:0], lfsr[chain - FIRST][31] ^ lfsr[chain - FIRST][21] ^ lfsr[chain - FIRST][1] ^ lfsr[chain - FIRST][0]};
-        pattern[chain - FIRST].push_back(lfsr[chain - FIRST][0]);
-        scan_in[chain] = lfsr[chain - FIRST][0];
+        source[chain - FIRST] = advance(source[chain - FIRST]);
+        scan_in[chain] = source[chain - FIRST][0];
       end
       @(negedge clk);
     end
