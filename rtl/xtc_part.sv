@@ -152,7 +152,9 @@ module xtc_part
   assign row_vectored = start_valid ? announce_vectored : sequence_vectored;
   assign rows_pending = announce_vectored || (sequence_active && sequence_vectored);
 
-  // A bank stays claimed for the whole row so its read data holds at the pins
+  // A bank stays claimed for the whole row so its read data holds at the pins.
+  // Only the first cycle of a row reads, and a plain write leaves the macro's
+  // output as it is, so an update write may take the later cycles of a row.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       row_read[bank] = row_issue && row_vectored && row_victim[0] == 1'(bank);
@@ -472,6 +474,7 @@ module xtc_part
   logic [1:0]  lms_bank_write;
   logic [8:0]  lms_bank_address [2];
   logic [1:0]  lms_available;
+  logic [1:0]  lms_writable;
   logic        lms_capture_read;
   logic [8:0]  lms_capture_address;
   logic        capture_write;
@@ -616,6 +619,7 @@ module xtc_part
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       lms_available[bank] = !row_claim[bank] && !clear_writing && !(coef_issue && request_bank == 1'(bank));
+      lms_writable[bank] = !row_read[bank] && !clear_writing && !(coef_issue && request_bank == 1'(bank));
     end
   end
 
@@ -630,7 +634,7 @@ module xtc_part
       word_load[bank] = 1'b0;
       if (row_read[bank]) begin
         access_enable[bank] = 1'b1;
-      end else if (row_claim[bank]) begin
+      end else if (row_claim[bank] && !lms_bank_write[bank]) begin
         access_enable[bank] = 1'b0;
       end else if (clear_writing) begin
         access_enable[bank] = 1'b1;
@@ -698,6 +702,7 @@ module xtc_part
     .capture_address   (lms_capture_address),
     .capture_row       (capture_row),
     .bank_available    (lms_available),
+    .bank_writable     (lms_writable),
     .bank_read         (lms_bank_read),
     .bank_write        (lms_bank_write),
     .bank_address      (lms_bank_address),
@@ -752,6 +757,8 @@ module xtc_part
         window_blocks(access_address[bank][8:2], window_open, window_group, announce_vectored, start_group)));
     claimed_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(row_read[bank] && (clear_writing || (coef_issue && request_bank == 1'(bank)))));
+    held_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(row_claim[bank] && !row_read[bank] && access_enable[bank] && !access_write[bank]));
   end
 
   start_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

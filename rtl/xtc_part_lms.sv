@@ -48,6 +48,7 @@ module xtc_part_lms (
 
   // coefficient banks
   input  logic [1:0]   bank_available,
+  input  logic [1:0]   bank_writable,
   output logic [1:0]   bank_read,
   output logic [1:0]   bank_write,
   output logic [8:0]   bank_address [2],
@@ -133,7 +134,7 @@ module xtc_part_lms (
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       write_wish[bank] = (state == ROWS) && data_full && data_bank == 1'(bank) && !group_blocked &&
-                         bank_available[bank];
+                         bank_writable[bank];
       read_wish[bank] = (state == ROWS) && !stop && !register_pending && !issue_valid && !group_blocked &&
                         (read_pointer[bank] != 3'd4) &&
                         (read_pointer[bank] - write_pointer[bank] < 3'd2) &&
