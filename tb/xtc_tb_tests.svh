@@ -534,6 +534,22 @@
       check_counters();
     end
 
+    // The same gap with the beats 24 cycles ahead of the next sos, in short
+    // symbols. The group is set aside with rows of both banks written, and
+    // rows of bank 1 are dropped and read again behind a waiting write-back.
+    for (int part = 0; part < 4; part++) begin
+      longint gap_at;
+      first = cyc + 12;
+      void'(plan_symbol(first, 256, 2, 1));
+      start_b = first + 712;
+      void'(plan_errors(start_b - 24, 64, 8));
+      gap_at = plan_symbol(start_b, 4 * part + 1, 2, 1);
+      void'(plan_symbol(gap_at + 81, 255 - 4 * part, 2, 0));
+      void'(plan_symbol(start_b + 712, 256, 2, 1));
+      drain();
+      check_counters();
+    end
+
     // A sync symbol with no capture: every beat is stale
     write_reg(SYNC_PERIOD, 1);
     write_reg(SYNC_PHASE, 0);
