@@ -84,22 +84,34 @@
   endfunction
 
   // Group 511's window: a time-out after 2,046 beats, an update and a
-  // register write held by it, a following symbol that closes it, and a
-  // clear that starts while it is open
+  // register write held by it, a following symbol that closes it, windows
+  // that open again after an unvectored tone, and a clear that starts while
+  // one is open
   task automatic test_window();
     longint first;
     longint last;
     longint opened;
+    longint opened_at[4];
     longint requested;
     bit [31:0] status;
     bit [31:0] word;
     start_up();
     adapt_all(11);
 
-    // A register write waits for the time-out
+    // Register writes wait for the time-out. The fourth tone of each of
+    // groups 504 to 510 comes right after the third and is dropped, and
+    // group 508 follows 1,000 cycles after group 507, so every partition
+    // opens its last window while an older one is still open.
     first = cyc + 12;
-    last = plan_symbol(first, 2046, 2, 1);
+    last = plan_symbol(first, 2016, 2, 1);
+    for (int group = 504; group < 511; group++) begin
+      last = plan_symbol(last + (group == 508 ? 1000 : 2), 3, 2, 0);
+      if (group >= 508) opened_at[group - 508] = last - 3;
+      last = plan_symbol(last + 1, 1, 2, 0);
+    end
+    last = plan_symbol(last + 2, 2, 2, 0);
     opened = last - 1;
+    opened_at[3] = opened;
     wait_edge(last + 4);
 
     // Groups of partition 3 that differ from 511 in one bit are not held
@@ -109,6 +121,12 @@
       write_reg(coef_address(group, 2, 3), random_coef_word());
       if (write_answered > requested + 100)
         fail($sformatf("write to group %0d held %0d cycles by group 511's window", group, write_answered - requested));
+    end
+    wait_edge(opened + 1500);
+    for (int part = 0; part < 4; part++) begin
+      read_reg(part_address(part, PSTATUS), status);
+      if (!status[4])
+        fail($sformatf("window of group %0d closed before %0d cycles", 508 + part, cyc - opened_at[part]));
     end
     word = random_coef_word();
     write_reg(coef_address(511, 2, 3), word);
@@ -157,6 +175,30 @@
       void'(plan_symbol(last + 2, 2048, 2, 1));
       wait_edge(last - 14 + 4 * k);
       write_reg(coef_address(511, 6, 4), random_coef_word());
+      drain();
+    end
+
+    // A window closes at an unvectored second tone and opens again at the
+    // third, so a write issued after the third waits for the fourth
+    for (int part = 0; part < 4; part++) begin
+      longint third;
+      longint fourth;
+      first = cyc + 12;
+      plan_beat(first, part == 0, random_tone());
+      wait_edge(first + 4);
+      write_reg(CTRL, 0);
+      first = cyc + 12;
+      plan_beat(first, 0, random_tone());
+      wait_edge(first + 4);
+      write_reg(CTRL, 1);
+      third = cyc + 12;
+      fourth = third + 300;
+      plan_beat(third, 0, random_tone());
+      plan_beat(fourth, 0, random_tone());
+      wait_edge(third + 4);
+      write_reg(coef_address(part, $urandom_range(0, 7), $urandom_range(0, 6)), random_coef_word());
+      if (write_answered < fourth)
+        fail($sformatf("write to group %0d answered at %0d, before its fourth tone at %0d", part, write_answered, fourth));
       drain();
     end
 
