@@ -13,8 +13,7 @@ signoff-top:
 	signoff run signoff/xtc_top.toml -j $(SIGNOFF_CORES)
 
 # Function checks that need only the sources, each in its own folder
-# Mutants join once every bench run passes with no mutant on
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 bench-part:
 	signoff run signoff/xtc_part.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench-part
@@ -32,11 +31,11 @@ early-part: $(PART_EARLY)
 early-top: $(TOP_EARLY)
 	signoff run signoff/xtc_top.toml --early $(TOP_EARLY) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early-top
 
-# Every landing: the bench and mutants at both levels, the flow as far as
-# each level goes, the early sign-off runs, and the project's own checks
-# Routing, the layout checks and equivalence stay out of the landing until the
-# routed top's router markers and the partition's setup miss are closed
-CI_STEPS ?= lib test xcheck bench-part bench-top place-part views-part place-top \
+# Every landing: the bench and mutants at both levels, both levels built
+# through detailed routing and GDS, the project's layout, scan, equivalence and
+# flat-timing checks, and the early sign-off runs
+CI_STEPS ?= lib test test-lanes xcheck bench-part bench-top final-part check-layout-part scan-sim-part \
+	eqcheck-part views-part gds-top check-layout-top tm2-spacing-top scan-sim-top flat-timing \
 	early-part early-top check-withdrawn
 
 ci:
@@ -45,3 +44,15 @@ ci:
 		$(MAKE) --no-print-directory $$step || exit 1; \
 	done
 	@echo "=== all landing checks passed"
+
+# Release: every level rebuilt to GDS, the project's checks, then the whole
+# sign-off runs, partition first so that the top's check of levels finds it
+SIGNOFF_STEPS ?= lib test test-lanes xcheck final-part check-layout-part scan-sim-part eqcheck-part signoff-part \
+	views-part gds-top check-layout-top tm2-spacing-top ir-top scan-sim-top flat-timing check-withdrawn signoff-top
+
+signoff:
+	@for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory $$step || exit 1; \
+	done
+	@echo "=== every level built and signed off"
