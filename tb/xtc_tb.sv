@@ -487,12 +487,15 @@ module xtc_tb;
     end
   endtask
 
+  longint read_accepted;
+  longint read_valid_at;
   longint read_answered;
 
   task automatic master_read(input bit [19:0] address, output bit [31:0] data, output bit [1:0] resp,
                           output bit done);
     int age = 0;
     int delay = $urandom_range(0, 2);
+    bit valid_seen = 0;
     done = 0;
     data = 0;
     resp = 2'b00;
@@ -514,6 +517,7 @@ module xtc_tb;
         return;
       end
     end
+    read_accepted = cyc;
     axi_step();
     s_axil_arvalid = 0;
     s_axil_araddr = $urandom;
@@ -524,6 +528,8 @@ module xtc_tb;
         return;
       end
       if (s_axil_rvalid === 1'b1) begin
+        if (!valid_seen) read_valid_at = cyc;
+        valid_seen = 1;
         if (delay == 0) begin
           resp = s_axil_rresp;
           data = s_axil_rdata;

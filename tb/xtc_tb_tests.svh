@@ -431,6 +431,7 @@
   task automatic test_handshake();
     longint first;
     longint requested;
+    longint idle_latency;
     bit [19:0] written[$];
     bit [19:0] address;
     start_up();
@@ -479,6 +480,27 @@
       wait_clear(requested);
       read_check(address);
       drain();
+    end
+
+    // Coefficient reads go ahead of an update. Each beat updates one group,
+    // and a read of another group of its partition comes at a different
+    // point of the update, yet waits only for the rows in flight.
+    write_reg(CTRL, 3);
+    void'(plan_symbol(cyc + 12, 80, 2, 1));
+    drain();
+    write_reg(CTRL, 1);
+    read_check(coef_address(160, 3, 2));
+    idle_latency = read_valid_at - read_accepted;
+    for (int group = 0; group < 20; group++) begin
+      first = cyc + 20;
+      void'(plan_errors(first, 1, 8));
+      wait_edge(first + 2 + 3 * (group / 4));
+      read_check(coef_address(160 + group % 4, 3, 2));
+      if (read_valid_at - read_accepted > idle_latency + 6)
+        fail($sformatf("read of partition %0d waited %0d cycles behind an update, %0d when idle",
+                       group % 4, read_valid_at - read_accepted, idle_latency));
+      drain();
+      repeat (60) @(negedge clk);
     end
 
     // A write and a read offered in the same idle cycle
