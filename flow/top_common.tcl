@@ -6,8 +6,15 @@ source [file join [file dirname [info script]] load.tcl]
 # at the functional period is dropped in the flow alone, after every read of
 # the SDC: functional mode holds the enable low and shift mode gives it a
 # 40 ns cycle, and both are timed by sign-off as the SDC says.
+#
+# From the clock tree on, repair holds nets to a slew limit of the top's own.
+# The partition's 0.75 ns cannot be met by the bus and test nets that cross
+# the north and south channels, which have no rows along their 1.2 mm, and
+# repair spent some 700 buffers a round on them until global routing
+# overflowed at the channel mouth.
 proc top_flow_constraints {} {
     set_false_path -setup -from [get_ports $::env(SCAN_ENABLE)]
+    set_max_transition $::env(TOP_MAX_SLEW) [current_design]
 }
 
 proc load_top {odb} {
@@ -42,6 +49,25 @@ proc keep_port_buffers {} {
         set buffer [port_buffer $bterm]
         if {$buffer ne ""} { set_dont_touch [get_cells [$buffer getName]] }
     }
+}
+
+# A port buffer that placement left at the smallest sizes is brought up to
+# the port cell. The bus outputs run 1.2 mm up the north channel from the
+# spine, where a sg13g2_buf_1 sees 0.36 pF against its limit of 0.30.
+proc size_port_buffers {cell} {
+    set master [[ord::get_db] findMaster $cell]
+    regexp {_(\d+)$} $cell -> strength
+    set resized 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set buffer [port_buffer $bterm]
+        if {$buffer eq ""} continue
+        if {[regexp {^sg13g2_buf_(\d+)$} [[$buffer getMaster] getName] -> drive] && $drive < $strength} {
+            $buffer setDoNotTouch 0
+            $buffer swapMaster $master
+            incr resized
+        }
+    }
+    return $resized
 }
 
 proc add_port_buffers {cell} {

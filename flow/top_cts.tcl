@@ -5,10 +5,11 @@ load_top $env(RESULTS_DIR)/3_3_detail_place.odb
 set_top_routing
 
 set added [add_port_buffers $env(TOP_PORT_BUFFER_CELL)]
+set resized [size_port_buffers $env(TOP_PORT_BUFFER_CELL)]
 keep_port_buffers
 connect_supplies
 detailed_placement
-puts "cts: $added port buffers added"
+puts "cts: $added port buffers added, $resized resized"
 estimate_parasitics -placement
 
 # The partitions' timing views carry their own insertion delay at the clock
@@ -50,6 +51,7 @@ estimate_parasitics -placement
 report_clock_latency -digits 3 > $env(REPORTS_DIR)/4_1_cts_latency.txt
 report_port_skew $env(REPORTS_DIR)/4_1_cts_port_skew.txt
 
+repair_design
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
 detailed_placement

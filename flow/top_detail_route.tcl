@@ -24,4 +24,23 @@ check_placement -verbose
 
 detailed_route -output_drc $env(REPORTS_DIR)/5_2_drt.rpt -droute_end_iter 64 -verbose 1
 
+# One round of repair on the extracted wires, at the corners' scaled
+# capacitance as sign-off reads them. The global route's estimates left a few
+# picoseconds of hold on scan inputs, and long nets slower than foretold.
+extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
+write_spef $env(RESULTS_DIR)/5_2_drt_first.spef
+read_corner_parasitics $env(RESULTS_DIR)/5_2_drt_first.spef
+puts [format "detail_route: setup %.3f ns, hold %.3f ns before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $env(TOP_ROUTE_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -allow_congestion
+filler_placement $env(TOP_FILL_CELLS)
+connect_supplies
+check_placement -verbose
+detailed_route -output_drc $env(REPORTS_DIR)/5_2_drt.rpt -droute_end_iter 64 -verbose 1
+
 save_checkpoint 5_2_drt

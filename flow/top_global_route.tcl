@@ -110,9 +110,12 @@ puts $report "north channel nets $channel_nets"
 close $report
 
 # Repair on the global routes. The routes change with the repair, so it is
-# done twice, each time followed by a fresh route.
+# done twice, each time followed by a fresh route. The diodes above load the
+# nets at the partitions' edges, and nets of a millimetre and more are first
+# seen here, so slew is repaired as well as timing.
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
+    repair_design
     repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
     repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
     detailed_placement
