@@ -614,6 +614,31 @@
       check_counters();
     end
 
+    // All three entries of one partition in use. The three tones after the
+    // first of group g come one cycle apart and are dropped, so g's window
+    // stays open and its beat waits in entry 0. The beats come two cycles
+    // apart, so g + 4 is served from entry 1 while g + 8 waits in entry 2,
+    // and the first tone of g + 4, 18 cycles after its beat, sets it aside
+    // with four rows written.
+    for (int part = 0; part < 4; part++) begin
+      longint last;
+      longint beats_at;
+      first = cyc + 12;
+      void'(plan_symbol(first, 64, 2, 1));
+      start_b = first + 712;
+      last = start_b - 2;
+      if (part > 0) last = plan_symbol(start_b, 4 * part, 2, 1);
+      last = plan_symbol(last + 2, 1, 2, part == 0);
+      last = plan_symbol(last + 1, 3, 1, 0);
+      last = plan_symbol(last + 2, 12, 2, 0);
+      beats_at = last + 4;
+      void'(plan_errors(beats_at, 12, 2));
+      void'(plan_symbol(beats_at + 2 * (part + 4) + 18, 48 - 4 * part, 2, 0));
+      void'(plan_symbol(start_b + 712, 64, 2, 1));
+      drain();
+      check_counters();
+    end
+
     // A sync symbol with no capture: every beat is stale
     write_reg(SYNC_PERIOD, 1);
     write_reg(SYNC_PHASE, 0);
