@@ -1,13 +1,13 @@
 #!/bin/sh
-# Equivalence of a level's last netlist and its RTL with eqcheck
-# usage: eqcheck.sh WORK TOP NETLIST FILELIST STAGES "LIBERTY..." CLOCK SCAN_ENABLE SCAN_OUT BUDGET THREADS
+# Equivalence of a level's last netlist and its RTL with eqcheck, in two proofs
+# usage: eqcheck.sh WORK TOP NETLIST SYNTH_NETLIST FILELIST STAGES "LIBERTY..." CLOCK SCAN_ENABLE SCAN_OUT BUDGET THREADS
 set -e
-[ $# -eq 11 ] || { echo "usage: eqcheck.sh WORK TOP NETLIST FILELIST STAGES LIBERTY CLOCK SCAN_ENABLE SCAN_OUT BUDGET THREADS" >&2; exit 2; }
+[ $# -eq 12 ] || { echo "usage: eqcheck.sh WORK TOP NETLIST SYNTH_NETLIST FILELIST STAGES LIBERTY CLOCK SCAN_ENABLE SCAN_OUT BUDGET THREADS" >&2; exit 2; }
 root=$(pwd)
-work=$1 top=$2 netlist=$3 filelist=$4 stages=$5 liberty=$6 clock=$7 scan_enable=$8 scan_out=$9
+work=$1 top=$2 netlist=$3 synth_netlist=$4 filelist=$5 stages=$6 liberty=$7 clock=$8 scan_enable=$9
 shift 9
-budget=$1 threads=$2
-for file in "$netlist" "$filelist" $liberty; do
+scan_out=$1 budget=$2 threads=$3
+for file in "$netlist" "$synth_netlist" "$filelist" $liberty; do
     [ -f "$file" ] || { echo "eqcheck.sh: missing $file" >&2; exit 1; }
 done
 [ -d "$stages" ] || { echo "eqcheck.sh: missing stages folder $stages" >&2; exit 1; }
@@ -16,8 +16,7 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 work=$(readlink -f "$work")
-mkdir -p "$work/in"
-cp -r "$stages" "$work/in/stages"
+mkdir -p "$work/in" "$work/rtl" "$work/layout"
 
 # Reference from the RTL, without the scan outputs that layout fills in
 sources=$(grep -v '^[#+-]' "$filelist" | sed "s|^|$root/|")
@@ -26,19 +25,35 @@ for lib in $liberty; do libs="$libs --lib $root/$lib"; done
 gatesyn ref --top "$top" $libs --remove-port "$scan_out" --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 4; }
 
-# The netlist's copy loses the scan outputs too: the port becomes a plain wire
-awk -v port="$scan_out" '
-    /^module / { in_header = 1 }
-    in_header { gsub("[ ]*" port "[ ]*,", ""); gsub(",[ ]*" port "[ ]*\\)", ")") }
-    in_header && /\);/ { in_header = 0 }
-    $1 == "output" && $NF == port ";" { sub("output", "wire") }
-    { print }
-' "$root/$netlist" > "$work/in/net.v"
-grep -q "wire.* $scan_out;" "$work/in/net.v" || { echo "eqcheck.sh: $scan_out not found in $netlist" >&2; exit 4; }
+# Copies of both netlists lose the scan outputs too: the port becomes a plain wire
+strip_scan_out() {
+    awk -v port="$scan_out" '
+        /^module / { in_header = 1 }
+        in_header { gsub("[ ]*" port "[ ]*,", ""); gsub(",[ ]*" port "[ ]*\\)", ")") }
+        in_header && /\);/ { in_header = 0 }
+        $1 == "output" && $NF == port ";" { sub("output", "wire") }
+        { print }
+    ' "$1" > "$2"
+    grep -q "wire.* $scan_out;" "$2" || { echo "eqcheck.sh: $scan_out not found in $1" >&2; exit 4; }
+}
+strip_scan_out "$root/$synth_netlist" "$work/in/synth.v"
+strip_scan_out "$root/$netlist" "$work/in/net.v"
 
+# The RTL against the synthesized netlist, guided by synthesis's stages, and
+# that netlist against the last one. A direct proof of the routed netlist
+# against the RTL left the lanes' multipliers undecided after 50 minutes.
 quoted=$(for lib in $liberty; do printf "'%s', " "$root/$lib"; done | sed 's/, $//')
-sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$quoted|" -e "s|@CLOCK@|$clock|" -e "s|@SCAN_ENABLE@|$scan_enable|" \
-    -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" "$root/tools/eqcheck_job.yaml" > "$work/job.yaml"
+write_job() {
+    sed -e "s|@GOLDEN@|$2|" -e "s|@CANDIDATE@|$3|" -e "s|@HINTS@|$4|" -e "s|@TOP@|$top|g" \
+        -e "s|@LIBERTY@|$quoted|" -e "s|@CLOCK@|$clock|" -e "s|@SCAN_ENABLE@|$scan_enable|" \
+        -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" "$root/tools/eqcheck_job.yaml" > "$1/job.yaml"
+}
+cp -r "$root/$stages" "$work/rtl/stages"
+write_job "$work/rtl" "['$work/in/ref.v', '$work/in/ref.v.boxes']" "['$work/in/synth.v', '$work/in/ref.v.boxes']" "['stages']"
+write_job "$work/layout" "['$work/in/synth.v']" "['$work/in/net.v']" "[]"
 
-cd "$work"
-eqcheck --config job.yaml
+for step in rtl layout; do
+    echo "eqcheck.sh: $step"
+    (cd "$work/$step" && eqcheck --config job.yaml) || { status=$?; echo "eqcheck.sh: $step proof failed (exit $status)"; exit $status; }
+done
+echo "eqcheck.sh: $netlist equals the RTL of $top (through $synth_netlist)"
