@@ -129,7 +129,7 @@ scan-sim-part:
 
 # Equivalence of the final netlist and the RTL, with the scan enable held low
 eqcheck-part:
-	$(call EQUIVALENCE_LEVEL,$(PART)/eqcheck,xtc_part,$(PART)/final.v,$(PART_FILELIST),$(PART)/reports/synth/stages,\
+	$(call EQUIVALENCE_LEVEL,$(PART)/eqcheck,xtc_part,$(PART)/final.v,$(PART)/1_synth.v,$(PART_FILELIST),$(PART)/reports/synth/stages,\
 		$(LIB_SLOW),clk,$(SCAN_ENABLE),$(SCAN_OUT))
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
