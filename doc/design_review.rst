@@ -203,4 +203,54 @@ Found later
      - serious
      - The engine sets a group aside when its window opens mid-update and
        resumes it at its first unwritten row after the window closes.
-     - ``errors`` (open until the RTL follows)
+     - ``errors``
+   * - V2
+     - LANES = 3. The data path holds a bank for the three cycles of a
+       row, and the update engine waited for a free bank before each
+       write-back. Its rows were dropped and read again, updates took up to
+       50 cycles against a spacing of 32, the queue overflowed and group
+       48's update was lost.
+     - serious (below 7 lanes)
+     - Only the first cycle of a row reads the macro, and update writes use
+       the held cycles. At LANES = 7 the netlist is unchanged.
+     - ``make test-lanes`` (workload and framing at 4 and 3 lanes)
+
+Mutant survivors
+----------------
+
+Sign-off's mutant draw leaves these survivors at LANES = 7. Each was
+rebuilt by hand and run through the bench, and none can be caught by a
+testbench that sees only the ports and stays within the bench's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - mutant
+     - why no port shows it
+   * - ``res_tag`` loads without ``combine_valid`` (partition datapath)
+     - The tag then changes only while ``res_valid`` is low, and the merge
+       reads it with ``res_valid`` alone.
+   * - bit 2 of ``read_pointer[1]`` stuck at 0 in the LMS bank choice
+     - The compare matters only while bank 1 has rows left to read
+       (pointers 0 to 3), where that bit is already 0. The mutant is
+       equivalent, but the proof does not end.
+   * - ``clear_ready`` ignores the update engine's open rows
+     - The flush ends the rows in flight, which the clear then zeroes. Only
+       the end of the clear comes a few cycles earlier, and a clear has no
+       fixed length.
+   * - announce compare inverted in the queue's ``eligible``
+     - An update starts one or two cycles later, or is set aside at once.
+       Error streams with beats from 6 cycles after to 32 cycles before the
+       ``sos`` gave no overflow and no mismatch in any partition.
+   * - ``A_REN`` stuck at 1 in the SRAM wrapper (both levels)
+     - At LANES = 7 no held cycle exists. Below 7 lanes it is a real fault,
+       and ``make test-lanes`` fails on it at 4 and 3 lanes.
+   * - ``request_address[9]`` stuck at 1 in the announce compare of
+       ``u_part3`` (top)
+     - A write that it lets through lands in bank 1 before any read of its
+       row, and one that it holds waits one cycle.
+   * - ``u_part3.sequence_active`` never reset (top)
+     - Rows left by a reset mid-tone land in merge entry 0, which the first
+       tone overwrites before any release. The merge's assertion catches it
+       from an all-ones start, but the mutant runs leave assertions out.
