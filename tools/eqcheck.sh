@@ -1,10 +1,10 @@
 #!/bin/sh
 # Equivalence of a level's last netlist and its RTL with eqcheck, in two proofs
-# usage: eqcheck.sh WORK TOP NETLIST SYNTH_NETLIST FILELIST STAGES "LIBERTY..." CLOCK SCAN_ENABLE SCAN_OUT BUDGET THREADS
+# usage: eqcheck.sh WORK TOP NETLIST SYNTH_NETLIST FILELIST STAGES "LIBERTY..." "CLOCKS..." "HELD_LOW..." SCAN_OUT BUDGET THREADS
 set -e
-[ $# -eq 12 ] || { echo "usage: eqcheck.sh WORK TOP NETLIST SYNTH_NETLIST FILELIST STAGES LIBERTY CLOCK SCAN_ENABLE SCAN_OUT BUDGET THREADS" >&2; exit 2; }
+[ $# -eq 12 ] || { echo "usage: eqcheck.sh WORK TOP NETLIST SYNTH_NETLIST FILELIST STAGES LIBERTY CLOCKS HELD_LOW SCAN_OUT BUDGET THREADS" >&2; exit 2; }
 root=$(pwd)
-work=$1 top=$2 netlist=$3 synth_netlist=$4 filelist=$5 stages=$6 liberty=$7 clock=$8 scan_enable=$9
+work=$1 top=$2 netlist=$3 synth_netlist=$4 filelist=$5 stages=$6 liberty=$7 clocks=$8 held_low=$9
 shift 9
 scan_out=$1 budget=$2 threads=$3
 for file in "$netlist" "$synth_netlist" "$filelist" $liberty; do
@@ -42,11 +42,18 @@ strip_scan_out "$root/$netlist" "$work/in/net.v"
 # The RTL against the synthesized netlist, guided by synthesis's stages, and
 # that netlist against the last one. A direct proof of the routed netlist
 # against the RTL left the lanes' multipliers undecided after 50 minutes.
+# With more than one clock the pulse guard is off, so crossings and glitches
+# are left to sign-off's own checks.
 quoted=$(for lib in $liberty; do printf "'%s', " "$root/$lib"; done | sed 's/, $//')
+clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done | sed 's/, $//')
+constants=$(for port in $held_low; do printf "%s: 0, " "$port"; done | sed 's/, $//')
+control_rule=on
+[ $(echo $clocks | wc -w) -gt 1 ] && control_rule=off
 write_job() {
     sed -e "s|@GOLDEN@|$2|" -e "s|@CANDIDATE@|$3|" -e "s|@HINTS@|$4|" -e "s|@TOP@|$top|g" \
-        -e "s|@LIBERTY@|$quoted|" -e "s|@CLOCK@|$clock|" -e "s|@SCAN_ENABLE@|$scan_enable|" \
-        -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" "$root/tools/eqcheck_job.yaml" > "$1/job.yaml"
+        -e "s|@LIBERTY@|$quoted|" -e "s|@CLOCKS@|$clock_list|" -e "s|@CONSTANTS@|$constants|" \
+        -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+        "$root/tools/eqcheck_job.yaml" > "$1/job.yaml"
 }
 cp -r "$root/$stages" "$work/rtl/stages"
 write_job "$work/rtl" "['$work/in/ref.v', '$work/in/ref.v.boxes']" "['$work/in/synth.v', '$work/in/ref.v.boxes']" "['stages']"

@@ -20,6 +20,6 @@ SIMULATE_NETLIST = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lin
 	--output-split 20000 --output-split-cfuncs 2000 --top-module $(2) -Mdir $(1) $(3)
 
 # Equivalence of a level's last netlist and its RTL:
-# $(call EQUIVALENCE_LEVEL,work,top,netlist,synthesized netlist,filelist,stages,liberty,clock,scan enable,scan output)
-EQUIVALENCE_LEVEL = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) $(6) "$(7)" $(8) $(9) $(10) $(EQUIVALENCE_BUDGET) $(THREADS)
+# $(call EQUIVALENCE_LEVEL,work,top,netlist,synthesized netlist,filelist,stages,liberty,clocks,inputs held low,scan output)
+EQUIVALENCE_LEVEL = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) $(6) "$(7)" "$(8)" "$(9)" $(10) $(EQUIVALENCE_BUDGET) $(THREADS)
 EQUIVALENCE_BUDGET ?= 3000
