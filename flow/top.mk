@@ -5,7 +5,7 @@ VIEWS := $(PART)/views
 
 include flow/top_config.mk
 
-.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top check-layout-top flat-timing scan-sim-top picture-top tm2-spacing-top ir-top
+.PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top check-layout-top flat-timing scan-sim-top picture-top tm2-spacing-top gds-rules-top ir-top
 
 # Partition views, one session a corner. The clock port's driving cell would
 # count into every arc of a timing model, so the views read the partition's
@@ -133,6 +133,16 @@ $(TOP)/reports/tm2_spacing.txt: $(TOP)/2_4_pdn.odb flow/top_tm2_spacing.tcl
 	TM2_ODB=$(TOP)/2_4_pdn.odb TM2_REPORT=$@.new $(call PNR,flow/top_tm2_spacing.tcl,$(TOP)/logs/tm2_spacing.log) \
 		> /dev/null 2>&1 || (tail -20 $(TOP)/logs/tm2_spacing.log; exit 1)
 	mv $@.new $@
+
+# Minimum area of Metal3 and Metal4 and the TopMetal2 wide-line spacing on the
+# merged GDS, partitions included
+gds-rules-top: $(TOP)/reports/gds_rules.txt
+
+$(TOP)/reports/gds_rules.txt: $(TOP)/final.gds scripts/top_gds_rules.py
+	QT_QPA_PLATFORM=offscreen klayout -b -r scripts/top_gds_rules.py -rd gds=$(TOP)/final.gds -rd report=$@.new \
+		> $(TOP)/logs/gds_rules.log 2>&1 || (tail -20 $(TOP)/logs/gds_rules.log; exit 1)
+	mv $@.new $@
+	cat $@
 
 # Static drop of the top's grid
 ir-top: $(TOP)/reports/ir_drop.txt
