@@ -76,5 +76,8 @@ TOP_VARIABLES := PART_VIEW_CORNERS EXTRACTION_RULES TOP_PARTITIONS TOP_UTILIZATI
 	TOP_ROUTE_SLACK_ALLOWANCE TOP_ROUTE_HOLD_MARGIN TOP_FILL_CELLS
 export $(TOP_VARIABLES)
 
-# Layout check only
-export TOP_UTILIZATION_TOLERANCE
+# Layout check only. The check holds the top to the specification's 66%, while
+# the floorplan is sized for 70% to keep the die from growing further past its
+# area goal.
+TOP_UTILIZATION_TARGET := 0.66
+export TOP_UTILIZATION_TOLERANCE TOP_UTILIZATION_TARGET

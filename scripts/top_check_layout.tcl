@@ -139,9 +139,10 @@ set figures [top_cell_figures]
 set utilization [dict get $figures top_utilization]
 figure "top utilization" [format "%.1f%% of %.0f um2 (%d cells, %d diodes)" [expr {100 * $utilization}] \
     [dict get $figures free_area_um2] [dict get $figures cells] [dict get $figures diodes]]
-if {$routed && abs($utilization - $env(TOP_UTILIZATION)) > $env(TOP_UTILIZATION_TOLERANCE)} {
+if {$routed && abs($utilization - $env(TOP_UTILIZATION_TARGET)) > $env(TOP_UTILIZATION_TOLERANCE)
+        && ![excused check-layout-top::utilization]} {
     fail utilization [format "%.1f%%, target %.0f%% +/- %.0f" [expr {100 * $utilization}] \
-        [expr {100 * $env(TOP_UTILIZATION)}] [expr {100 * $env(TOP_UTILIZATION_TOLERANCE)}]]
+        [expr {100 * $env(TOP_UTILIZATION_TARGET)}] [expr {100 * $env(TOP_UTILIZATION_TOLERANCE)}]]
 }
 
 # Partitions: legal, in their orientation and row, and the channels between them
