@@ -9,43 +9,78 @@ seven complex MAC lanes and five 512x64 SRAMs.
 
 ![placed top](runs/xtc_top_placed.png)
 
-The design is not signed off. This README gives the state at the commit named
-below.
+The partition is signed off (SIGNOFF PASS). The top is not: see below. This
+README gives the state at the commit named under the table.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 125 MHz, slow corner, 5% OCV | partition routed: sign-off setup -0.051 ns on 2 endpoints (capture macro read); top routed: flow setup +0.713 ns, fast hold -0.004 ns | part-route-1, top final of 10:54 | open |
-| tone latency | 40 cycles on every tone | 40 on every tone, every run | sign-off bench, 20b9192 | met |
-| symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles | sign-off bench, 20b9192 | met |
-| die area | at most 7.0 mm2 | 7.781 mm2 (routed top) | top final of 10:54 | open |
-| partition utilization | 64% | 64.4% routed | part-route-1 | met |
-| aspect ratio | 1.0 to 1.3 | 1.241 | top final of 10:54 | met |
-| plain channels | at most 40 um | 39.84 um | top-place-2 | met at placement |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.053% (sign-off); top not measured by sign-off | runs/part-signoff-1.rst | open (top) |
-| sign-off | SIGNOFF PASS at both levels | partition FAIL on slack and mutants (24 of 30 caught); the other 26 checks passed, DRC, LVS, gatesim, coverage and equivalence among them; top not completed | runs/part-signoff-1.rst | open |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part-signoff-3 | met |
+| top sign-off | SIGNOFF PASS | whole run top-signoff-2: every check but DRC passed; DRC still running at this commit | top-signoff-2 | open |
+| core clock, partition | 125 MHz, slow corner, 5% OCV, 3% uncertainty | setup +0.023 ns, hold +0.129 ns (sign-off) | part-signoff-3 | met |
+| core clock, top | as above | setup +0.764 ns, hold +0.092 ns, partition clock pins +0.059 ns (sign-off, `--only` runs) | top-route-3 | met |
+| flat timing | no negative slack, every mode and corner | func slow setup +0.113 ns, fast hold +0.028 ns | top-route-3 | met |
+| tone latency | 40 cycles on every tone | 40 on every tone, every run | part-signoff-3 bench | met |
+| symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles | part-signoff-3 bench | met |
+| coverage | 90% of lines and branches | partition 99.0% / 98.7%, top 99.0% / 98.9% | part-signoff-3, mutant runs of c9d8cdd | met |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 / 19, top 28 / 19 | part-signoff-3, mutant runs of c9d8cdd | met |
+| die area | at most 7.0 mm2 | 7.854 mm2 (2518.56 x 3118.50 um) | top-route-3 | missed, pending |
+| aspect ratio | 1.0 to 1.3 | 1.238 | top-route-3 | met |
+| plain channels | at most 40 um | 39.84 um | top-route-3 | met |
+| partition utilization | 64% | 65.1% | part-route-3 | met (within 2 points) |
+| top utilization | 66% | 69.2% | top-route-3 | missed, pending |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.044% (sign-off), top 0.29% (own script) | part-signoff-3, top-route-3 | met |
+| equivalence | last netlist equal to the RTL | both levels proved (two proofs each) | make eqcheck-part, eqcheck-top | met |
+| scan | every flop on a chain, shift intact | partition 4 chains, top 5 chains, 0 bits wrong | make scan-sim-part, scan-sim-top | met |
 
-Figures come from the runs named in `runs/runs.csv` and the sign-off reports
-under build/signoff. The layouts were built from the RTL of 20b9192. Three
-RTL commits came after them (fca90cd, a repeated-row deadlock in the LMS
-engine; a72a82a, assertions idle until a reset; b8749bf, the pre-add moved
-to the tone register): the bench passes on them, but no layout or sign-off
-run has been made from them yet.
+Figures come from the runs named in `runs/runs.csv` and the records in
+`runs/`. The partition's layout and sign-off come from the RTL of a010189 and
+the flow of ed4a909; the top's from the flow of 86ac818 on that partition.
+The README was last brought up to date at the commit that follows 4702ce3.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the design review record (`doc/design_review.rst`), the
-RTL of both levels, the library set without the withdrawn 1024x64 macro, the
-constraints of both modes at both levels, and placement of both levels.
+RTL of both levels (ready to freeze), the bench with coverage and mutants at
+both levels, the library set without the withdrawn 1024x64 macro, the
+constraints of both modes at both levels, the partition from RTL to a GDS that
+passes sign-off whole, the top routed to GDS on the final partition, flat
+timing across the hierarchy, equivalence of both levels' last netlists, and
+the scan shift tests.
 
-Open: setup at the slow corner on the partition's capture-macro read, the
-top's fast-corner hold (-0.004 ns) and four router markers, gate-level runs,
-coverage and mutants not yet run on the final RTL, LANES 3 overflowing its
-error queue at the rated spacing (make test-lanes), the die area (see
-`runs/floorplan_top.rst` and signoff/pending), and whole sign-off runs of both
-levels on the final layouts.
+Open:
+
+- The die is 7.854 mm2 against the 7.0 mm2 goal. The four partitions alone
+  take 6.64 mm2 (`runs/floorplan_top.rst`, `signoff/pending`).
+- Top utilization is 69.2% against the 66% target. The floorplan is sized for
+  70% so that the die grows no further past its goal (`signoff/pending`).
+- Sign-off's deck reads each partition as a black box and finds 23
+  minimum-area markers on shapes that it trims at the partitions' edges. The
+  item stands in `signoff/pending` as a tool row; `make gds-rules-top` reads
+  the whole merged GDS and finds no Metal3 or Metal4 piece under the limit.
+- The top's rtl check lists the 38 stages of `u_merge.release_valid` under
+  `[[retimed]]`: synthesis and sign-off's reader number the elements of that
+  unpacked array in opposite orders. The equivalence check proves the top's
+  netlist equal to its RTL.
+- The direct equivalence proof of the routed partition against its RTL did
+  not end within 3,000 s. The check runs as two proofs instead, RTL to the
+  synthesized netlist and that netlist to the routed one (`tools/README.rst`).
+- Mutant survivors that no port-level test can catch are listed with reasons
+  in the design review record. The bench runs only at LANES = 7 in sign-off,
+  so the `A_REN` survivor is caught only by `make test-lanes`.
+- The SDC sets no clock-path transition limit, so the project has no
+  clock-path slew script. Sign-off's clocks check holds clock pins to 150 ps
+  at the typical corner.
+
+## Landing check
+
+`.ci/run` runs `make ci`: the bench and mutants at both levels, the LANES 4
+and 3 runs, the four-state reset check, both levels built through detailed
+routing to GDS, the layout, scan shift, GDS rules, equivalence and
+flat-timing checks, and the early sign-off runs. From a clean clone with an
+empty HOME it passed in 31 minutes at 4 threads (a564741).
 
 ## Building
 
@@ -54,10 +89,11 @@ they run in `tools/README.rst`, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 sign-off command `signoff`, which is the project's sign-off.
 
     make lib            # library set from the installed kit
-    make test           # the bench on the RTL
-    make place-part     # partition through detailed placement
-    make place-top      # top through detailed placement
+    make test           # the bench on the RTL (also test-lanes, test-random, xcheck)
+    make final-part     # partition to GDS
+    make gds-top        # top to GDS, on views of the routed partition
     make ci             # what every landing runs (the test command)
+    make signoff        # every level rebuilt, the project's checks, both whole sign-off runs
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
