@@ -9,7 +9,8 @@ seven complex MAC lanes and five 512x64 SRAMs.
 
 ![placed top](runs/xtc_top_placed.png)
 
-The partition is signed off (SIGNOFF PASS). The top is not: see below. This
+The partition is signed off (SIGNOFF PASS). The top's whole sign-off is OPEN
+on one item, its die area, which misses the 7.0 mm2 goal. This
 README gives the state at the commit named under the table.
 
 ## Targets and results
@@ -17,9 +18,9 @@ README gives the state at the commit named under the table.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part-signoff-3 | met |
-| top sign-off | SIGNOFF PASS | whole run top-signoff-2: every check but DRC passed; DRC still running at this commit | top-signoff-2 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC and LVS among them; only the die-area goal is open | top-signoff-2 | open (die area) |
 | core clock, partition | 125 MHz, slow corner, 5% OCV, 3% uncertainty | setup +0.023 ns, hold +0.129 ns (sign-off) | part-signoff-3 | met |
-| core clock, top | as above | setup +0.764 ns, hold +0.092 ns, partition clock pins +0.059 ns (sign-off, `--only` runs) | top-route-3 | met |
+| core clock, top | as above | setup +0.764 ns, hold +0.092 ns, partition clock pins +0.059 ns (sign-off) | top-signoff-2 | met |
 | flat timing | no negative slack, every mode and corner | func slow setup +0.113 ns, fast hold +0.028 ns | top-route-3 | met |
 | tone latency | 40 cycles on every tone | 40 on every tone, every run | part-signoff-3 bench | met |
 | symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles | part-signoff-3 bench | met |
@@ -36,8 +37,9 @@ README gives the state at the commit named under the table.
 
 Figures come from the runs named in `runs/runs.csv` and the records in
 `runs/`. The partition's layout and sign-off come from the RTL of a010189 and
-the flow of ed4a909; the top's from the flow of 86ac818 on that partition.
-The README was last brought up to date at the commit that follows 4702ce3.
+the flow of ed4a909; the top's from the flow of 86ac818 on that partition (top-signoff-2 ran on
+that layout at cd29241).
+The README was last brought up to date at the commit that follows cd29241.
 
 ## What is closed and what is open
 
@@ -56,10 +58,6 @@ Open:
   take 6.64 mm2 (`runs/floorplan_top.rst`, `signoff/pending`).
 - Top utilization is 69.2% against the 66% target. The floorplan is sized for
   70% so that the die grows no further past its goal (`signoff/pending`).
-- Sign-off's deck reads each partition as a black box and finds 23
-  minimum-area markers on shapes that it trims at the partitions' edges. The
-  item stands in `signoff/pending` as a tool row; `make gds-rules-top` reads
-  the whole merged GDS and finds no Metal3 or Metal4 piece under the limit.
 - The top's rtl check lists the 38 stages of `u_merge.release_valid` under
   `[[retimed]]`: synthesis and sign-off's reader number the elements of that
   unpacked array in opposite orders. The equivalence check proves the top's
