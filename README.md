@@ -78,7 +78,8 @@ Open:
 and 3 runs, the four-state reset check, both levels built through detailed
 routing to GDS, the layout, scan shift, GDS rules, equivalence and
 flat-timing checks, and the early sign-off runs. From a clean clone with an
-empty HOME it passed in 31 minutes at 4 threads (a564741).
+empty HOME it passed in 31 minutes at 4 threads (a564741) and in 36 minutes, with the
+GDS rules check added, at 51fb125.
 
 ## Building
 
