@@ -215,6 +215,150 @@ Found later
        the held cycles. At LANES = 7 the netlist is unchanged.
      - ``make test-lanes`` (workload and framing at 4 and 3 lanes)
 
+Area plan after the first full pass
+-----------------------------------
+
+The area plan was read against the measured runs for faults against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A1
+     - The partition is as tall as its macro column with two 24-row channels
+       (1169.7 um) plus a 170 um band, so two partitions and the margins take
+       2,721 um. At 7 mm2 and aspect 1.3 the die is at most 3,017 um high,
+       which leaves a spine of 295 um, and a plan that only cuts area ends at
+       about 7.23 mm2.
+     - serious
+     - The outline is budgeted in height and width. The channels are cut to
+       their routing demand and the partition shape is chosen for the die's
+       aspect.
+     - outline report of each floorplan run (aspect, spine height)
+   * - A2
+     - A tone store shared by the four partitions saves nine of 28 slots (1,728
+       flops) but needs four reads and the output read at once and a five-way
+       write select on every bit, about 0.25 mm2.
+     - serious
+     - Slots stay per partition.
+     - per-unit synthesis table
+   * - A3
+     - At 3 to 6 lanes the merge had eight entries per partition and a pass
+       multiplexer, about 0.31 mm2 of top cells, so fewer lanes saved almost no
+       die.
+     - serious
+     - Every tone is held in one of seven slots of its partition from admission
+       to release, so the top's storage does not depend on LANES. LANES is 3 by
+       the sizing rule.
+     - ``slots`` (occupancy against the drop rule), top slot assertions; top
+       synthesis at LANES 3 and 7
+   * - A4
+     - With fewer than four update units the queue fills within a few groups
+       once a window wait holds one entry, and legal error beats are dropped.
+     - serious
+     - Four update units stay.
+     - ``errors`` (full-rate error stream with a window wait) at every RTL
+       change
+   * - A5
+     - The top was sized at 70% against its 66% target, which hid 0.05 to 0.1
+       mm2 of the gap.
+     - minor
+     - The top is sized at 66%.
+     - layout check's utilization figure
+
+Tone slots at 3 lanes
+---------------------
+
+The change to seven tone slots per partition and 3 lanes was read from the
+requirements and the specification alone, before its RTL, with cases worked
+cycle by cycle at full rate, early ``sos``, dropped beats, mode changes and
+resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - With ADAPT_EN set and VECTOR_EN clear, the text let only vectored tones
+       enter a partition, so nothing would be captured and every error beat
+       would count as stale.
+     - serious
+     - A tone at a position that passes through the partition starts there
+       whatever VECTOR_EN holds; VECTOR_EN and the clear state at its start
+       only decide the correction.
+     - ``errors`` with VECTOR_EN clear
+   * - T2
+     - After an early ``sos`` a tone could be dropped or passed depending on a
+       CTRL write between its admission and its start.
+     - serious
+     - Queueing no longer depends on VECTOR_EN, so the drop rule reads only the
+       schedule; VECTOR_EN is read at the start.
+     - ``framing``
+   * - T3
+     - The interface gave no port-level rule for DROP_WAIT, so a bench could
+       not predict which beats an early ``sos`` loses.
+     - serious
+     - The interface states the two drop conditions in edges (seven admitted
+       beats in a-37 to a-1; start later than a+31-8R).
+     - ``slots``
+   * - T4
+     - At 3 lanes a bank read in the free cycle after a data-path row would
+       reload the read-data register while the lanes still use it.
+     - serious
+     - The specification states what the RTL does: a row holds its bank for its
+       R cycles, and only update writes take the later cycles.
+     - ``make test-lanes``, ``registers`` at 3 lanes
+   * - T5
+     - At 3 lanes the block vectors 512 tones of a symbol against a
+       proportional 878.
+     - serious
+     - Stated as a shortfall of the 3-lane build with its reason (latency at
+       full rate); LANES follows the sizing rule.
+     - README and specification, Lanes
+   * - T6
+     - The argument that a quarter is the most at 3 lanes considered tones run
+       one after another only.
+     - minor
+     - Counted in lane products: the group's tones share 36 edges, 108
+       products, and two tones need 112.
+     - none needed
+   * - T7
+     - At 4 to 7 lanes, clearing VECTOR_EN between two positions of a group
+       leaves its window open until the 2,048-cycle time-out.
+     - minor
+     - Stated in the specification. At the built 3 lanes a window holds one
+       tone.
+     - none at 3 lanes
+   * - T8
+     - Beats that break the spacing rule still take tone indices, so a
+       partition can get more than seven tones in 38 cycles.
+     - minor
+     - The slot argument assumes in-order beats two cycles apart; other streams
+       drop by the stated rule.
+     - ``slots``
+   * - T9
+     - At 3 lanes a tone never waits behind another, so three start-queue
+       entries are two too many.
+     - minor
+     - The queue has 1 + floor((30-8R)/8R) entries, one at 3 lanes.
+     - top synthesis
+   * - T10
+     - The latency table and the full-rate paragraph described 7 lanes only.
+     - minor
+     - Labelled as 7 lanes, with the 3-lane figures beside them.
+     - none needed
+
 Mutant survivors
 ----------------
 

@@ -134,6 +134,20 @@ the same ``sos``, for every tone and whether or not it is vectored. A beat
 that is dropped (see the counters) produces no output beat. Output beats keep
 the input order.
 
+A beat sampled at edge ``a`` that is not dropped for spacing or for its index
+is dropped and counted in ``DROP_WAIT`` when either holds:
+
+1. seven beats of its partition sampled at edges ``a-37`` to ``a-1`` were
+   admitted (its partition has no free tone slot);
+2. its position passes through the partition (see below) and its start
+   ``S = max(a+1, P+8R)`` is later than ``a+31-8R``, where ``P`` is the start
+   of the last admitted beat of its partition at such a position and
+   ``R = ceil(7/LANES)``. The start of an admitted beat is ``S``. At the built
+   3 lanes ``R`` is 3 and the start may be at most ``a+7``.
+
+A stream with beats at least two cycles apart and no early ``sos`` is never
+dropped for either reason.
+
 Port ``v`` of the output beat is
 
 .. code-block:: text
@@ -143,9 +157,12 @@ Port ``v`` of the output beat is
 
 with ``acc`` as given in the specification's Arithmetic section, taken with
 the coefficients of the tone's group and 0 when the tone is not vectored. A
-tone is vectored when ``VECTOR_EN`` is set, no clear is running in its
-partition when it starts, and its position in the group is vectored at the
-block's ``LANES`` (all at 7).
+tone is vectored when its position in the group passes through the
+partition at the block's ``LANES`` (position 0 at 3 lanes, the built value;
+positions 0 and 2 at 4 to 6; all at 7), ``VECTOR_EN`` is set, and no clear is
+running in its partition when it starts. A tone at such a position starts in
+its partition whatever ``VECTOR_EN`` holds, so it can be captured on a sync
+symbol; ``VECTOR_EN`` is read at its start.
 
 The symbol index advances at every valid beat with ``sos``: from
 ``SYNC_PERIOD - 1`` it goes to 0, otherwise it adds one (a ``SYNC_PERIOD`` of
@@ -264,7 +281,8 @@ Offsets from 0x00000. Any other offset in the window answers SLVERR.
      - ``DROP_WAIT``
      - RC
      - 0
-     - beats dropped because their partition could not take them in time
+     - beats dropped because their partition had no free tone slot or could
+       not start the tone in time (rules in the tone interface)
    * - 0x28
      - ``DROP_EXCESS``
      - RC

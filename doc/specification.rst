@@ -11,9 +11,9 @@ group, and an LMS step adapts that group's coefficients.
 The block runs on IHP SG13G2 at 125 MHz. It is a top level, ``xtc_top``, with
 four copies of one hardened partition, ``xtc_part`` (``u_part0`` to
 ``u_part3``). Groups are dealt round-robin to the partitions. Each partition
-computes one victim row per cycle on seven complex multiply lanes and keeps
-its coefficients in four 512x64 SRAMs and its captured sync samples in a
-fifth. The top holds the input registers and alignment FIFOs, the tone
+computes one victim row every three cycles on three complex multiply lanes
+and keeps its coefficients in four 512x64 SRAMs and its captured sync samples
+in a fifth. The top holds the input registers, the tone slots, the tone
 distributor, the error distributor, the in-order output merge, the AXI4-Lite
 slave and the registers.
 
@@ -32,12 +32,12 @@ Levels and names
      - contents
    * - partition
      - ``xtc_part``
-     - tone control and row sequencer, seven MAC lanes, coefficient store
+     - tone control and row sequencer, three MAC lanes, coefficient store
        (two banks of two macros), capture memory (one macro), LMS update
        engine with its error queue, clear engine, window decode
    * - top
      - ``xtc_top``
-     - input registers, admission, alignment FIFOs, distributor, error
+     - input registers, admission, tone slots and start queues, distributor, error
        distributor, output merge, AXI4-Lite slave, register bridge, top
        registers, reset synchronizers
 
@@ -106,11 +106,13 @@ Tone path
 ---------
 
 A beat on ``tone_in`` carries one tone of all eight ports. The top registers
-it at the west edge, decides whether to admit it, pushes it into its
-partition's alignment FIFO and hands it to the partition when the partition's
-row schedule allows. The partition computes the eight corrected samples one
-victim per cycle and returns them on its result bus. The merge collects them
-and releases the tone on ``tone_out`` exactly 40 cycles after it came in.
+it at the west edge, decides whether to admit it and writes it into a tone
+slot of its partition. A tone that is vectored is handed to the partition when
+the partition's row schedule allows. The partition computes the eight
+corrected samples one victim row at a time and returns them on its result
+bus, and they replace the tone's samples in its slot. Every admitted tone,
+vectored or not, leaves its slot on ``tone_out`` exactly 40 cycles after it
+came in.
 
 Tone count and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,8 +132,8 @@ and a dropped beat increments the named counter and produces no output:
      - ``DROP_SPACING``
    * - its tone index is 2,048 or more
      - ``DROP_EXCESS``
-   * - its partition cannot start it within the wait budget, or (below 7
-       lanes) its merge entry is still in use
+   * - its partition has no free tone slot, or its position passes through
+       the partition and the partition cannot start it within the wait budget
      - ``DROP_WAIT``
 
 An early ``sos`` simply restarts the index. Tones already admitted finish
@@ -143,7 +145,8 @@ Latency budget
 
 Cycle ``a`` is the rising edge at which the input register samples a beat.
 The tone leaves the output register at edge ``a+39``, so the downstream
-samples it at ``a+40``. For a tone that waits for nothing at ``LANES`` = 7:
+samples it at ``a+40``. For a tone that waits for nothing at ``LANES`` = 7
+(one cycle a row):
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +159,7 @@ samples it at ``a+40``. For a tone that waits for nothing at ``LANES`` = 7:
      - input register, west edge
    * - a+1
      - top
-     - admission, FIFO write, start register (``S``), merge entry
-       allocated
+     - admission, tone slot written, start register (``S``)
    * - a+2
      - top, partition
      - tone data register (tone bus); partition start register
@@ -181,73 +183,118 @@ samples it at ``a+40``. For a tone that waits for nothing at ``LANES`` = 7:
      - own sample, round, saturate, result register, victim 0
    * - a+9
      - top
-     - merge captures victim 0
+     - tone slot takes result of victim 0
    * - a+16
      - top
-     - merge captures victim 7
+     - tone slot takes result of victim 7
    * - a+39
      - top
      - output register, east edge
 
 In general, when the start register loads at edge ``S``, row ``v`` enters the
 address register at ``S+2+v``, its result leaves the partition at
-``S+7+v`` and the merge captures it at ``S+8+v``. The last victim is in the
-merge at ``S+15``, which must be no later than ``a+38``. So ``S`` may be at
+``S+7+v`` and the tone slot takes it at ``S+8+v``. The last victim is in the
+slot at ``S+15``, which must be no later than ``a+38``. So ``S`` may be at
 most ``a+23``. The wait, ``S-(a+1)``, is at most 22 cycles.
 
-At full rate a partition gets the four tones of a group at ``a``, ``a+2``,
+At 3 lanes a row takes three cycles, so the tone register holds from
+``S+4`` to ``S+28``, the slot takes victim 0 at ``S+10`` and victim 7 at
+``S+31``, and ``S`` may be at most ``a+7``. A tone that waits for nothing is
+complete in its slot at ``a+32``.
+
+At 7 lanes and full rate a partition gets the four tones of a group at ``a``, ``a+2``,
 ``a+4`` and ``a+6`` and starts them at ``a+1``, ``a+9``, ``a+17`` and
-``a+25``. The fourth tone waits 18 cycles and is in the merge at ``a+40``
+``a+25``. The fourth tone waits 18 cycles and is in its slot at ``a+40``
 against its release at ``a+45``, which leaves 4 cycles of margin. Its next
 group arrives at ``a+32`` and starts at ``a+33``, right after the last row of
 the fourth tone, so the partition is never idle at full rate. That is 2,048
 tones in 4,096 cycles of a symbol's 6,000.
 
-FIFO and merge depths
-~~~~~~~~~~~~~~~~~~~~~
+Tone slots
+~~~~~~~~~~
 
-A tone leaves its FIFO entry when its data is loaded onto the tone bus, at
-``S+1``. When a tone is written at ``a+1``, the tones ahead of it still in the
-FIFO have starts ``S-8`` and ``S-16`` at most, because ``S-24`` would be
-before ``a+1`` whenever ``S <= a+23``. So three entries are always enough, and
-the admission rule protects them.
+Each partition has seven tone slots of 192 bits. An admitted tone is written
+into the next slot of its partition at edge ``a+1``, vectored or not, and
+stays there until the output register loads it at ``a+39``. A vectored tone's
+results replace its samples victim by victim, so a tone that is not vectored
+leaves the block unchanged without any other path. Every tone takes the same
+40 cycles, so the slots of a partition are released in the order they were
+written, and they are used round a circle of seven. A slot that is released
+at an edge can be written again at the same edge.
 
-The merge holds each tone from its first result to its release. A partition's
-tone ``n`` and its tone ``n+4`` are at least four tone times apart at the
-partition (``S(n+4) >= S(n) + 32``), so the later one's first result comes at
-``S(n)+40`` or later, after the earlier one left at ``a(n)+39``. Four entries
-per partition are therefore enough, allocated in admission order. Each tone
-carries its entry number (the tag) through the partition and back.
+Seven slots are enough while the tone index runs in order and beats come at
+least two cycles apart. A partition gets
+at most four tones in any 32 cycles (its group of four, then three other
+groups), so in the 38 cycles that a tone holds its slot it meets at most six
+others. At full rate these are the tones at ``a`` to ``a+6`` and ``a+32`` to
+``a+36``, and the tone at ``a+38`` is written at ``a+39``, the edge at which
+the tone at ``a`` leaves. An early ``sos`` restarts the index and can send a
+partition more tones than that, and so can beats that break the spacing
+rule, since a beat dropped for spacing still takes its tone index. A tone
+that finds no free slot is dropped and counted in ``DROP_WAIT``.
+
+A tone whose position passes through the partition waits for its start in
+its partition's start queue, which holds its slot number, group, position
+and capture flag. At the start the tone data register (the tone bus) loads
+the tone's slot, at ``S+1``, and keeps it for the ``8R`` cycles of the tone.
+When a tone is admitted at ``a+1`` with its start at ``S``, the tones still
+waiting ahead of it start at ``S-8R``, ``S-16R`` and so on, and none of them
+before ``a+1``. Since ``S <= a+31-8R``, that is at most
+``floor((30-8R)/8R)`` tones, so the queue has ``1 + floor((30-8R)/8R)``
+entries: three at 7 lanes and one at 3, where a tone never waits behind
+another.
+The slot number is the tag that the tone carries through the partition and
+back with each result.
 
 The release of admitted tones runs through a delay line from admission to the
-output register, which holds the valid bit, ``sos``, partition and tag of each
-cycle. A dropped beat leaves an empty slot in it.
+output register, which holds the valid bit, ``sos``, partition and slot of
+each cycle. A dropped beat leaves an empty stage in it.
 
-Fewer lanes
-~~~~~~~~~~~
+The slot count does not depend on ``LANES``. The four partitions hold 28
+slots in all, against a peak of 19 tones in flight at full rate in the whole
+block. Sharing slots between partitions would save nine of them (1,728 flops)
+but cost more, because all four partitions can start at the same edge and
+the output reads at the same time, so every bit of a shared store would need
+four read ports and a five-way write select.
 
-``LANES`` (3 to 7, planned 7) is a package parameter that both levels read.
+Lanes
+~~~~~
+
+``LANES`` (3 to 7) is a package parameter that both levels read. It is 3, the
+value whose partition comes nearest to the size estimate of about 24,000
+cells (28,705 cells at 3 lanes, run ``lanes`` in the run records). Every
+accepted value is above the estimate, and the excess lies in the roughly
+22,000 cells that do not depend on ``LANES``, so the estimate of the
+requirements is taken as too low rather than met by padding or cutting.
+
 A row takes ``R = ceil(7/LANES)`` cycles, so a vectored tone takes ``8R``
 cycles in the partition. Row ``v`` of a tone started at ``S`` leaves the
-partition at ``S+6+(v+1)R``, and the last victim is in the merge at
+partition at ``S+6+(v+1)R``, and the last victim is in its slot at
 ``S+7+8R``. The wait budget is then ``30-8R`` cycles: 22 at R = 1, 14 at
 R = 2 and 6 at R = 3.
 
-Only the positions that can finish within 40 cycles are vectored: all four at
-``LANES`` = 7, positions 0 and 2 at 4 to 6, position 0 at 3. The other tones
-do not enter the partition. The top writes them into their merge entry at
-admission and releases them unchanged at the same 40 cycles. With fewer lanes
-the merge has eight entries per partition, and a tone is dropped if its entry
-is still in use, since a pass-through tone occupies its entry from admission.
-Below 7 lanes the block therefore vectors a half (4 to 6) or a quarter (3) of
-the tones, less than the proportional share, so such a setting is a listed
-shortfall and never an area lever.
+Only the positions that can finish within 40 cycles pass through the
+partition: all four at ``LANES`` = 7, positions 0 and 2 at 4 to 6, and
+position 0 at 3. A tone at such a position is queued and started whether or
+not ``VECTOR_EN`` is set, so that its samples can be captured on a sync
+symbol. ``VECTOR_EN`` and the clear state at its start decide whether its
+correction uses the coefficients or is zero. Tones at the other positions
+never enter a partition and leave their slot unchanged.
+
+At 3 lanes that is a quarter of the tones (512 of a symbol's 2,048), below
+the proportional share of 3/7 (about 878). The limit is the latency. A tone
+sampled at edge ``t`` can use the multipliers at edges ``t+6`` to ``t+35``
+at most, so the tones of one group, sampled at ``a`` to ``a+6``, share the
+36 edges from ``a+6`` to ``a+41``, which hold 108 lane products at 3 lanes.
+Two tones need 112 products, so no packing of the products onto the lanes
+vectors a second tone of a group at full rate. Four lanes (144 products), or
+a partition pipeline two cycles shorter, would allow a half. The share stands
+as a stated shortfall of the 3-lane build.
 
 Partition data path
 -------------------
 
-The partition issues one victim row per cycle (per ``R`` cycles below 7
-lanes), victims 0 to 7 in order. Row ``v`` holds the seven coefficients of
+The partition issues one victim row every ``R`` cycles (three at 3 lanes), victims 0 to 7 in order. Row ``v`` holds the seven coefficients of
 victim ``v``, one per disturber slot ``s`` = 0 to 6, where slot ``s`` is
 disturber ``d = s`` for ``s < v`` and ``d = s+1`` otherwise.
 
@@ -297,8 +344,12 @@ cycles.
 Bank slots
 ~~~~~~~~~~
 
-Consecutive rows alternate banks, so while the data path runs each bank is
-free every other cycle. The partition's start register announces a tone one
+Consecutive rows alternate banks, so at 7 lanes each bank is free every
+other cycle while the data path runs. Below 7 lanes a row keeps its bank for
+all ``R`` cycles, so that its read data holds at the macro pins while the
+lanes work through it. Only the first cycle of a row reads, and an update
+write may take the row's later cycles, since a write leaves the macro's
+output unchanged. The partition's start register announces a tone one
 cycle before its first row, so the slot arbiter knows every data-path slot
 ahead. Each bank's address register is loaded by, in order of priority:
 
@@ -381,7 +432,11 @@ named in the design review record.
 
    Because the partition learns of a new symbol only through its own start
    register, in schedule order, a window is never closed while earlier tones
-   of the group are still reading. A legal stream never reaches the time-out.
+   of the group are still reading. A legal stream in which ``VECTOR_EN``
+   does not change never reaches the time-out. At 4 to 7 lanes, clearing
+   ``VECTOR_EN`` between two positions of a group leaves the window open
+   until the time-out, so a register write to that group waits up to 2,048
+   cycles. At 3 lanes a window holds one tone and closes after its last row.
 3. An error beat for a group whose fresh bit is clear is dropped and counted
    (``ERR_STALE``). An accepted beat clears the fresh bit. A capture into a
    group whose error is queued or being processed is skipped and counted
@@ -544,9 +599,9 @@ lower two. The plain channels between the two upper and the two lower
 partitions are 40 um at most and carry the AXI, clock and reset wires from the
 north edge down to the spine.
 
-Along the spine, from west to east: input registers and alignment FIFOs,
-distributor, register block (under the north channel), error distributor and
-merge, and the east-edge output and error registers.
+Along the spine, from west to east: input registers, admission and start
+queues, distributor, register block (under the north channel), error distributor, tone
+slots, and the east-edge output and error registers.
 
 Inside a partition (lower orientation, pin edge north) the main logic is a
 band along the pin edge. Below it the five macros form one column against the
