@@ -9,8 +9,32 @@ foreach {layer adjustment} $env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 set_dont_use $env(DONT_USE_CELLS)
 
+# Macro channels closed to the placer
+# Every net between a channel and the logic leaves by the channel's east
+# mouth on Metal3 and Metal5. Left open, the channel's rows fill with logic
+# of every kind and its wires crowd the mouth, so the placer sees the
+# channels blocked. The read registers are put there below, and the tie
+# cells and hold padding of the macro pins land there when they are made.
+set block [ord::get_db_block]
+set column {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend column [$inst getBBox] }
+}
+set column [lsort -integer -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column]
+set channel_blockages {}
+set channel_east [expr {[[lindex $column 0] xMax] + round($env(MACRO_SIDE_HALO) * [$block getDefUnits])}]
+foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+    if {[$upper yMin] - [$lower yMax] < 10 * [$block getDefUnits]} continue
+    lappend channel_blockages [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] $channel_east [$upper yMin]]
+}
+puts "global_place: [llength $channel_blockages] macro channels closed to the placer"
+
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) \
     -pad_left $env(CELL_PAD_IN_SITES) -pad_right $env(CELL_PAD_IN_SITES)
+
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Macro read-data registers at the pins
 # Timing-driven placement pulls some read registers toward their loads, up to
@@ -18,7 +42,6 @@ global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 # slow corner the read then misses setup on that wire, so every register that
 # a data output drives directly is put back against its pin, just outside the
 # pin halo, and detailed placement legalizes it there.
-set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
 foreach macro [$block getInsts] {
