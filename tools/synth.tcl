@@ -1,6 +1,6 @@
 # Synthesis of one level of the design, run as: gatesyn tools/synth.tcl KEY=VALUE ..
 #   top, filelist, sdc, netlist, reports, liberty (list), lef (list), dont_use (list),
-#   blackbox (list), clock_gate, threads
+#   blackbox (list), clock_gate, threads, define (list of NAME=VALUE), keep_hierarchy (0 or 1)
 
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
@@ -11,7 +11,7 @@ foreach word $argv {
 foreach key {top filelist sdc netlist reports liberty lef} {
     if {![info exists option($key)] || $option($key) eq ""} { error "synth.tcl: $key= is missing" }
 }
-foreach {key default} {dont_use {} blackbox {} clock_gate sg13g2_slgcp_1 threads 8} {
+foreach {key default} {dont_use {} blackbox {} clock_gate sg13g2_slgcp_1 threads 8 define {} keep_hierarchy 0} {
     if {![info exists option($key)]} { set option($key) $default }
 }
 file mkdir $option(reports)
@@ -43,7 +43,15 @@ close $list_channel
 set rtl_options [list -top $option(top)]
 foreach folder $includes { lappend rtl_options -include $folder }
 foreach module $option(blackbox) { lappend rtl_options -blackbox $module }
+foreach definition $option(define) { lappend rtl_options -define $definition }
 read_rtl {*}$rtl_options {*}$sources
+
+# Module hierarchy, kept only for the area of each unit. With -across the
+# lanes' multipliers merge into the datapath and the lanes vanish, so the
+# borders stay closed.
+if {$option(keep_hierarchy)} {
+    set_keep_hierarchy -all
+}
 
 # Register and polarity rules, so that equivalence and sign-off pair every register with the RTL
 set_design_rules -same_polarity

@@ -1,9 +1,13 @@
 # Commands of the flow's tools, included by the Makefile
 
-# Synthesis: $(call SYNTHESIZE,top,filelist,sdc,netlist,reports,blackboxes)
+# Synthesis: $(call SYNTHESIZE,top,filelist,sdc,netlist,reports,blackboxes). SYNTH_DEFINES
+# holds NAME=VALUE words for the sources, and SYNTH_KEEP_HIERARCHY = 1 keeps every
+# module, for the area of each unit only.
+SYNTH_DEFINES :=
+SYNTH_KEEP_HIERARCHY := 0
 SYNTHESIZE = gatesyn tools/synth.tcl top=$(1) filelist=$(2) sdc=$(3) netlist=$(4) reports=$(5) \
 	blackbox="$(6)" liberty="$(SYNTH_LIBERTY)" lef="$(SYNTH_LEF)" dont_use="$(DONT_USE)" \
-	clock_gate=$(CLOCK_GATE_CELL) threads=$(THREADS)
+	clock_gate=$(CLOCK_GATE_CELL) threads=$(THREADS) define="$(SYNTH_DEFINES)" keep_hierarchy=$(SYNTH_KEEP_HIERARCHY)
 
 # Place and route: $(call PNR,script,log)
 PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
