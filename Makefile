@@ -151,5 +151,6 @@ $(PART_PICTURE): $(PART)/3_3_detail_place.odb flow/picture.tcl
 FORCE:
 
 -include flow/top.mk
+include scripts/area.mk
 -include tb/tb.mk
 -include signoff/signoff.mk
