@@ -18,8 +18,15 @@ lib: $(LIB)/manifest.txt
 $(LIB)/manifest.txt: scripts/libset.tcl scripts/withdrawn_macros.txt
 	tclsh scripts/libset.tcl $(LIB)
 
+# Every netlist, DEF and GDS of both levels is read, and the check fails
+# when one of them is missing
+WITHDRAWN_READS = $(PART)/1_synth.v $(PART)/final.v $(PART)/views/xtc_part.v $(BUILD)/xtc_top/1_synth.v \
+	$(BUILD)/xtc_top/final.v $(foreach stage,3_3_detail_place 4_1_cts 5_2_drt final,$(PART)/$(stage).def) \
+	$(foreach stage,2_4_pdn 3_3_detail_place 4_1_cts final,$(BUILD)/xtc_top/$(stage).def) \
+	$(PART)/final.gds $(BUILD)/xtc_top/final.gds
+
 check-withdrawn:
-	tclsh scripts/check_withdrawn.tcl $(BUILD)
+	tclsh scripts/check_withdrawn.tcl $(BUILD) $(WITHDRAWN_READS)
 
 # Partition synthesis
 PART_FILELIST ?= rtl/xtc_part.f

@@ -1,10 +1,26 @@
 #!/usr/bin/env tclsh
-# Fails on any netlist, DEF or GDS below a folder that names a withdrawn macro
+# Fails on any netlist, DEF or GDS below a folder that names a withdrawn
+# macro, and on any of the files named after the folder that is missing
 
 set script_dir [file dirname [file normalize [info script]]]
 set root [expr {[llength $argv] ? [lindex $argv 0] : "build"}]
+set required [lrange $argv 1 end]
 if {![file isdirectory $root]} {
     puts stderr "check_withdrawn: no folder $root"
+    exit 1
+}
+
+# Files the flow must have written are read even where the search below
+# would miss them, and one that is absent or empty fails the check
+set missing 0
+foreach path $required {
+    if {![file isfile $path] || [file size $path] == 0} {
+        puts stderr "check_withdrawn: $path is missing or empty"
+        incr missing
+    }
+}
+if {$missing} {
+    puts stderr "check_withdrawn: FAIL, $missing required file(s) missing"
     exit 1
 }
 
@@ -52,7 +68,7 @@ proc names_macro {path names} {
     return $hits
 }
 
-set files [lsort [scan_folder $root]]
+set files [lsort -unique [lmap path [concat [scan_folder $root] $required] { file normalize $path }]]
 if {![llength $files]} {
     puts stderr "check_withdrawn: no netlist, DEF or GDS below $root"
     exit 1
@@ -68,4 +84,4 @@ if {$failed} {
     puts stderr "check_withdrawn: FAIL, $failed file(s) name a withdrawn macro"
     exit 1
 }
-puts "check_withdrawn: PASS, [llength $files] file(s) below $root name no withdrawn macro"
+puts "check_withdrawn: PASS, [llength $files] file(s) below $root, [llength $required] of them required, name no withdrawn macro"
