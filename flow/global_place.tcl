@@ -18,12 +18,12 @@ set_dont_use $env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set column {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend column [$inst getBBox] }
+    if {[[$inst getMaster] getName] eq $env(MACRO_NAME)} { lappend column [$inst getBBox] }
 }
 set column [lsort -integer -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column]
 set channel_blockages {}
-set channel_east [expr {[[lindex $column 0] xMax] + round($env(MACRO_SIDE_HALO) * [$block getDefUnits])}]
 foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+    set channel_east [expr {[$lower xMax] + round($env(MACRO_SIDE_HALO) * [$block getDefUnits])}]
     if {[$upper yMin] - [$lower yMax] < 10 * [$block getDefUnits]} continue
     lappend channel_blockages [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] $channel_east [$upper yMin]]
 }
