@@ -158,6 +158,7 @@ $(PART_PICTURE): $(PART)/3_3_detail_place.odb flow/picture.tcl
 FORCE:
 
 -include flow/top.mk
+-include flow/handoff.mk
 include scripts/area.mk
 -include tb/tb.mk
 -include signoff/signoff.mk
