@@ -48,7 +48,7 @@ ci:
 # Release: every level rebuilt to GDS, the project's checks, then the whole
 # sign-off runs, partition first so that the top's check of levels finds it
 SIGNOFF_STEPS ?= lib test test-lanes xcheck final-part check-layout-part scan-sim-part eqcheck-part signoff-part \
-	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top eqcheck-top flat-timing check-withdrawn signoff-top
+	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top eqcheck-top flat-timing check-withdrawn signoff-top handoff check-handoff
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \
