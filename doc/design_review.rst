@@ -358,6 +358,16 @@ resets.
      - minor
      - Labelled as 7 lanes, with the 3-lane figures beside them.
      - none needed
+   * - T11
+     - The tone bus is now the slots' read port. The top's half of the
+       boundary cycle then holds the select tree and the multiplexer, about
+       1.9 ns at the slow corner, and the wire from slots far along the spine
+       may not fit in the rest.
+     - minor
+     - The margin is derived in the specification, and each partition's slots
+       belong opposite its tone pins; the 768-flop register comes back if
+       the routed top misses this path.
+     - sign-off setup of the top, flat timing
 
 Mutant survivors
 ----------------

@@ -162,7 +162,7 @@ samples it at ``a+40``. For a tone that waits for nothing at ``LANES`` = 7
      - admission, tone slot written, start register (``S``)
    * - a+2
      - top, partition
-     - tone data register (tone bus); partition start register
+     - tone bus selects the tone's slot; partition start register
    * - a+3
      - partition
      - row address register, victim 0
@@ -235,8 +235,15 @@ that finds no free slot is dropped and counted in ``DROP_WAIT``.
 
 A tone whose position passes through the partition waits for its start in
 its partition's start queue, which holds its slot number, group, position
-and capture flag. At the start the tone data register (the tone bus) loads
-the tone's slot, at ``S+1``, and keeps it for the ``8R`` cycles of the tone.
+and capture flag. The tone bus to the partition is a read port of the
+slots, selected by the slot number of the tone that started last. It carries
+the tone's samples from ``S+1`` until the partition's tone register has
+loaded them at ``S+4``. The select register loads at ``S+1``, and the slot
+was written at ``a+1``, which is ``S`` or earlier. Nothing else changes the
+selected slot before ``S+4``: the tone's first result replaces a sample at
+``S+7+R``, the next start comes ``8R`` cycles later at the earliest, and the
+slot is released at ``a+39``. The top keeps no copy of the tone beside its
+slot.
 When a tone is admitted at ``a+1`` with its start at ``S``, the tones still
 waiting ahead of it start at ``S-8R``, ``S-16R`` and so on, and none of them
 before ``a+1``. Since ``S <= a+31-8R``, that is at most
@@ -338,8 +345,8 @@ victim's own sample, rounds and saturates.
 The tone stays in the partition until its last row has passed the multiplier
 stage. The partition's tone register loads at ``S+4`` from the tone bus and
 holds for ``8R`` cycles, and the victim's own sample is piped on with its row
-to the last stage. The top keeps the tone bus stable from ``S+1`` for ``8R``
-cycles.
+to the last stage. The partition reads the tone bus at ``S+4`` only, so the
+top keeps it stable from ``S+1`` to ``S+4``.
 
 Bank slots
 ~~~~~~~~~~
@@ -533,7 +540,14 @@ Partition boundary
 
 Every partition port is registered on both sides of the boundary, so each
 crossing has a whole cycle for the wire along the spine and into the
-partition. The cycle is split evenly.
+partition. The cycle is split evenly. The tone bus is the exception on the
+top's side: it leaves the slots' flops through their read multiplexer. At
+the slow corner the select register, its buffer tree to 192 multiplexers
+and the 7:1 multiplexer take about 1.9 ns with derating, which leaves about
+1.9 ns of the top's 3.76 ns for the wire to the partition's pins. So each
+partition's slots belong on the spine opposite its tone pins, and the output
+register's 28:1 read, which has a whole cycle inside the top, takes the long
+wire instead.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +563,8 @@ partition. The cycle is split evenly.
      - out
      - output delay 0.0 to 4.0 ns
 
-The tone bus data is sampled three cycles after it is loaded, but it is timed
-as an ordinary single-cycle path. ``rst_n`` of the partition is the top's
+The tone bus is sampled at ``S+4``, three cycles after its select register
+loads, but it is timed as an ordinary single-cycle path. ``rst_n`` of the partition is the top's
 synchronized reset.
 
 Timing budgets at the block ports
