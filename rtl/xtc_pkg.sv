@@ -5,7 +5,7 @@ package xtc_pkg;
 `ifdef XTC_LANES
   localparam int LANES = `XTC_LANES;
 `else
-  localparam int LANES = 7;
+  localparam int LANES = 3;
 `endif
 
   // Cycles per victim row
@@ -17,11 +17,14 @@ package xtc_pkg;
   // Longest wait from admission to start that still meets 40 cycles
   localparam int WAIT_BUDGET = 30 - TONE_CYCLES;
 
-  // Merge entries per partition and the tag that names one
-  localparam int MERGE_DEPTH = (ROW_CYCLES == 1) ? 4 : 8;
-  localparam int TAG_BITS = (ROW_CYCLES == 1) ? 2 : 3;
+  // Tone slots per partition and the tag that names one
+  localparam int SLOTS = 7;
+  localparam int TAG_BITS = 3;
 
-  // Vectored positions in a group: all at 7 lanes, 0 and 2 at 4 to 6, 0 at 3
+  // Start queue entries: the tone itself and those that can still wait ahead of it
+  localparam int START_ENTRIES = 1 + WAIT_BUDGET / TONE_CYCLES;
+
+  // Positions that pass through the partition: all at 7 lanes, 0 and 2 at 4 to 6, 0 at 3
   localparam logic [3:0] VECTOR_POSITIONS = (ROW_CYCLES == 1) ? 4'b1111 :
                                             (ROW_CYCLES == 2) ? 4'b0101 : 4'b0001;
 

@@ -66,7 +66,6 @@ module xtc_top
   // Tone admission
   logic                     accept;
   logic [3:0]               admit;
-  logic                     accept_pass;
   logic [1:0]               accept_partition;
   logic                     accept_sos;
   logic [6:0]               accept_group;
@@ -76,7 +75,7 @@ module xtc_top
   logic                     sync_start;
   logic [15:0]              symbol_index;
   logic [3:0]               budget_ok;
-  logic [3:0]               entry_free;
+  logic [3:0]               slot_free;
   logic [3:0][TAG_BITS-1:0] allocate_tag;
   logic                     drop_spacing_event;
   logic                     drop_excess_event;
@@ -94,10 +93,9 @@ module xtc_top
     .sync_period        (sync_period),
     .sync_phase         (sync_phase),
     .budget_ok          (budget_ok),
-    .entry_free         (entry_free),
+    .slot_free          (slot_free),
     .accept             (accept),
     .admit              (admit),
-    .accept_pass        (accept_pass),
     .accept_partition   (accept_partition),
     .accept_sos         (accept_sos),
     .accept_group       (accept_group),
@@ -111,9 +109,10 @@ module xtc_top
     .drop_wait_event    (drop_wait_event)
   );
 
-  // Alignment FIFOs and tone buses
+  // Start queues and tone buses
   logic                     vector_enable;
   logic                     adapt_enable;
+  logic [3:0][191:0]        slot_data;
   logic [3:0]               tone_start;
   logic [3:0][6:0]          tone_group;
   logic [3:0][1:0]          tone_position;
@@ -128,13 +127,13 @@ module xtc_top
       .rst_n           (clk_rst_n),
       .scan_en         (scan_en),
       .admit           (admit[p]),
-      .accept_data     (accept_data),
       .accept_group    (accept_group),
       .accept_position (accept_position),
       .accept_tag      (allocate_tag[p]),
       .accept_capture  (accept_capture),
       .vector_enable   (vector_enable),
       .adapt_enable    (adapt_enable),
+      .slot_data       (slot_data[p]),
       .budget_ok       (budget_ok[p]),
       .tone_start      (tone_start[p]),
       .tone_group      (tone_group[p]),
@@ -164,7 +163,7 @@ module xtc_top
     .err_excess_event (err_excess_event)
   );
 
-  // Output merge
+  // Tone slots and output register
   logic [3:0]               result_valid;
   logic [3:0][2:0]          result_victim;
   logic [3:0][TAG_BITS-1:0] result_tag;
@@ -175,12 +174,13 @@ module xtc_top
     .rst_n            (clk_rst_n),
     .scan_en          (scan_en),
     .accept           (accept),
-    .accept_pass      (accept_pass),
     .accept_partition (accept_partition),
     .accept_sos       (accept_sos),
     .accept_data      (accept_data),
     .allocate_tag     (allocate_tag),
-    .entry_free       (entry_free),
+    .slot_free        (slot_free),
+    .read_tag         (tone_tag),
+    .read_data        (slot_data),
     .result_valid     (result_valid),
     .result_victim    (result_victim),
     .result_tag       (result_tag),

@@ -1,8 +1,9 @@
-// Alignment FIFO and tone hand-off of one partition.
-// Admitted tones wait here in a three-entry FIFO until their partition's row schedule allows a
-// start. We keep that schedule ourselves: a start is issued the cycle the previous tone's last row
-// has been announced, and the tone's data follows on the tone bus one cycle later. The backlog
-// counter is the wait a new tone would see, so admission compares it with the budget alone.
+// Start queue and tone bus of one partition.
+// A tone whose position passes through the partition waits here, as its slot number, group,
+// position and capture flag, until the partition's row schedule allows a start. We keep that
+// schedule ourselves: a start is issued the cycle the previous tone's last row has been announced,
+// and the tone bus loads the tone's slot one cycle later. The backlog counter is the wait a new
+// tone would see, so admission compares it with the budget alone.
 module xtc_top_alignment
   import xtc_pkg::*;
 (
@@ -11,13 +12,13 @@ module xtc_top_alignment
   input  logic                scan_en,
 
   input  logic                admit,
-  input  logic [191:0]        accept_data,
   input  logic [6:0]          accept_group,
   input  logic [1:0]          accept_position,
   input  logic [TAG_BITS-1:0] accept_tag,
   input  logic                accept_capture,
   input  logic                vector_enable,
   input  logic                adapt_enable,
+  input  logic [191:0]        slot_data,
 
   output logic                budget_ok,
 
@@ -30,23 +31,25 @@ module xtc_top_alignment
   output logic [191:0]        tone_data
 );
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = START_ENTRIES;
+  localparam int POINTER_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int CONTROL_BITS = 7 + 2 + TAG_BITS + 1;
 
   typedef logic [CONTROL_BITS-1:0] control_t;
 
   // Schedule state
-  logic [4:0] backlog;
-  logic [4:0] free_count;
-  logic [1:0] count;
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic       start_now;
-  logic       from_queue;
-  logic       pop;
+  logic [4:0]              backlog;
+  logic [4:0]              free_count;
+  logic [COUNT_BITS-1:0]   count;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic                    start_now;
+  logic                    from_queue;
+  logic                    pop;
 
   assign budget_ok = (backlog <= 5'(WAIT_BUDGET));
-  assign from_queue = (count != 2'd0);
+  assign from_queue = (count != '0);
   assign start_now = (free_count == 5'd0) && (from_queue || admit);
   assign pop = tone_start;
 
@@ -54,9 +57,9 @@ module xtc_top_alignment
     if (!rst_n) begin
       backlog <= 5'd0;
       free_count <= 5'd0;
-      count <= 2'd0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else begin
       if (admit) begin
         backlog <= backlog + 5'(TONE_CYCLES - 1);
@@ -70,32 +73,28 @@ module xtc_top_alignment
         free_count <= free_count - 5'd1;
       end
 
-      count <= count + {1'b0, admit} - {1'b0, pop};
+      count <= count + COUNT_BITS'(admit) - COUNT_BITS'(pop);
 
       if (admit) begin
-        write_pointer <= (write_pointer == 2'(ENTRIES - 1)) ? 2'd0 : write_pointer + 2'd1;
+        write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
 
       if (pop) begin
-        read_pointer <= (read_pointer == 2'(ENTRIES - 1)) ? 2'd0 : read_pointer + 2'd1;
+        read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
     end
   end
 
-  // FIFO entries
-  wire  [ENTRIES-1:0][191:0] entry_data;
-  wire  [ENTRIES-1:0][CONTROL_BITS-1:0] entry_control;
-  logic [191:0] head_data;
-  control_t     head_control;
+  // Queue entries
+  wire [ENTRIES-1:0][CONTROL_BITS-1:0] entry_control;
+  control_t                            head_control;
 
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
-    logic         write_entry;
-    logic         entry_clock;
-    logic [191:0] data;
-    control_t     control;
+    logic     write_entry;
+    logic     entry_clock;
+    control_t control;
 
-    assign write_entry = admit && (write_pointer == 2'(k));
-    assign entry_data[k] = data;
+    assign write_entry = admit && (write_pointer == POINTER_BITS'(k));
     assign entry_control[k] = control;
 
     xtc_clock_gate u_gate (
@@ -106,17 +105,14 @@ module xtc_top_alignment
     );
 
     always_ff @(posedge entry_clock) begin
-      data <= accept_data;
       control <= {accept_group, accept_position, accept_tag, accept_capture};
     end
   end
 
   always_comb begin
-    head_data = '0;
     head_control = '0;
     for (int k = 0; k < ENTRIES; k++) begin
-      if (read_pointer == 2'(k)) begin
-        head_data = head_data | entry_data[k];
+      if (read_pointer == POINTER_BITS'(k)) begin
         head_control = head_control | entry_control[k];
       end
     end
@@ -148,7 +144,8 @@ module xtc_top_alignment
     end
   end
 
-  // Tone bus, edge S+1, held for a whole tone time
+  // Tone bus, edge S+1, held for a whole tone time. The slot is read by the tag in the start
+  // register; a tone that starts at once was written into its slot at S, one edge earlier.
   logic bus_clock;
 
   xtc_clock_gate u_bus_gate (
@@ -159,7 +156,7 @@ module xtc_top_alignment
   );
 
   always_ff @(posedge bus_clock) begin
-    tone_data <= head_data;
+    tone_data <= slot_data;
   end
 
   // Checks of the schedule
@@ -194,7 +191,7 @@ module xtc_top_alignment
   end
 
   no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    admit |-> (count < 2'(ENTRIES)));
+    admit |-> (count < COUNT_BITS'(ENTRIES)));
 
   start_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (start_now && !first_start) |-> (since_start >= 6'(TONE_CYCLES)));
@@ -203,6 +200,6 @@ module xtc_top_alignment
     (from_queue && !tone_start && !first_start && since_start == 6'(TONE_CYCLES)) |-> start_now);
 
   backlog_matches_schedule : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    7'(backlog) == 7'(free_count) + 7'(TONE_CYCLES) * 7'(count - {1'b0, tone_start}));
+    7'(backlog) == 7'(free_count) + 7'(TONE_CYCLES) * (7'(count) - 7'(tone_start)));
 
 endmodule

@@ -1,8 +1,9 @@
-// Output merge, release delay line and east output register.
-// Every admitted tone takes the next entry of its partition's merge in admission order, and the
-// partition writes its eight results there by tag and victim. A delay line carries each admission
-// to the output register, which loads the entry exactly RELEASE_CYCLES after the beat came in.
-// Below 7 lanes the tones that no partition computes are written whole at admission instead.
+// Tone slots, release delay line and east output register.
+// Every admitted tone is written whole into the next of its partition's seven slots, and the
+// partition's results then replace its samples victim by victim, found by tag. Every tone holds
+// its slot for the same 38 cycles, so a partition's slots free up in the order they were taken. We
+// take them round a circle, and a slot that the output register reads at an edge can be written
+// again at that edge.
 module xtc_top_merge
   import xtc_pkg::*;
 (
@@ -13,14 +14,13 @@ module xtc_top_merge
   input  logic                     accept,
   input  logic [1:0]               accept_partition,
   input  logic                     accept_sos,
-  // Pass-through tones exist only below 7 lanes
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic                     accept_pass,
   input  logic [191:0]             accept_data,
-  // verilator lint_on UNUSEDSIGNAL
 
   output logic [3:0][TAG_BITS-1:0] allocate_tag,
-  output logic [3:0]               entry_free,
+  output logic [3:0]               slot_free,
+
+  input  logic [3:0][TAG_BITS-1:0] read_tag,
+  output logic [3:0][191:0]        read_data,
 
   input  logic [3:0]               result_valid,
   input  logic [3:0][2:0]          result_victim,
@@ -35,37 +35,27 @@ module xtc_top_merge
   localparam int STAGES = RELEASE_CYCLES - 1;
 
   // Release delay line
-  logic                release_valid [STAGES];
-  logic                release_sos [STAGES];
-  logic [1:0]          release_partition [STAGES];
-  logic [TAG_BITS-1:0] release_tag [STAGES];
-  logic                last_valid;
-  logic                last_sos;
-  logic [1:0]          last_partition;
-  logic [TAG_BITS-1:0] last_tag;
+  logic [STAGES-1:0]               release_valid;
+  logic [STAGES-1:0]               release_sos;
+  logic [STAGES-1:0][1:0]          release_partition;
+  logic [STAGES-1:0][TAG_BITS-1:0] release_tag;
+  logic                            last_valid;
+  logic                            last_sos;
+  logic [1:0]                      last_partition;
+  logic [TAG_BITS-1:0]             last_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < STAGES; k++) begin
-        release_valid[k] <= 1'b0;
-      end
+      release_valid <= '0;
     end else begin
-      release_valid[0] <= accept;
-      for (int k = 1; k < STAGES; k++) begin
-        release_valid[k] <= release_valid[k-1];
-      end
+      release_valid <= {release_valid[STAGES-2:0], accept};
     end
   end
 
   always_ff @(posedge clk) begin
-    release_sos[0] <= accept_sos;
-    release_partition[0] <= accept_partition;
-    release_tag[0] <= allocate_tag[accept_partition];
-    for (int k = 1; k < STAGES; k++) begin
-      release_sos[k] <= release_sos[k-1];
-      release_partition[k] <= release_partition[k-1];
-      release_tag[k] <= release_tag[k-1];
-    end
+    release_sos <= {release_sos[STAGES-2:0], accept_sos};
+    release_partition <= {release_partition[STAGES-2:0], accept_partition};
+    release_tag <= {release_tag[STAGES-2:0], allocate_tag[accept_partition]};
   end
 
   assign last_valid = release_valid[STAGES-1];
@@ -73,17 +63,18 @@ module xtc_top_merge
   assign last_partition = release_partition[STAGES-1];
   assign last_tag = release_tag[STAGES-1];
 
-  // Entry allocation
-  logic [3:0][MERGE_DEPTH-1:0] allocate_entry;
-  logic [3:0][MERGE_DEPTH-1:0] release_entry;
+  // Slot allocation
+  logic [3:0][SLOTS-1:0] allocate_slot;
+  logic [3:0][SLOTS-1:0] release_slot;
+  logic [3:0][SLOTS-1:0] busy;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < MERGE_DEPTH; t++) begin
-        allocate_entry[p][t] = accept && (accept_partition == p[1:0])
-                               && (allocate_tag[p] == t[TAG_BITS-1:0]);
-        release_entry[p][t] = last_valid && (last_partition == p[1:0])
-                              && (last_tag == t[TAG_BITS-1:0]);
+      for (int t = 0; t < SLOTS; t++) begin
+        allocate_slot[p][t] = accept && (accept_partition == p[1:0])
+                              && (allocate_tag[p] == t[TAG_BITS-1:0]);
+        release_slot[p][t] = last_valid && (last_partition == p[1:0])
+                             && (last_tag == t[TAG_BITS-1:0]);
       end
     end
   end
@@ -91,75 +82,62 @@ module xtc_top_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocate_tag <= '0;
+      busy <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (accept && (accept_partition == p[1:0])) begin
-          allocate_tag[p] <= allocate_tag[p] + 1'b1;
+          allocate_tag[p] <= (allocate_tag[p] == TAG_BITS'(SLOTS - 1)) ? '0 : allocate_tag[p] + 1'b1;
         end
       end
+      busy <= (busy & ~release_slot) | allocate_slot;
     end
   end
 
-  // At 7 lanes the schedule alone keeps a partition's tones n and n+4 apart in the merge. Below
-  // 7 lanes a pass-through tone holds its entry from admission, so an entry is busy from its
-  // allocation to its release, and a tone whose entry is still busy is dropped.
-  if (ROW_CYCLES == 1) begin : g_schedule_only
-    assign entry_free = '1;
-  end else begin : g_occupancy
-    logic [3:0][MERGE_DEPTH-1:0] busy;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        busy <= '0;
-      end else begin
-        busy <= (busy & ~release_entry) | allocate_entry;
-      end
-    end
-
-    for (genvar p = 0; p < 4; p++) begin : g_partition
-      assign entry_free[p] = !busy[p][allocate_tag[p]];
-    end
+  // A slot that the output register takes at this edge counts as free, so that a partition
+  // drops a tone only when seven of its tones are really held.
+  for (genvar p = 0; p < 4; p++) begin : g_free
+    assign slot_free[p] = !busy[p][allocate_tag[p]] || release_slot[p][allocate_tag[p]];
   end
 
-  // Merge entries, one clock gate a victim slot
-  wire [3:0][MERGE_DEPTH-1:0][191:0] entry;
+  // Slots, one clock gate a victim
+  wire [3:0][SLOTS-1:0][191:0] slot;
 
   for (genvar p = 0; p < 4; p++) begin : g_partition
-    for (genvar t = 0; t < MERGE_DEPTH; t++) begin : g_entry
+    for (genvar t = 0; t < SLOTS; t++) begin : g_slot
       for (genvar v = 0; v < 8; v++) begin : g_victim
         logic        result_write;
-        logic        slot_write;
-        logic        slot_clock;
-        logic [23:0] slot;
+        logic        sample_write;
+        logic        sample_clock;
+        logic [23:0] sample;
 
-        assign entry[p][t][24*v +: 24] = slot;
+        assign slot[p][t][24*v +: 24] = sample;
 
         assign result_write = result_valid[p] && (result_tag[p] == t[TAG_BITS-1:0])
                               && (result_victim[p] == v[2:0]);
-
-        if (ROW_CYCLES == 1) begin : g_result
-          assign slot_write = result_write;
-
-          always_ff @(posedge slot_clock) begin
-            slot <= result_data[p];
-          end
-        end else begin : g_result_or_pass
-          logic pass_write;
-
-          assign pass_write = allocate_entry[p][t] && accept_pass;
-          assign slot_write = result_write || pass_write;
-
-          always_ff @(posedge slot_clock) begin
-            slot <= pass_write ? accept_data[24*v +: 24] : result_data[p];
-          end
-        end
+        assign sample_write = allocate_slot[p][t] || result_write;
 
         xtc_clock_gate u_gate (
           .clk         (clk),
-          .enable      (slot_write),
+          .enable      (sample_write),
           .test_enable (scan_en),
-          .gated_clk   (slot_clock)
+          .gated_clk   (sample_clock)
         );
+
+        always_ff @(posedge sample_clock) begin
+          sample <= allocate_slot[p][t] ? accept_data[24*v +: 24] : result_data[p];
+        end
+      end
+    end
+  end
+
+  // Read ports for the tone buses
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      read_data[p] = '0;
+      for (int t = 0; t < SLOTS; t++) begin
+        if (read_tag[p] == t[TAG_BITS-1:0]) begin
+          read_data[p] = read_data[p] | slot[p][t];
+        end
       end
     end
   end
@@ -170,9 +148,9 @@ module xtc_top_merge
   always_comb begin
     release_data = '0;
     for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < MERGE_DEPTH; t++) begin
-        if (release_entry[p][t]) begin
-          release_data = release_data | entry[p][t];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (release_slot[p][t]) begin
+          release_data = release_data | slot[p][t];
         end
       end
     end
@@ -192,28 +170,21 @@ module xtc_top_merge
     tone_out_data <= release_data;
   end
 
-  // Checks of the entries
-  logic [3:0][MERGE_DEPTH-1:0] first_write;
-  logic [3:0][MERGE_DEPTH-1:0] later_write;
-  logic [3:0][MERGE_DEPTH-1:0] held;
+  // Checks of the slots
+  logic [3:0][SLOTS-1:0] held;
+  logic [3:0][3:0]       tones_held;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < MERGE_DEPTH; t++) begin
-        first_write[p][t] = (result_valid[p] && result_tag[p] == t[TAG_BITS-1:0]
-                             && result_victim[p] == 3'd0)
-                            || (ROW_CYCLES > 1 && allocate_entry[p][t] && accept_pass);
-        later_write[p][t] = result_valid[p] && result_tag[p] == t[TAG_BITS-1:0]
-                            && result_victim[p] != 3'd0;
-      end
-    end
-  end
+  assign held = busy & ~release_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= '0;
+      tones_held <= '0;
     end else begin
-      held <= (held & ~release_entry) | first_write;
+      for (int p = 0; p < 4; p++) begin
+        tones_held[p] <= tones_held[p]
+                         + 4'(accept && (accept_partition == p[1:0]))
+                         - 4'(last_valid && (last_partition == p[1:0]));
+      end
     end
   end
 
@@ -230,13 +201,18 @@ module xtc_top_merge
     end
   end
 
-  no_write_over_unreleased_tone : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    (first_write & held & ~release_entry) == '0);
+  no_write_over_held_tone : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (allocate_slot & held) == '0);
 
-  results_follow_first_victim : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    (later_write & ~held) == '0);
+  release_of_held_slot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (release_slot & ~busy) == '0);
 
-  release_of_written_entry : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    (release_entry & ~held) == '0);
+  for (genvar p = 0; p < 4; p++) begin : g_check
+    results_into_held_slot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      result_valid[p] |-> (result_tag[p] < TAG_BITS'(SLOTS)) && held[p][result_tag[p]]);
+
+    tones_held_within_slots : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (tones_held[p] <= 4'(SLOTS)) && (tones_held[p] == 4'($countones(busy[p]))));
+  end
 
 endmodule

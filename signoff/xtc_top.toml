@@ -128,10 +128,3 @@ input_ns = [0.0, 20.0]
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "every register is a whole 32-bit word, so the byte offset of an address is ignored, as the interface states"
-
-# Synthesis numbers the elements of an unpacked array from the first one
-# declared, and sign-off's reader from the last, so the 38 stages of this
-# delay line pair up mirrored by name.
-[[retimed]]
-registers = ["u_merge.release_valid"]
-reason = "synthesis names release_valid[k] for the k-th stage of the delay line and sign-off's reader for the (37-k)-th, so the stages match only by structure"
