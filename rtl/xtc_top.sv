@@ -109,10 +109,9 @@ module xtc_top
     .drop_wait_event    (drop_wait_event)
   );
 
-  // Start queues and tone buses
+  // Start queues
   logic                     vector_enable;
   logic                     adapt_enable;
-  logic [3:0][191:0]        slot_data;
   logic [3:0]               tone_start;
   logic [3:0][6:0]          tone_group;
   logic [3:0][1:0]          tone_position;
@@ -133,15 +132,13 @@ module xtc_top
       .accept_capture  (accept_capture),
       .vector_enable   (vector_enable),
       .adapt_enable    (adapt_enable),
-      .slot_data       (slot_data[p]),
       .budget_ok       (budget_ok[p]),
       .tone_start      (tone_start[p]),
       .tone_group      (tone_group[p]),
       .tone_position   (tone_position[p]),
       .tone_tag        (tone_tag[p]),
       .tone_vector     (tone_vector[p]),
-      .tone_capture    (tone_capture[p]),
-      .tone_data       (tone_data[p])
+      .tone_capture    (tone_capture[p])
     );
   end
 
@@ -179,8 +176,9 @@ module xtc_top
     .accept_data      (accept_data),
     .allocate_tag     (allocate_tag),
     .slot_free        (slot_free),
-    .read_tag         (tone_tag),
-    .read_data        (slot_data),
+    .tone_start       (tone_start),
+    .tone_tag         (tone_tag),
+    .tone_data        (tone_data),
     .result_valid     (result_valid),
     .result_victim    (result_victim),
     .result_tag       (result_tag),

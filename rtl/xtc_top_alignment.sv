@@ -1,8 +1,8 @@
-// Start queue and tone bus of one partition.
+// Start queue and start register of one partition.
 // A tone whose position passes through the partition waits here, as its slot number, group,
 // position and capture flag, until the partition's row schedule allows a start. We keep that
 // schedule ourselves: a start is issued the cycle the previous tone's last row has been announced,
-// and the tone bus loads the tone's slot one cycle later. The backlog counter is the wait a new
+// and the slots put the tone on the tone bus one cycle later. The backlog counter is the wait a new
 // tone would see, so admission compares it with the budget alone.
 module xtc_top_alignment
   import xtc_pkg::*;
@@ -18,7 +18,6 @@ module xtc_top_alignment
   input  logic                accept_capture,
   input  logic                vector_enable,
   input  logic                adapt_enable,
-  input  logic [191:0]        slot_data,
 
   output logic                budget_ok,
 
@@ -27,8 +26,7 @@ module xtc_top_alignment
   output logic [1:0]          tone_position,
   output logic [TAG_BITS-1:0] tone_tag,
   output logic                tone_vector,
-  output logic                tone_capture,
-  output logic [191:0]        tone_data
+  output logic                tone_capture
 );
 
   localparam int ENTRIES = START_ENTRIES;
@@ -142,21 +140,6 @@ module xtc_top_alignment
         tone_capture <= start_capture && adapt_enable;
       end
     end
-  end
-
-  // Tone bus, edge S+1, held for a whole tone time. The slot is read by the tag in the start
-  // register; a tone that starts at once was written into its slot at S, one edge earlier.
-  logic bus_clock;
-
-  xtc_clock_gate u_bus_gate (
-    .clk         (clk),
-    .enable      (tone_start),
-    .test_enable (scan_en),
-    .gated_clk   (bus_clock)
-  );
-
-  always_ff @(posedge bus_clock) begin
-    tone_data <= slot_data;
   end
 
   // Checks of the schedule

@@ -19,8 +19,9 @@ module xtc_top_merge
   output logic [3:0][TAG_BITS-1:0] allocate_tag,
   output logic [3:0]               slot_free,
 
-  input  logic [3:0][TAG_BITS-1:0] read_tag,
-  output logic [3:0][191:0]        read_data,
+  input  logic [3:0]               tone_start,
+  input  logic [3:0][TAG_BITS-1:0] tone_tag,
+  output logic [3:0][191:0]        tone_data,
 
   input  logic [3:0]               result_valid,
   input  logic [3:0][2:0]          result_victim,
@@ -130,13 +131,30 @@ module xtc_top_merge
     end
   end
 
-  // Read ports for the tone buses
+  // Tone buses. Each is a read port of its partition's slots with no register after the
+  // multiplexer, and the partition samples it three cycles after the select loads at S+1. That
+  // is safe because the select holds until the next start, 8R cycles later at the earliest, and
+  // the tone's first result reaches its slot only at S+7+R.
+  logic [3:0][TAG_BITS-1:0] bus_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_select <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (tone_start[p]) begin
+          bus_select[p] <= tone_tag[p];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      read_data[p] = '0;
+      tone_data[p] = '0;
       for (int t = 0; t < SLOTS; t++) begin
-        if (read_tag[p] == t[TAG_BITS-1:0]) begin
-          read_data[p] = read_data[p] | slot[p][t];
+        if (bus_select[p] == t[TAG_BITS-1:0]) begin
+          tone_data[p] = tone_data[p] | slot[p][t];
         end
       end
     end
