@@ -43,7 +43,7 @@ CHANNEL_ROWS := 10
 MACRO_PIN_HALO := 4.0
 MACRO_SIDE_HALO := 8.0
 MACRO_GAP := 2.0
-CHANNEL_ROUTING_ROWS := 6
+CHANNEL_ROUTING_ROWS := 8
 MACRO_COLUMN := u_bank1_high MX channel - u_bank0_high R0 gap - u_bank1_low MX channel - \
 	u_bank0_low R0 gap - u_capture MX
 

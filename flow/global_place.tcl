@@ -29,6 +29,21 @@ foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
 }
 puts "global_place: [llength $channel_blockages] macro channels closed to the placer"
 
+# The nets of the macros' data outputs are left alone while the placer
+# repairs slew and load, since a buffer there would hide the read register
+# that is put against its pin below.
+set output_nets {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [[$pin getMTerm] getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend output_nets $net
+    }
+}
+
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) \
     -pad_left $env(CELL_PAD_IN_SITES) -pad_right $env(CELL_PAD_IN_SITES)
 
@@ -65,6 +80,9 @@ foreach macro [$block getInsts] {
     }
 }
 puts "global_place: $moved macro read registers moved to their pins"
+foreach net $output_nets {
+    $net setDoNotTouch 0
+}
 
 estimate_parasitics -placement
 report_stage 3_1_global_place

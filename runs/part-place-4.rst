@@ -62,3 +62,39 @@ the limits of slew, load and fanout. ``REPAIR_GROWTH`` goes from 0.10 to
 The runs were made in a scratch build with ``SYNTH_DEFINES=XTC_LANES=3``,
 ``CHANNEL_ROUTING_ROWS`` 8, 4 and 6 and ``MIN_BAND_HEIGHT`` 120 on make's
 command line. Sign-off was not run on them.
+
+Read registers behind buffers (part-route-4)
+--------------------------------------------
+
+The first routed partition on the committed settings (16 channel rows)
+missed setup by 0.052 ns on a read of ``u_store.u_bank1_low`` into
+``u_store.read_row[1][48]``. The register stood 250 um from its pin, behind
+two ``max_cap`` buffers (0.51 ns), and only 96 of the 320 read registers
+had been put against their pins. With the channels closed, the placer's own
+repair of slew and load buffers the long nets from the macro outputs to
+registers placed outside the channel, and the move after placement finds a
+buffer instead of a register on the net.
+
+The macro output nets are now held untouched while the placer runs, and all
+316 registers that the outputs drive directly go to their pins (the other
+four outputs drive logic). With every read register in the channel its
+clock, scan and output wires crowd the mouth, and 16 rows overflowed the
+global route again, so the channel has 8 rows for wires (18 in all).
+
+============================= =========== ===========
+Figure                        16 rows     18 rows
+============================= =========== ===========
+Read registers at their pins  96          316
+Global route                  no overflow no overflow
+                              (96 moved)  (316 moved)
+Setup WNS slow (flow)         -0.052 ns   +0.104 ns
+Hold WNS fast (flow)          +0.148 ns   +0.138 ns
+Router violations             0           0
+Die                           1212.48 x   1207.20 x
+                              1239.84 um  1254.96 um
+Utilization                   63.3%       63.2%
+============================= =========== ===========
+
+These two runs were made on the RTL of 82496f9 (LANES = 3) with the
+committed flow, the second with ``CHANNEL_ROUTING_ROWS`` 8. Sign-off was
+not run on them.

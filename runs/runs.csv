@@ -12,3 +12,4 @@ part-route-2,2026-12-24,xtc_part,final (routed),-0.086,-0.340,0.127,0.0992,0,506
 part-route-3,2026-12-24,xtc_part,final (routed),0.010,0.000,0.131,0.0992,0,507981.2,37726,65.1,ed4a909
 top-route-3,2026-12-24,xtc_top,final (final partition views),0.650,0.000,0.091,0 edges,0,686654.2,27552,69.2,1c2fc76
 part-place-4,2026-12-24,xtc_part,final (LANES 3; channels 10+6),0.064,0.000,0.148,0 edges,0,427744.8,30327,67.5,8760ca1+
+part-route-4,2026-12-24,xtc_part,final (LANES 3; channels 10+8; read registers at pins),0.104,0.000,0.138,0 edges,0,425150.2,30124,63.2,82496f9+
