@@ -368,6 +368,17 @@ resets.
        belong opposite its tone pins; the 768-flop register comes back if
        the routed top misses this path.
      - sign-off setup of the top, flat timing
+   * - T12
+     - Below 7 lanes the slots share one write bus a partition, and an
+       admission that meets a result is written at a+2. At R = 2 a tone whose
+       start is a+1 can then be written at S+1, which the text said could not
+       happen, and a gated input register could have kept a dropped beat's
+       sos if the whole register were gated.
+     - minor
+     - The text gives a+2 (S+1 at the latest), which the tone bus still
+       meets at S+4; only the data field of the input register is gated.
+     - ``slots``, ``framing``; a cycle model of the rule with 10,000 random
+       streams at R = 2 and 3
 
 Mutant survivors
 ----------------

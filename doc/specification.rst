@@ -214,13 +214,30 @@ Tone slots
 ~~~~~~~~~~
 
 Each partition has seven tone slots of 192 bits. An admitted tone is written
-into the next slot of its partition at edge ``a+1``, vectored or not, and
+into the next slot of its partition at edge ``a+1`` (below 7 lanes sometimes
+at ``a+2``, as described below), vectored or not, and
 stays there until the output register loads it at ``a+39``. A vectored tone's
 results replace its samples victim by victim, so a tone that is not vectored
 leaves the block unchanged without any other path. Every tone takes the same
 40 cycles, so the slots of a partition are released in the order they were
 written, and they are used round a circle of seven. A slot that is released
 at an edge can be written again at the same edge.
+
+Below 7 lanes the seven slots of a partition share one write bus. Each
+24-bit field of the bus carries either the admitted tone's sample of that
+port or the partition's result, and each slot field's clock gate picks the
+writes meant for it, so a slot flop needs no multiplexer of its own. A
+result always has the bus at its edge, because the last result of a tone
+lands at ``a+38`` at the latest. An admission that meets a result of the
+same partition is written one edge later instead, at ``a+2``. Results come
+``R`` cycles apart and admissions at least two, so the next edge is always
+free. The data field of the input register loads only when the beat is
+valid and does not come right after another valid beat, so a beat that will
+be dropped for spacing never overwrites it, and it still holds the admitted
+beat at ``a+2``. The valid and ``sos`` bits are registered every cycle. The later write is still in time for the
+tone bus, whose select loads at ``S+1``, and for the release at ``a+39``. At
+7 lanes a partition returns a result every cycle while it runs, so each slot
+field keeps its own choice between admission and result.
 
 Seven slots are enough while the tone index runs in order and beats come at
 least two cycles apart. A partition gets
@@ -239,7 +256,8 @@ and capture flag. The tone bus to the partition is a read port of the
 slots, selected by the slot number of the tone that started last. It carries
 the tone's samples from ``S+1`` until the partition's tone register has
 loaded them at ``S+4``. The select register loads at ``S+1``, and the slot
-was written at ``a+1``, which is ``S`` or earlier. Nothing else changes the
+was written at ``a+1``, or at ``a+2`` when its write met a result (see
+below), so at ``S+1`` at the latest. Nothing else changes the
 selected slot before ``S+4``: the tone's first result replaces a sample at
 ``S+7+R``, the next start comes ``8R`` cycles later at the earliest, and the
 slot is released at ``a+39``. The top keeps no copy of the tone beside its
