@@ -13,13 +13,15 @@ TOP_BLACKBOX_SOURCES := rtl/xtc_part.sv
 
 # Floorplan
 TOP_PARTITIONS := u_part0 R0 south west u_part1 R0 south east u_part2 MX north west u_part3 MX north east
-TOP_UTILIZATION := 0.70
+TOP_UTILIZATION := 0.66
 TOP_UTILIZATION_TOLERANCE := 0.02
 TOP_ASPECT_MIN := 1.0
 TOP_ASPECT_MAX := 1.3
 TOP_DIE_AREA_LIMIT := 7000000
 TOP_CHANNEL_WIDTH := 40.0
-TOP_MARGIN := 10.0
+# Pins and port buffers need no more than a few sites between the core and
+# the die's edge; the grid has no ring
+TOP_MARGIN := 4.0
 TOP_PARTITION_HALO := 2.0
 TOP_CHANNEL_MOUTH_ROWS := 12
 TOP_SCAN_AREA_PER_FLOP := 14.5
@@ -76,8 +78,6 @@ TOP_VARIABLES := PART_VIEW_CORNERS EXTRACTION_RULES TOP_PARTITIONS TOP_UTILIZATI
 	TOP_ROUTE_SLACK_ALLOWANCE TOP_ROUTE_HOLD_MARGIN TOP_FILL_CELLS
 export $(TOP_VARIABLES)
 
-# Layout check only. The check holds the top to the specification's 66%, while
-# the floorplan is sized for 70% to keep the die from growing further past its
-# area goal.
+# Layout check only: the specification's 66%, which the floorplan is sized for
 TOP_UTILIZATION_TARGET := 0.66
 export TOP_UTILIZATION_TOLERANCE TOP_UTILIZATION_TARGET
