@@ -87,6 +87,7 @@ module xtc_top
   xtc_top_admission u_admission (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .scan_en            (scan_en),
     .tone_in_valid      (tone_in_valid),
     .tone_in_sos        (tone_in_sos),
     .tone_in_data       (tone_in_data),

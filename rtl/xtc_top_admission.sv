@@ -9,6 +9,7 @@ module xtc_top_admission
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         tone_in_valid,
   input  logic         tone_in_sos,
@@ -50,7 +51,21 @@ module xtc_top_admission
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data loads only for a beat that is not dropped for spacing, so it still holds an admitted
+  // beat at a+2, when the slot write can come one edge late
+  logic data_load;
+  logic data_clock;
+
+  assign data_load = tone_in_valid && !beat_valid;
+
+  xtc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     accept_data <= tone_in_data;
   end
 

@@ -1,9 +1,10 @@
 // Tone slots, release delay line and east output register.
 // Every admitted tone is written whole into the next of its partition's seven slots, and the
 // partition's results then replace its samples victim by victim, found by tag. Every tone holds
-// its slot for the same 38 cycles, so a partition's slots free up in the order they were taken. We
-// take them round a circle, and a slot that the output register reads at an edge can be written
-// again at that edge.
+// its slot for the same 38 cycles, so we take a partition's slots round a circle, and a slot that
+// the output register reads at an edge can be written again at that edge. Below 7 lanes the slots
+// of a partition share one write bus that carries either the admitted tone or the result, and the
+// clock gate of each slot field picks its own writes.
 module xtc_top_merge
   import xtc_pkg::*;
 (
@@ -100,6 +101,63 @@ module xtc_top_merge
     assign slot_free[p] = !busy[p][allocate_tag[p]] || release_slot[p][allocate_tag[p]];
   end
 
+  // Slot write data
+  logic [3:0][SLOTS-1:0]        admission_write;
+  logic [3:0][SLOTS-1:0][191:0] slot_input;
+
+  if (ROW_CYCLES == 1) begin : g_select
+    assign admission_write = allocate_slot;
+
+    for (genvar p = 0; p < 4; p++) begin : g_partition
+      for (genvar t = 0; t < SLOTS; t++) begin : g_slot
+        for (genvar v = 0; v < 8; v++) begin : g_victim
+          assign slot_input[p][t][24*v +: 24] = allocate_slot[p][t] ? accept_data[24*v +: 24]
+                                                                     : result_data[p];
+        end
+      end
+    end
+  end else begin : g_bus
+    logic [3:0]               arrival;
+    logic [3:0]               delayed;
+    logic [3:0][TAG_BITS-1:0] delayed_tag;
+    logic [3:0][191:0]        write_field;
+
+    // An admission that meets a result of its partition is written one edge later, at a+2. That
+    // edge is free, because results come R >= 2 cycles apart and admissions at least two, and the
+    // input register still holds the admitted beat. The tone bus reads the slot from S+1 >= a+2
+    // on, so the later write is always in time.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delayed <= '0;
+      end else begin
+        delayed <= arrival & result_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 4; p++) begin
+        if (arrival[p]) begin
+          delayed_tag[p] <= allocate_tag[p];
+        end
+      end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_partition
+      assign arrival[p] = accept && (accept_partition == p[1:0]);
+
+      for (genvar v = 0; v < 8; v++) begin : g_field
+        assign write_field[p][24*v +: 24] = result_valid[p] ? result_data[p]
+                                                            : accept_data[24*v +: 24];
+      end
+
+      for (genvar t = 0; t < SLOTS; t++) begin : g_slot
+        assign admission_write[p][t] = (allocate_slot[p][t] && !result_valid[p])
+                                       || (delayed[p] && (delayed_tag[p] == t[TAG_BITS-1:0]));
+        assign slot_input[p][t] = write_field[p];
+      end
+    end
+  end
+
   // Slots, one clock gate a victim
   wire [3:0][SLOTS-1:0][191:0] slot;
 
@@ -115,7 +173,7 @@ module xtc_top_merge
 
         assign result_write = result_valid[p] && (result_tag[p] == t[TAG_BITS-1:0])
                               && (result_victim[p] == v[2:0]);
-        assign sample_write = allocate_slot[p][t] || result_write;
+        assign sample_write = admission_write[p][t] || result_write;
 
         xtc_clock_gate u_gate (
           .clk         (clk),
@@ -125,7 +183,7 @@ module xtc_top_merge
         );
 
         always_ff @(posedge sample_clock) begin
-          sample <= allocate_slot[p][t] ? accept_data[24*v +: 24] : result_data[p];
+          sample <= slot_input[p][t][24*v +: 24];
         end
       end
     end
@@ -231,6 +289,21 @@ module xtc_top_merge
 
     tones_held_within_slots : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (tones_held[p] <= 4'(SLOTS)) && (tones_held[p] == 4'($countones(busy[p]))));
+  end
+
+  // The delayed admission writes its own slot, and nothing else needs the bus then
+  if (ROW_CYCLES > 1) begin : g_bus_check
+    no_result_at_delayed_write : assert property (@(posedge clk)
+      disable iff (!rst_n || !reset_seen) (g_bus.delayed & result_valid) == '0);
+
+    no_admission_at_delayed_write : assert property (@(posedge clk)
+      disable iff (!rst_n || !reset_seen) (|g_bus.delayed) |-> !accept);
+
+    for (genvar p = 0; p < 4; p++) begin : g_partition
+      delayed_write_into_own_slot : assert property (@(posedge clk)
+        disable iff (!rst_n || !reset_seen) g_bus.delayed[p]
+        |-> (g_bus.delayed_tag[p] < TAG_BITS'(SLOTS)) && held[p][g_bus.delayed_tag[p]]);
+    end
   end
 
 endmodule
