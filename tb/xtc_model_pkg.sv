@@ -117,9 +117,8 @@ package xtc_model_pkg;
 
     // Configuration
     int tone_cycles = TONE_CYCLES;
-    int wait_budget = WAIT_BUDGET;
     bit [3:0] vector_positions = VECTOR_POSITIONS;
-    bit merge_check = (ROW_CYCLES > 1);
+    int slots = 7;
 
     // Top registers
     bit vector_en;
@@ -144,10 +143,18 @@ package xtc_model_pkg;
     int tone_index;
     bit sync_symbol;
     int symbol_count;
-    longint part_free[4];
-    int merge_next[4];
-    longint merge_release[4][8];
+    longint last_start[4];
+    longint slot_admits[4][$];
     expect_t expected[$];
+
+    // How often each DROP_WAIT rule and the slot limit came into play, by partition
+    int slot_drops[4];
+    int start_drops[4];
+    int slots_filled[4];
+    int slot_reused[4];
+    int slot_full_at_boundary[4];
+    int start_at_limit[4];
+    int start_past_limit[4];
 
     // Error stream
     bit err_armed;
@@ -222,9 +229,8 @@ package xtc_model_pkg;
         err_overflow[p] = 0;
         capture_skip[p] = 0;
         capture_replace[p] = 0;
-        part_free[p] = 0;
-        merge_next[p] = 0;
-        for (int t = 0; t < 8; t++) merge_release[p][t] = 0;
+        last_start[p] = -1000;
+        slot_admits[p].delete();
         clear_until[p] = released + CLEAR_DEADLINE;
       end
       for (int g = 0; g < GROUPS; g++) begin
@@ -344,6 +350,7 @@ package xtc_model_pkg;
       int group;
       bit enters;
       longint start;
+      int held;
       expect_t entry;
 
       last_valid = a;
@@ -375,22 +382,38 @@ package xtc_model_pkg;
       position = index & 3;
       group = index >> 2;
       enters = vector_positions[position];
-      start = a + 1;
-      if (enters) begin
-        start = (part_free[part] > a + 1) ? part_free[part] : a + 1;
-        if (start - (a + 1) > wait_budget) begin
-          drop_wait = count_up(drop_wait);
-          return;
-        end
-      end
-      if (merge_check && merge_release[part][merge_next[part]] > a + 1) begin
+
+      // Rule 1: a tone holds its slot from a+1 until the output register
+      // loads it at a+39, where the slot can be written again, so the
+      // admissions at a-37 to a-1 hold slots and the one at a-38 does not
+      while (slot_admits[part].size() > 0 && slot_admits[part][0] < a - 38) void'(slot_admits[part].pop_front());
+      held = 0;
+      foreach (slot_admits[part][k]) if (slot_admits[part][k] > a - 38) held++;
+      if (held >= slots) begin
         drop_wait = count_up(drop_wait);
+        slot_drops[part]++;
+        if (slot_admits[part][slot_admits[part].size() - slots] == a - 37) slot_full_at_boundary[part]++;
         return;
       end
 
-      if (enters) part_free[part] = start + tone_cycles;
-      merge_release[part][merge_next[part]] = a + 39;
-      merge_next[part] = (merge_next[part] + 1) % (merge_check ? 8 : 4);
+      // Rule 2: the start after the last started tone of the partition
+      start = a + 1;
+      if (enters) begin
+        if (last_start[part] + tone_cycles > start) start = last_start[part] + tone_cycles;
+        if (start > a + 31 - tone_cycles) begin
+          drop_wait = count_up(drop_wait);
+          start_drops[part]++;
+          if (start == a + 32 - tone_cycles) start_past_limit[part]++;
+          return;
+        end
+        if (start == a + 31 - tone_cycles) start_at_limit[part]++;
+        last_start[part] = start;
+      end
+
+      if (held == slots - 1) slots_filled[part]++;
+      if (slot_admits[part].size() >= slots && slot_admits[part][slot_admits[part].size() - slots] == a - 38)
+        slot_reused[part]++;
+      slot_admits[part].push_back(a);
 
       if (sync_symbol && adapt_en && position == 0)
         capture_tone(group, start, data);
@@ -469,16 +492,18 @@ package xtc_model_pkg;
           end
     endfunction
 
-    // Check one output beat against the tone it must be; returns 0 on a mismatch
-    function bit check_output(expect_t entry, tone_t seen, longint now);
+    // Check one output beat against the tone it must be; returns 0 on a
+    // mismatch. A quiet check reports nothing and changes no row.
+    function bit check_output(expect_t entry, tone_t seen, longint now, bit quiet = 0);
       bit good = 1;
       for (int v = 0; v < 8; v++) begin
         logic [23:0] port_seen = seen[24 * v +: 24];
         if (!entry.corrected) begin
           if (port_seen !== entry.data[24 * v +: 24]) begin
             good = 0;
-            $display("BENCH FAIL tone of group %0d admitted at %0d port %0d: expected %h (unvectored) seen %h",
-                     entry.group, entry.admit, v, entry.data[24 * v +: 24], port_seen);
+            if (!quiet)
+              $display("BENCH FAIL tone of group %0d admitted at %0d port %0d: expected %h (unvectored) seen %h",
+                       entry.group, entry.admit, v, entry.data[24 * v +: 24], port_seen);
           end
         end else begin
           int row = entry.group * 8 + v;
@@ -498,14 +523,15 @@ package xtc_model_pkg;
               matched.push_back(history_serial[row][k]);
           if (matched.size() == 0) begin
             string older = "";
+            good = 0;
+            if (quiet) continue;
             for (int k = 0; k < history[row].size(); k++)
               if (correct_port(entry.data, v, history[row][k]) === port_seen)
                 older = $sformatf(", the row replaced at %0d", history_until[row][k]);
-            good = 0;
             $display("BENCH FAIL group %0d admitted at %0d victim %0d: expected %h seen %h (%0d pending versions%s)",
                      entry.group, entry.admit, v, correct_port(entry.data, v, current[row]),
                      port_seen, pending[row].size(), older);
-          end else begin
+          end else if (!quiet) begin
             note_instance(row, entry, matched);
             // A tone that could only have read a newer row shows that it landed
             if (matched.size() == 1 && pending_match >= 0) commit(row, pending_match, entry.admit);

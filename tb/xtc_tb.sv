@@ -26,6 +26,7 @@ module xtc_tb;
   localparam bit [15:0] CAPTURE_REPLACE = 16'hC010;
 
   localparam int AXI_TIMEOUT = 2400;
+  localparam int LATE_LIMIT = 8;
   localparam int SYMBOL = 4600;
 
   // Clocks: axi_clk is clk divided by two with rising edges aligned
@@ -122,9 +123,10 @@ module xtc_tb;
   // Failures and figures
   int failures;
   int failure_limit;
+  int min_latency;
   int max_latency;
+  int latency_count;
   int max_symbol_cycles;
-  bit tones_sent;
   bit print_cycles;
   string test_name;
 
@@ -134,8 +136,12 @@ module xtc_tb;
     if (failures >= failure_limit) finish_run();
   endfunction
 
+  // Sign-off's latency and symbol-rate goals read these lines. The latency
+  // is measured on every output beat, from the edge that sampled its input
+  // beat to the edge that samples it. The symbol span runs from the output
+  // beat with sos to the 2,048th output beat of that symbol, both counted.
   function automatic void finish_run();
-    if (tones_sent) $display("FIGURE latency_cycles %0d", max_latency);
+    if (latency_count > 0) $display("FIGURE latency_cycles %0d", max_latency);
     if (print_cycles) begin
       $display("FIGURE symbol_cycles %0d", max_symbol_cycles);
       $display("FIGURE cycles %0d", cyc);
@@ -184,7 +190,6 @@ module xtc_tb;
     beat.sos = sos;
     beat.data = data;
     tone_plan.push_back(beat);
-    tones_sent = 1;
   endfunction
 
   // Returns the edge of the last beat
@@ -286,37 +291,52 @@ module xtc_tb;
 
   function automatic void tone_monitor();
     longint sample = cyc + 1;
-    bit due;
     expect_t entry;
+    int latency;
     if (!judge_tone) return;
     if ($isunknown({tone_out_valid, tone_out_sos})) begin
       fail("tone_out_valid or tone_out_sos unknown");
       return;
     end
-    while (model.expected.size() > 0 && model.expected[0].admit + 40 < sample) begin
-      fail($sformatf("tone of group %0d admitted at edge %0d did not leave at edge %0d",
-                     model.expected[0].group, model.expected[0].admit, model.expected[0].admit + 40));
-      void'(model.expected.pop_front());
-    end
-    due = model.expected.size() > 0 && model.expected[0].admit + 40 == sample;
-    if (tone_out_valid !== due) begin
-      if (tone_out_valid === 1'b1 && model.expected.size() > 0) begin
-        int latency = sample - model.expected[0].admit;
-        if (latency > max_latency) max_latency = latency;
-        fail($sformatf("tone of group %0d admitted at edge %0d left after %0d cycles",
-                       model.expected[0].group, model.expected[0].admit, latency));
-      end else if (tone_out_valid === 1'b1) begin
-        fail("tone_out_valid high with no tone due");
-      end else begin
+    if (tone_out_valid !== 1'b1) begin
+      while (model.expected.size() > 0 && model.expected[0].admit + 40 + LATE_LIMIT < sample) begin
         fail($sformatf("tone of group %0d admitted at edge %0d missing at edge %0d",
-                       model.expected[0].group, model.expected[0].admit, sample));
+                       model.expected[0].group, model.expected[0].admit, model.expected[0].admit + 40));
         void'(model.expected.pop_front());
       end
       return;
     end
-    if (!due) return;
+    if (model.expected.size() == 0) begin
+      fail("tone_out_valid high with no tone due");
+      return;
+    end
+
+    // Output beats keep the input order. A beat off its edge is paired with
+    // the tone whose data it carries, so that a late or early block shows
+    // its real latency and a lost tone shows as lost.
+    if (model.expected[0].admit + 40 != sample) begin
+      int found = -1;
+      for (int k = 0; k < model.expected.size() && model.expected[k].admit + 40 <= sample + LATE_LIMIT; k++)
+        if (model.check_output(model.expected[k], tone_out_data, cyc, 1)) begin
+          found = k;
+          break;
+        end
+      if (found < 0 && model.expected[0].admit + 40 > sample) begin
+        fail("output beat that carries no admitted tone");
+        return;
+      end
+      repeat (found) begin
+        fail($sformatf("tone of group %0d admitted at edge %0d missing", model.expected[0].group, model.expected[0].admit));
+        void'(model.expected.pop_front());
+      end
+    end
     entry = model.expected.pop_front();
-    if (max_latency < 40) max_latency = 40;
+    latency = sample - entry.admit;
+    if (latency_count == 0 || latency < min_latency) min_latency = latency;
+    if (latency_count == 0 || latency > max_latency) max_latency = latency;
+    latency_count++;
+    if (latency != 40)
+      fail($sformatf("tone of group %0d admitted at edge %0d left after %0d cycles", entry.group, entry.admit, latency));
     if (tone_out_sos !== entry.sos)
       fail($sformatf("tone admitted at edge %0d: sos %b expected %b", entry.admit, tone_out_sos, entry.sos));
     if (!model.check_output(entry, tone_out_data, cyc)) fail("tone data mismatch");
@@ -328,6 +348,16 @@ module xtc_tb;
     end
     if (symbol_beats == 2048 && sample - symbol_first + 1 > max_symbol_cycles)
       max_symbol_cycles = sample - symbol_first + 1;
+  endfunction
+
+  // Exit criteria of the tone path: every tone 40 cycles, a full symbol of
+  // 2,048 tones within 4,096 cycles
+  function automatic void check_figures(bit full_symbols);
+    if (latency_count == 0) fail("no tone left the block");
+    else if (min_latency != 40 || max_latency != 40)
+      fail($sformatf("latency from %0d to %0d cycles over %0d tones", min_latency, max_latency, latency_count));
+    if (full_symbols && max_symbol_cycles == 0) fail("no full symbol left the block");
+    else if (max_symbol_cycles > 4096) fail($sformatf("a symbol of 2,048 tones took %0d cycles", max_symbol_cycles));
   endfunction
 
   // AXI protocol, judged after the master has driven for the next edge
@@ -417,6 +447,7 @@ module xtc_tb;
   endtask
 
   longint write_accepted;
+  longint write_valid_at;
   longint write_answered;
   int last_serial;
 
@@ -424,6 +455,7 @@ module xtc_tb;
                            output bit [1:0] resp, output bit done);
     int age = 0;
     int delay = $urandom_range(0, 2);
+    bit valid_seen = 0;
     done = 0;
     resp = 2'b00;
     last_serial = 0;
@@ -463,6 +495,8 @@ module xtc_tb;
         return;
       end
       if (s_axil_bvalid === 1'b1) begin
+        if (!valid_seen) write_valid_at = cyc;
+        valid_seen = 1;
         if (delay == 0) begin
           resp = s_axil_bresp;
           s_axil_bready = 1;
@@ -808,9 +842,10 @@ module xtc_tb;
     axi_idle_lines();
     failures = 0;
     if (!$value$plusargs("failure_limit=%d", failure_limit)) failure_limit = 25;
+    min_latency = 0;
     max_latency = 0;
+    latency_count = 0;
     max_symbol_cycles = 0;
-    tones_sent = 0;
     print_cycles = 0;
     clk_edges_out = 0;
     clk_reset_at = 0;
