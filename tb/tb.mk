@@ -9,7 +9,7 @@ TB_PERIOD := +period_ns=8
 
 # A copy of the RTL elsewhere can stand in, for example to see a check fail
 RTL_DIR ?= rtl
-RTL_FILES = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell cat rtl/xtc_part.f rtl/xtc_top.f | awk '!seen[$$0]++'))
+RTL_FILES = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell cat $(RTL_DIR)/xtc_part.f $(RTL_DIR)/xtc_top.f | awk '!seen[$$0]++'))
 
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -39,7 +39,8 @@ define run_bench
 	test $$failed -eq 0
 endef
 
-$(TB_BUILD)/lanes7/Vxtc_tb: $(RTL_FILES) $(TB_FILES) tb/xtc_tb_tests.svh tb/cells/sg13g2_slgcp_1.v
+# The package's LANES, and other values set by a define
+$(TB_BUILD)/package/Vxtc_tb: $(RTL_FILES) $(TB_FILES) tb/xtc_tb_tests.svh tb/cells/sg13g2_slgcp_1.v
 	@mkdir -p $(@D)
 	$(call SIM_BUILD,$(@D),xtc_tb,$(TB_SOURCES)) > $(@D)/build.log 2>&1 || (grep -A3 "%Error" $(@D)/build.log | head -40; exit 1)
 
@@ -47,20 +48,23 @@ $(TB_BUILD)/lanes%/Vxtc_tb: $(RTL_FILES) $(TB_FILES) tb/xtc_tb_tests.svh tb/cell
 	@mkdir -p $(@D)
 	$(call SIM_BUILD,$(@D),xtc_tb,+define+XTC_LANES=$* $(TB_SOURCES)) > $(@D)/build.log 2>&1 || (grep -A3 "%Error" $(@D)/build.log | head -40; exit 1)
 
-test: $(TB_BUILD)/lanes7/Vxtc_tb
-	$(call run_bench,$(TB_BUILD)/lanes7,$(TB_RUNS))
+test: $(TB_BUILD)/package/Vxtc_tb
+	$(call run_bench,$(TB_BUILD)/package,$(TB_RUNS))
 
-# Fewer lanes: the full-rate workload, vectored positions only
-test-lanes: $(TB_BUILD)/lanes4/Vxtc_tb $(TB_BUILD)/lanes3/Vxtc_tb
+# Other LANES values: the runs whose schedule and drops follow the row length
+TB_LANES ?= 7 4
+TB_LANES_RUNS ?= workload framing
+
+test-lanes: $(foreach lanes,$(TB_LANES),$(TB_BUILD)/lanes$(lanes)/Vxtc_tb)
 	@status=0; \
-	for lanes in 4 3; do \
+	for lanes in $(TB_LANES); do \
 		echo "LANES = $$lanes"; \
 		$(MAKE) --no-print-directory tb-lanes-run LANES_DIR=$(TB_BUILD)/lanes$$lanes || status=1; \
 	done; \
 	exit $$status
 
 tb-lanes-run:
-	$(call run_bench,$(LANES_DIR),workload framing)
+	$(call run_bench,$(LANES_DIR),$(TB_LANES_RUNS))
 
 # Every run from random start states and from all ones, as the netlist
 # runs of sign-off start

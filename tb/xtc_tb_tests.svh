@@ -29,6 +29,7 @@
     check_counters();
     check_idle_partitions();
     read_captures(4);
+    check_figures(1);
   endtask
 
   // Early sos, beats one cycle apart, a short symbol followed at once by a
@@ -122,20 +123,26 @@
       if (write_answered > requested + 100)
         fail($sformatf("write to group %0d held %0d cycles by group 511's window", group, write_answered - requested));
     end
+    // Below 7 lanes the fourth tone is not vectored, so each window closes
+    // after the last row of its group's last vectored tone
     wait_edge(opened + 1500);
     for (int part = 0; part < 4; part++) begin
       read_reg(part_address(part, PSTATUS), status);
-      if (!status[4])
-        fail($sformatf("window of group %0d closed before %0d cycles", 508 + part, cyc - opened_at[part]));
+      if (status[4] != VECTOR_POSITIONS[3])
+        fail($sformatf("window of group %0d %s after %0d cycles", 508 + part, status[4] ? "open" : "closed",
+                       cyc - opened_at[part]));
     end
     word = random_coef_word();
+    requested = cyc;
     write_reg(coef_address(511, 2, 3), word);
-    if (write_answered < opened + 2040 || write_answered > opened + 2048 + 80)
+    if (VECTOR_POSITIONS[3] ? (write_answered < opened + 2040 || write_answered > opened + 2048 + 80)
+                            : write_answered > requested + 100)
       fail($sformatf("write to group 511 answered %0d cycles after its window opened", write_answered - opened));
     read_expect(coef_address(511, 2, 3), word);
     drain();
 
-    // An update waits for the time-out
+    // An update waits for the time-out where group 511's window waits for
+    // a third tone. At 3 lanes its window has closed after the first.
     model.update_deadline = 4000;
     write_reg(CTRL, 3);
     first = cyc + 12;
@@ -144,11 +151,12 @@
     void'(plan_errors(first + 150, 512, 8));
     wait_edge(first + 150 + 511 * 8 + 20);
     read_reg(part_address(3, PSTATUS), status);
-    if (status[4] != 1 || status[2:1] == 0)
+    if (VECTOR_POSITIONS[3:2] != 0 && (status[4] != 1 || status[2:1] == 0))
       fail($sformatf("PSTATUS of partition 3 reads %h while group 511 waits", status));
     do read_reg(part_address(3, PSTATUS), status);
     while (status[3:1] != 0 && cyc < opened + 2048 + 400);
-    if (cyc < opened + 2040 || cyc > opened + 2048 + 200)
+    if (VECTOR_POSITIONS[3:2] != 0 ? (cyc < opened + 2040 || cyc > opened + 2048 + 200)
+                                   : cyc > first + 150 + 511 * 8 + UPDATE_DEADLINE)
       fail($sformatf("update of group 511 done %0d cycles after its window opened", cyc - opened));
     model.commit_group(511, cyc);
     for (int v = 0; v < 8; v++) read_check(coef_address(511, v, $urandom_range(0, 6)));
@@ -180,7 +188,7 @@
 
     // A window closes at an unvectored second tone and opens again at the
     // third, so a write issued after the third waits for the fourth
-    for (int part = 0; part < 4; part++) begin
+    for (int part = 0; part < 4 && VECTOR_POSITIONS == 4'b1111; part++) begin
       longint third;
       longint fourth;
       first = cyc + 12;
@@ -199,6 +207,29 @@
       write_reg(coef_address(part, $urandom_range(0, 7), $urandom_range(0, 6)), random_coef_word());
       if (write_answered < fourth)
         fail($sformatf("write to group %0d answered at %0d, before its fourth tone at %0d", part, write_answered, fourth));
+      drain();
+    end
+
+    // Below 7 lanes a write accepted just after the group's first tone is
+    // held while the group's vectored tones read, about 8R cycles, and no
+    // longer. Its hold is the time from acceptance to response less that of
+    // the same write to an idle group.
+    for (int part = 0; part < 4 && VECTOR_POSITIONS != 4'b1111; part++) begin
+      bit [19:0] address = coef_address(part, $urandom_range(0, 7), $urandom_range(0, 6));
+      longint idle;
+      longint held;
+      write_reg(address, random_coef_word());
+      idle = write_valid_at - write_accepted;
+      first = cyc + 12;
+      for (int position = 0; position < 4; position++)
+        plan_beat(first + (position == 3 ? 300 : 2 * position), part == 0 && position == 0, random_tone());
+      wait_edge(first - 4);
+      write_reg(address, random_coef_word());
+      held = write_valid_at - write_accepted - idle;
+      $display("window: write to group %0d accepted at %0d for a tone at %0d, held %0d cycles", part,
+               write_accepted, first, held);
+      if (held < 8 * ROW_CYCLES / 2 || write_answered > first + 200)
+        fail($sformatf("write to group %0d held %0d cycles by its tone's reads", part, held));
       drain();
     end
 
