@@ -4,7 +4,7 @@ include tools/sim.mk
 
 SIM_THREADS ?= 4
 TB_BUILD := $(BUILD)/tb
-TB_RUNS := workload framing window resets handshake errors clear registers
+TB_RUNS := workload framing slots window resets handshake errors clear registers
 TB_PERIOD := +period_ns=8
 
 # A copy of the RTL elsewhere can stand in, for example to see a check fail
@@ -53,7 +53,7 @@ test: $(TB_BUILD)/package/Vxtc_tb
 
 # Other LANES values: the runs whose schedule and drops follow the row length
 TB_LANES ?= 7 4
-TB_LANES_RUNS ?= workload framing
+TB_LANES_RUNS ?= workload framing slots
 
 test-lanes: $(foreach lanes,$(TB_LANES),$(TB_BUILD)/lanes$(lanes)/Vxtc_tb)
 	@status=0; \

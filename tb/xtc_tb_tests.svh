@@ -84,6 +84,137 @@
     return {{7{i_part[8]}}, i_part, {7{q_part[8]}}, q_part};
   endfunction
 
+  // Beats of partition 0 two cycles apart from a to a+18, with sos at a,
+  // a+8, a+16 and a+18, then at a+36 and a+38. At every LANES the partition
+  // then holds seven tones, the oldest from edge a, and the beat at a+38
+  // takes that tone's slot at the edge that releases it. With late set the
+  // last two beats come one cycle earlier, and the beat at a+37 finds no slot.
+  task automatic plan_slot_boundary(longint first, bit late);
+    plan_beat(first, 1, random_tone());
+    for (int k = 1; k < 8; k++) plan_beat(first + 2 * k, k == 4, random_tone());
+    plan_beat(first + 16, 1, random_tone());
+    plan_beat(first + 18, 1, random_tone());
+    plan_beat(first + 36 - late, 1, random_tone());
+    plan_beat(first + 38 - late, 0, random_tone());
+  endtask
+
+  // Beats with sos, so all of partition 0, each as early as the spacing
+  // rule and the wait budget allow. Once the budget is what holds a beat,
+  // the last one comes at the edge a whose start is a+31-8R, the latest
+  // allowed, or with late set one cycle earlier, one edge past it.
+  task automatic plan_start_boundary(longint first, bit late);
+    longint at = first;
+    longint start = first + 1;
+    plan_beat(at, 1, random_tone());
+    forever begin
+      longint limit_edge = start + 2 * TONE_CYCLES - 31;
+      if (limit_edge > at + 2) begin
+        plan_beat(limit_edge - late, 1, random_tone());
+        break;
+      end
+      at += 2;
+      start = (start + TONE_CYCLES > at + 1) ? start + TONE_CYCLES : at + 1;
+      plan_beat(at, 1, random_tone());
+    end
+  endtask
+
+  // Beats at random: sos with the given chance in percent, and beats one
+  // cycle apart with the other
+  function automatic longint plan_storm(longint first, int cycles, int sos_percent, int burst_percent);
+    longint at = first;
+    while (at < first + cycles) begin
+      plan_beat(at, $urandom_range(1, 100) <= sos_percent, random_tone());
+      at += ($urandom_range(1, 100) <= burst_percent) ? 1 : $urandom_range(2, 4);
+    end
+    return at;
+  endfunction
+
+  // Four tones of one partition after each restart: a sos, beats one cycle
+  // apart up to the partition's first tone, then its group two cycles apart
+  function automatic longint plan_flood(longint first, int part, int rounds);
+    longint at = first;
+    repeat (rounds) begin
+      plan_beat(at, 1, random_tone());
+      for (int k = 1; k < 4 * part; k++) plan_beat(at + k, 0, random_tone());
+      at += (part == 0) ? 2 : 4 * part + 1;
+      for (int k = (part == 0); k < 4; k++) begin
+        plan_beat(at, 0, random_tone());
+        at += 2;
+      end
+      at += $urandom_range(0, 3);
+    end
+    return at;
+  endfunction
+
+  // Tone slots against the DROP_WAIT rules: early-sos storms and beats that
+  // break the spacing rule, so that partitions fill all seven slots and
+  // beats are dropped by either rule, every output beat and counter checked
+  task automatic test_slots();
+    longint first;
+    longint last;
+    int admitted_before;
+    int dropped_before;
+    start_up();
+    adapt_all(9);
+
+    // A slot released and written at one edge, and one edge earlier
+    for (int late = 0; late < 2; late++) begin
+      admitted_before = model.slot_reused[0];
+      dropped_before = model.slot_full_at_boundary[0];
+      plan_slot_boundary(cyc + 12, late);
+      drain();
+      check_counters();
+      if (!late && model.slot_reused[0] != admitted_before + 1)
+        fail("the beat 38 edges after a full partition's oldest tone was not admitted by the model");
+      if (late && model.slot_full_at_boundary[0] != dropped_before + 1)
+        fail("the beat 37 edges after a full partition's oldest tone was not dropped by the model");
+    end
+
+    // A start at the wait budget's last edge, and one edge past it
+    for (int late = 0; late < 2; late++) begin
+      admitted_before = model.start_at_limit[0];
+      dropped_before = model.start_past_limit[0];
+      plan_start_boundary(cyc + 12, late);
+      drain();
+      check_counters();
+      if (!late && model.start_at_limit[0] != admitted_before + 1)
+        fail("the beat that starts at a+31-8R was not admitted by the model");
+      if (late && model.start_past_limit[0] != dropped_before + 1)
+        fail("the beat that would start at a+32-8R was not dropped by the model");
+    end
+
+    // Each partition flooded through restarts, with and without captures
+    for (int part = 0; part < 4; part++) begin
+      write_reg(CTRL, (part % 2) ? 3 : 1);
+      void'(plan_flood(cyc + 12, part, 24));
+      drain();
+      check_counters();
+    end
+    write_reg(CTRL, 1);
+
+    // Storms of early sos, of bursts, and of both
+    last = plan_storm(cyc + 12, 3000, 20, 0);
+    last = plan_storm(last + 2, 3000, 0, 40);
+    void'(plan_storm(last + 2, 3000, 10, 25));
+    drain();
+    check_counters();
+
+    for (int part = 0; part < 4; part++) begin
+      $display("slots: partition %0d dropped %0d for slots and %0d for the start, filled %0d times, reused %0d at the edge",
+               part, model.slot_drops[part], model.start_drops[part], model.slots_filled[part], model.slot_reused[part]);
+      if (model.slot_drops[part] == 0) fail($sformatf("no beat of partition %0d dropped for want of a slot", part));
+      if (model.start_drops[part] == 0) fail($sformatf("no beat of partition %0d dropped for its start", part));
+      if (model.slots_filled[part] == 0) fail($sformatf("partition %0d never held seven tones", part));
+    end
+
+    // A clean symbol afterwards
+    void'(plan_symbol(cyc + 12, 2048, 2, 1));
+    drain();
+    check_counters();
+    check_idle_partitions();
+    read_captures(2);
+  endtask
+
   // Group 511's window: a time-out after 2,046 beats, an update and a
   // register write held by it, a following symbol that closes it, windows
   // that open again after an unvectored tone, and a clear that starts while
@@ -982,6 +1113,7 @@
     case (test_name)
       "workload": test_workload();
       "framing": test_framing();
+      "slots": test_slots();
       "window": test_window();
       "resets": test_resets();
       "handshake": test_handshake();
