@@ -725,6 +725,20 @@
     s_axil_rready = 0;
   endtask
 
+  // Index that the next sos gives the symbol
+  function automatic int next_symbol_index();
+    return (model.symbol_index == ((model.sync_period - 1) & 16'hFFFF)) ? 0 : (model.symbol_index + 1) & 16'hFFFF;
+  endfunction
+
+  // Every beat of the sync symbol that began at edge first found its group
+  // fresh; check_counters shows that none overflowed
+  function automatic void check_no_error_lost(longint first);
+    int lost = 0;
+    foreach (error_groups[n]) if (error_groups[n] != n) lost++;
+    if (error_groups.size() != 512 || lost != 0)
+      fail($sformatf("sync symbol at %0d: %0d error beats, %0d of them stale or excess", first, error_groups.size(), lost));
+  endfunction
+
   // Error feedback: the queue against a waiting group, stale sets,
   // overflow, and captures that replace samples whose beat was lost
   task automatic test_errors();
@@ -871,6 +885,42 @@
     drain();
     repeat (UPDATE_DEADLINE) @(negedge clk);
     check_counters();
+
+    // A full-rate error stream whose beats come 4 cycles after the first tone
+    // of their group in the next symbol, so every update waits for its
+    // group's window. The queue must take every beat.
+    write_reg(SYNC_PERIOD, 2);
+    write_reg(SYNC_PHASE, next_symbol_index());
+    write_reg(CTRL, 3);
+    error_groups.delete();
+    error_values.delete();
+    first = cyc + 12;
+    $display("errors: beats in open windows after the sync symbol at %0d", first);
+    void'(plan_symbol(first, 2048, 2, 1));
+    start_b = first + SYMBOL;
+    void'(plan_symbol(start_b, 2048, 2, 1));
+    void'(plan_errors(start_b + 4, 512, 8));
+    drain();
+    repeat (UPDATE_DEADLINE) @(negedge clk);
+    check_counters();
+    check_no_error_lost(first);
+
+    // ADAPT_EN with VECTOR_EN clear: first tones still start in their
+    // partition, so the sync symbol is captured and every beat updates
+    write_reg(SYNC_PHASE, next_symbol_index());
+    write_reg(CTRL, 2);
+    error_groups.delete();
+    error_values.delete();
+    first = cyc + 12;
+    $display("errors: sync symbol at %0d with VECTOR_EN clear", first);
+    void'(plan_symbol(first, 2048, 2, 1));
+    void'(plan_errors(first + 150, 512, 8));
+    drain();
+    repeat (UPDATE_DEADLINE) @(negedge clk);
+    check_counters();
+    check_no_error_lost(first);
+    read_captures(4);
+    read_random_coefficients(16);
 
     // Every group's coefficients against the model
     write_reg(CTRL, 1);
