@@ -35,7 +35,7 @@ early-top: $(TOP_EARLY)
 # through detailed routing and GDS, the project's layout, scan, equivalence and
 # flat-timing checks, and the early sign-off runs
 CI_STEPS ?= lib test test-lanes xcheck bench-part bench-top final-part check-layout-part scan-sim-part \
-	eqcheck-part views-part gds-top check-layout-top tm2-spacing-top gds-rules-top scan-sim-top eqcheck-top flat-timing \
+	eqcheck-part views-part gds-top check-layout-top tm2-spacing-top gds-rules-top scan-sim-top eqcheck-top bench-netlist flat-timing \
 	early-part early-top check-withdrawn
 
 ci:
@@ -48,7 +48,7 @@ ci:
 # Release: every level rebuilt to GDS, the project's checks, then the whole
 # sign-off runs, partition first so that the top's check of levels finds it
 SIGNOFF_STEPS ?= lib test test-lanes xcheck final-part check-layout-part scan-sim-part eqcheck-part signoff-part \
-	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top eqcheck-top flat-timing check-withdrawn signoff-top handoff check-handoff
+	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top eqcheck-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

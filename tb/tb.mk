@@ -92,3 +92,6 @@ xcheck:
 	$(call SIM_FOUR_STATE,xtc_tb,$(TB_SOURCES) +test=xcheck $(TB_PERIOD)) > $(TB_BUILD)/xcheck/xcheck.log 2>&1; \
 	status=$$?; grep -m 5 "BENCH FAIL" $(TB_BUILD)/xcheck/xcheck.log; tail -n 3 $(TB_BUILD)/xcheck/xcheck.log; \
 	test $$status -eq 0 && grep -q "^BENCH PASS" $(TB_BUILD)/xcheck/xcheck.log && ! grep -q "BENCH FAIL" $(TB_BUILD)/xcheck/xcheck.log
+
+# Routed netlists of both levels
+include tb/netlist.mk
