@@ -193,7 +193,10 @@ module xtc_top_merge
   // multiplexer, and the partition samples it three cycles after the select loads at S+1. That
   // is safe because the select holds until the next start, 8R cycles later at the earliest, and
   // the tone's first result reaches its slot only at S+7+R.
-  logic [3:0][TAG_BITS-1:0] bus_select;
+  // The select is held one-hot, in a copy for each port's 24 bits. A single copy had to drive
+  // 192 multiplexers through a buffer tree of about 1.5 ns, which left too little of the top's
+  // half of the cycle for the wire to the far partitions.
+  logic [3:0][7:0][SLOTS-1:0] bus_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,7 +204,11 @@ module xtc_top_merge
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (tone_start[p]) begin
-          bus_select[p] <= tone_tag[p];
+          for (int v = 0; v < 8; v++) begin
+            for (int t = 0; t < SLOTS; t++) begin
+              bus_select[p][v][t] <= (tone_tag[p] == t[TAG_BITS-1:0]);
+            end
+          end
         end
       end
     end
@@ -210,9 +217,11 @@ module xtc_top_merge
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       tone_data[p] = '0;
-      for (int t = 0; t < SLOTS; t++) begin
-        if (bus_select[p] == t[TAG_BITS-1:0]) begin
-          tone_data[p] = tone_data[p] | slot[p][t];
+      for (int v = 0; v < 8; v++) begin
+        for (int t = 0; t < SLOTS; t++) begin
+          if (bus_select[p][v][t]) begin
+            tone_data[p][24*v +: 24] = tone_data[p][24*v +: 24] | slot[p][t][24*v +: 24];
+          end
         end
       end
     end
