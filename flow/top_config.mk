@@ -61,7 +61,7 @@ TOP_CLOCK_PAD_CELL := sg13g2_buf_2
 TOP_PORT_SKEW_SKIP := scan_en test_mode rst_n axi_rst_n
 
 # Routing
-TOP_GRT_LAYER_ADJUSTMENTS := Metal2 0.0 Metal3 0.05 Metal4 0.0 Metal5 0.05 TopMetal1 0.0 TopMetal2 0.0
+TOP_GRT_LAYER_ADJUSTMENTS := Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0
 TOP_DIODE_CELL := sg13g2_antennanp
 TOP_ANTENNA_MARGIN := 10
 TOP_ROUTE_SLACK_ALLOWANCE := 0.05
