@@ -640,9 +640,14 @@ band along the pin edge. Below it the five macros form one column against the
 west edge, pins facing logic. From north: capture memory (pins up), bank 0
 low (pins down), a logic channel, bank 1 low (pins up), bank 0 high (pins
 down), a logic channel, bank 1 high (pins up). Each channel holds the
-read-data registers, bank-select muxes, input drivers and hold padding of the
-two halves facing it, so both banks' bit ``i`` meet at the same x. The rest of
-the logic fills the column east of the macros.
+read-data registers, input drivers, tie cells and hold padding of the two
+halves facing it, so both banks' bit ``i`` meet at the same x. A channel is
+18 rows: five rows of cells against each pin edge and eight rows in the
+middle for the wires, which all leave by the channel's east mouth on Metal3
+and Metal5. The placer sees the channels blocked, so no other logic is drawn
+into them, and the read registers are then put against their pins. The rest
+of the logic fills the column east of the macros and the band along the pin
+edge, which is at least 120 um high.
 
 The sizes of the outline are derived from measured cell areas in the run
 records and join the locked limits at RTL freeze. Partition utilization is
@@ -650,6 +655,111 @@ the standard-cell area over the partition core less its macros and their
 halos, with a target of 64%. Top utilization is the top's own standard-cell
 area over the die core less the partitions and the channels, with a target of
 66%. The die is a rectangle of aspect 1.0 to 1.3 and at most 7 mm2.
+
+Size budget
+~~~~~~~~~~~
+
+The outline is budgeted in height and width, because the macro column fixes
+a partition's height before any logic is counted. The partition's core is as
+tall as its column and band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - height
+   * - five macros, 191.34 um each
+     - 956.70 um
+   * - two channels of 18 rows with their pin halos
+     - 2 x 76.04 um
+   * - halos, gaps and row rounding
+     - 15.56 um
+   * - macro column
+     - 1,124.34 um
+   * - band along the pin edge, at least
+     - 123.06 um
+   * - partition core, whole rows
+     - 1,247.40 um
+   * - partition with its margins
+     - 1,254.96 um
+
+Two partitions, the spine and the die margins (7.56 um top and bottom) make
+the die's height, and two partitions, the 39.84 um channel and the margins
+(4.32 um each side) its width. The partition's width then follows from its
+row area at 64%, which gives a die 2,462.88 um wide. At 7 mm2 the die may be
+2,842.2 um high, which leaves a spine of 317.2 um and 768,700 um2 of rows.
+The aspect is then 1.15, inside 1.0 to 1.3. The budget of final cells is
+therefore 430,500 um2 for a partition (64% of its 672,600 um2 of rows) and
+507,300 um2 for the top (66% of the spine).
+
+Synthesis gives the cells of each unit, and the layout adds scan twins, the
+clock tree, repair, hold padding, port buffers and diodes. The growth from
+synthesis to the routed layout was measured as 1.34 in the partition
+(part-route-4) and 1.55 in the top (top-route-4), so the budgets at
+synthesis are 322,000 um2 for the partition and 327,000 um2 for the top.
+Each unit's budget is its share of its level's budget. The figures are from
+the table of each unit in the run records (LANES = 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area at synthesis (um2)
+     - budget (um2)
+   * - ``u_lms``, LMS update engine
+     - 10,413
+     - 493
+     - 118,250
+     - 118,250
+   * - ``u_datapath`` with three lanes
+     - 8,060
+     - 649
+     - 103,771
+     - 103,771
+   * - ``u_queue``, error queue
+     - 1,981
+     - 696
+     - 45,731
+     - 45,731
+   * - ``u_store``, control and the rest
+     - 2,613
+     - 697
+     - 52,110
+     - 54,250
+   * - partition
+     - 23,067
+     - 2,535
+     - 319,862
+     - 322,000
+   * - ``u_merge``, tone slots and release line
+     - 17,500
+     - 5,904
+     - 408,412
+     - 258,600
+   * - start queues, admission, error distributor
+     - 1,373
+     - 687
+     - 39,728
+     - 39,728
+   * - registers, bridge, AXI slave, synchronizers, own buffers
+     - 1,720
+     - 343
+     - 28,709
+     - 28,709
+   * - top
+     - 20,593
+     - 6,934
+     - 476,849
+     - 327,000
+
+The partition meets its budget. The top is 46% over, all of it in the tone
+slots: the 5,904 flops of ``u_merge`` take 289,000 um2 at synthesis, more
+than the unit's whole budget, before any multiplexer. The die is therefore
+larger than 7 mm2 (the run records give the measured outline), and it stays
+so while the 28 slots of 192 bits are held in flops. The steps that were
+taken against it, and what each gained, are in the run records.
 
 Power and layers
 ----------------
