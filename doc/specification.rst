@@ -734,28 +734,28 @@ the table of each unit in the run records (LANES = 3).
      - 319,862
      - 322,000
    * - ``u_merge``, tone slots and release line
-     - 17,500
-     - 5,904
-     - 408,412
-     - 258,600
+     - 17,970
+     - 6,116
+     - 419,728
+     - 258,500
    * - start queues, admission, error distributor
-     - 1,373
+     - 1,386
      - 687
-     - 39,728
-     - 39,728
+     - 39,839
+     - 39,839
    * - registers, bridge, AXI slave, synchronizers, own buffers
-     - 1,720
+     - 1,711
      - 343
-     - 28,709
-     - 28,709
+     - 28,635
+     - 28,635
    * - top
-     - 20,593
-     - 6,934
-     - 476,849
+     - 21,067
+     - 7,146
+     - 488,204
      - 327,000
 
-The partition meets its budget. The top is 46% over, all of it in the tone
-slots: the 5,904 flops of ``u_merge`` take 289,000 um2 at synthesis, more
+The partition meets its budget. The top is 49% over, all of it in the tone
+slots: the 6,116 flops of ``u_merge`` take 300,000 um2 at synthesis, more
 than the unit's whole budget, before any multiplexer. The die is therefore
 larger than 7 mm2 (the run records give the measured outline), and it stays
 so while the 28 slots of 192 bits are held in flops. The steps that were
