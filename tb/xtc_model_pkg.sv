@@ -388,7 +388,7 @@ package xtc_model_pkg;
       // admissions at a-37 to a-1 hold slots and the one at a-38 does not
       while (slot_admits[part].size() > 0 && slot_admits[part][0] < a - 38) void'(slot_admits[part].pop_front());
       held = 0;
-      foreach (slot_admits[part][k]) if (slot_admits[part][k] > a - 38) held++;
+      for (int k = 0; k < slot_admits[part].size(); k++) if (slot_admits[part][k] > a - 38) held++;
       if (held >= slots) begin
         drop_wait = count_up(drop_wait);
         slot_drops[part]++;
