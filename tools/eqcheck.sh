@@ -4,6 +4,9 @@
 set -e
 [ $# -eq 12 ] || { echo "usage: eqcheck.sh WORK TOP NETLIST SYNTH_NETLIST FILELIST STAGES LIBERTY CLOCKS HELD_LOW SCAN_OUT BUDGET THREADS" >&2; exit 2; }
 root=$(pwd)
+
+# A path as given if absolute, else from the checkout
+from_root() { case "$1" in /*) echo "$1" ;; *) echo "$root/$1" ;; esac; }
 work=$1 top=$2 netlist=$3 synth_netlist=$4 filelist=$5 stages=$6 liberty=$7 clocks=$8 held_low=$9
 shift 9
 scan_out=$1 budget=$2 threads=$3
@@ -21,7 +24,7 @@ mkdir -p "$work/in" "$work/rtl" "$work/layout"
 # Reference from the RTL, without the scan outputs that layout fills in
 sources=$(grep -v '^[#+-]' "$filelist" | sed "s|^|$root/|")
 libs=""
-for lib in $liberty; do libs="$libs --lib $root/$lib"; done
+for lib in $liberty; do libs="$libs --lib $(from_root "$lib")"; done
 gatesyn ref --top "$top" $libs --remove-port "$scan_out" --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 4; }
 
@@ -36,15 +39,15 @@ strip_scan_out() {
     ' "$1" > "$2"
     grep -q "wire.* $scan_out;" "$2" || { echo "eqcheck.sh: $scan_out not found in $1" >&2; exit 4; }
 }
-strip_scan_out "$root/$synth_netlist" "$work/in/synth.v"
-strip_scan_out "$root/$netlist" "$work/in/net.v"
+strip_scan_out "$(from_root "$synth_netlist")" "$work/in/synth.v"
+strip_scan_out "$(from_root "$netlist")" "$work/in/net.v"
 
 # The RTL against the synthesized netlist, guided by synthesis's stages, and
 # that netlist against the last one. A direct proof of the routed netlist
 # against the RTL left the lanes' multipliers undecided after 50 minutes.
 # With more than one clock the pulse guard is off, so crossings and glitches
 # are left to sign-off's own checks.
-quoted=$(for lib in $liberty; do printf "'%s', " "$root/$lib"; done | sed 's/, $//')
+quoted=$(for lib in $liberty; do printf "'%s', " "$(from_root "$lib")"; done | sed 's/, $//')
 clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done | sed 's/, $//')
 constants=$(for port in $held_low; do printf "%s: 0, " "$port"; done | sed 's/, $//')
 control_rule=on
@@ -55,7 +58,7 @@ write_job() {
         -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
         "$root/tools/eqcheck_job.yaml" > "$1/job.yaml"
 }
-cp -r "$root/$stages" "$work/rtl/stages"
+cp -r "$(from_root "$stages")" "$work/rtl/stages"
 write_job "$work/rtl" "['$work/in/ref.v', '$work/in/ref.v.boxes']" "['$work/in/synth.v', '$work/in/ref.v.boxes']" "['stages']"
 write_job "$work/layout" "['$work/in/synth.v']" "['$work/in/net.v']" "[]"
 
