@@ -50,9 +50,14 @@ ci:
 SIGNOFF_STEPS ?= lib test test-lanes xcheck final-part check-layout-part scan-sim-part eqcheck-part signoff-part \
 	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top eqcheck-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff
 
+# Every step runs even after one fails, so that one release run shows every
+# miss; a step that needs a failed one fails in turn, and the run fails at
+# the end if any step did
 signoff:
-	@for step in $(SIGNOFF_STEPS); do \
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
-		$(MAKE) --no-print-directory $$step || exit 1; \
-	done
-	@echo "=== every level built and signed off"
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi; \
+	echo "=== every level built and signed off"
