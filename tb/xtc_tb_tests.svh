@@ -508,6 +508,12 @@
       wait_clear(released);
     end
 
+    // rst_n in the middle of a tone's rows, in each partition. The first
+    // tone of the partition after the release is not vectored and takes slot
+    // 0, where rows of the cut tone would land if its sequence went on.
+    $display("resets: rows cut at %0d", cyc);
+    for (int part = 0; part < 4; part++) rows_cut(part);
+
     // A symbol cut by rst_n; beats before the next sos are dropped
     $display("resets: symbol cut at %0d", cyc);
     first_after_reset_symbol();
@@ -562,6 +568,26 @@
     read_check(ID);
     write_reg(MU, 5);
     read_check(MU);
+    check_counters();
+  endtask
+
+  // rst_n 10 cycles after the partition's first tone, in the middle of its
+  // rows. From the release a beat past the symbol's end, then sos and a
+  // burst, run the index up to that tone and are all dropped, so the first
+  // admitted beat is the partition's second tone, 4p+6 cycles after the
+  // release.
+  task automatic rows_cut(int part);
+    longint first = cyc + 12;
+    longint released;
+    void'(plan_symbol(first, 4 * part + 1, 2, 1));
+    wait_edge(first + 8 * part + 10);
+    reset_domains(1, 0, 4, 0);
+    released = cyc;
+    plan_beat(released + 3, 0, random_tone());
+    for (int k = 0; k <= 4 * part; k++) plan_beat(released + 4 + k, k == 0, random_tone());
+    plan_beat(released + 6 + 4 * part, 0, random_tone());
+    wait_clear(released);
+    drain();
     check_counters();
   endtask
 
@@ -749,6 +775,18 @@
       fail($sformatf("read offered with a write to %h gave %h, expected %h", address, s_axil_rdata, expected.values[$]));
     axi_step();
     s_axil_rready = 0;
+  endtask
+
+  // Poll every partition until no error beat is queued or being served, so
+  // that every update has landed
+  task automatic wait_updates_done();
+    bit [31:0] status;
+    for (int p = 0; p < 4; p++)
+      for (int polls = 0; polls < 100; polls++) begin
+        read_reg(part_address(p, PSTATUS), status);
+        if (status[3:1] == 0) break;
+        if (polls == 99) fail($sformatf("partition %0d still updating", p));
+      end
   endtask
 
   // Index that the next sos gives the symbol
@@ -948,6 +986,31 @@
     read_captures(4);
     read_random_coefficients(16);
 
+    // Short sync symbols with beats for groups 0 to 7, each followed by a
+    // symbol whose tones come at every offset from 0 to 40 cycles after the
+    // beats of their groups. A group's window thus opens before, during and
+    // after its update, with the beat for the partition's next group behind
+    // it, and rows dropped when the window opens must be read again.
+    $display("errors: windows across updates from %0d", cyc);
+    write_reg(SYNC_PHASE, next_symbol_index());
+    write_reg(CTRL, 3);
+    for (int offset = 0; offset <= 40; offset++) begin
+      first = cyc + 12;
+      void'(plan_symbol(first, 32, 2, 1));
+      start_b = first + 100;
+      void'(plan_errors(start_b, 8, 8));
+      void'(plan_symbol(start_b + offset, 32, 2, 1));
+      drain();
+      wait_updates_done();
+      for (int group = 0; group < 8; group++) begin
+        model.commit_group(group, cyc);
+        model.update_until[group] = 0;
+      end
+    end
+    repeat (UPDATE_DEADLINE) @(negedge clk);
+    check_counters();
+    for (int group = 0; group < 8; group++) read_check(coef_address(group, $urandom_range(0, 7), $urandom_range(0, 6)));
+
     // Every group's coefficients against the model
     write_reg(CTRL, 1);
     write_reg(SYNC_PERIOD, 2);
@@ -1144,6 +1207,21 @@
           read_check(part_address(group & 3, 16'h8000 + (((group >> 2) * 4 + k) << 3) + (half << 2)));
     check_counters();
     write_reg(CTRL, 1);
+
+    // Error beats for a short sync symbol, some for fresh groups and some
+    // stale, then every partition counter cleared by a write
+    void'(plan_symbol(cyc + 12, 4, 2, 1));
+    void'(plan_errors(cyc + 40, 8, 8));
+    drain();
+    repeat (UPDATE_DEADLINE) @(negedge clk);
+    check_counters();
+    for (int p = 0; p < 4; p++) begin
+      write_reg(part_address(p, ERR_STALE), 32'h0);
+      write_reg(part_address(p, ERR_OVERFLOW), 32'h0);
+      write_reg(part_address(p, CAPTURE_SKIP), 32'h0);
+      write_reg(part_address(p, CAPTURE_REPLACE), 32'h0);
+    end
+    check_counters();
 
     // Drop counters and a clear while counting
     first = cyc + 12;
