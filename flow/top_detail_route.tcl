@@ -34,7 +34,7 @@ puts [format "detail_route: setup %.3f ns, hold %.3f ns before repair" [sta::wor
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $env(TOP_SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $env(TOP_ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion

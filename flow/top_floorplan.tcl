@@ -70,7 +70,7 @@ proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 set side [expr {$side > 0 ? [snap_up $side $site_width] : 0.0}]
 set spine [snap_up $spine $row_height]
 set margin_x [snap_up $env(TOP_MARGIN) $site_width]
-set margin_y [snap_up $env(TOP_MARGIN) $row_height]
+set margin_y [snap_up $env(TOP_MARGIN_Y) $row_height]
 set channel [expr {floor($channel / $site_width + 1e-6) * $site_width}]
 set part_columns [snap_up $part_width $site_width]
 set part_rows [snap_up $part_height $row_height]

@@ -116,7 +116,7 @@ close $report
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     repair_design
-    repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin $env(TOP_SETUP_SLACK_MARGIN)
     repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
     detailed_placement
     check_placement -verbose
