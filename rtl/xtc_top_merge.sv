@@ -97,8 +97,16 @@ module xtc_top_merge
 
   // A slot that the output register takes at this edge counts as free, so that a partition
   // drops a tone only when seven of its tones are really held.
+  // The next slot is decoded rather than indexed, so that the tag value 7, which no reset
+  // leaves, reads no slot past the last.
   for (genvar p = 0; p < 4; p++) begin : g_free
-    assign slot_free[p] = !busy[p][allocate_tag[p]] || release_slot[p][allocate_tag[p]];
+    logic [SLOTS-1:0] next_slot;
+
+    for (genvar t = 0; t < SLOTS; t++) begin : g_slot
+      assign next_slot[t] = (allocate_tag[p] == t[TAG_BITS-1:0]);
+    end
+
+    assign slot_free[p] = |(next_slot & (~busy[p] | release_slot[p]));
   end
 
   // Slot write data
