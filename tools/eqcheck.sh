@@ -28,17 +28,6 @@ for lib in $liberty; do libs="$libs --lib $(from_root "$lib")"; done
 gatesyn ref --top "$top" $libs --remove-port "$scan_out" --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 4; }
 
-# A read that can pass the end of an array is x in the reference, and synthesis
-# may give it any value. The top's tone slots, seven to a 3-bit tag, read past
-# the end at tag 7, which no reset gives but a proof from power-up reaches, so
-# we let such an x take any value. Naming the resets instead left the proof
-# undecided (Tools, section Equivalence).
-golden_x=free
-if grep -q '^x Index' "$work/in/findings.txt"; then
-    golden_x=dont_care
-    grep 'can pass the end' "$work/in/findings.txt" | sed 's/^warning /eqcheck.sh: x in the reference: /'
-fi
-
 # Copies of both netlists lose the scan outputs too: the port becomes a plain wire
 strip_scan_out() {
     awk -v port="$scan_out" '
@@ -64,14 +53,14 @@ constants=$(for port in $held_low; do printf "%s: 0, " "$port"; done | sed 's/, 
 control_rule=on
 [ $(echo $clocks | wc -w) -gt 1 ] && control_rule=off
 write_job() {
-    sed -e "s|@GOLDEN@|$2|" -e "s|@CANDIDATE@|$3|" -e "s|@HINTS@|$4|" -e "s|@GOLDEN_X@|$5|" -e "s|@TOP@|$top|g" \
+    sed -e "s|@GOLDEN@|$2|" -e "s|@CANDIDATE@|$3|" -e "s|@HINTS@|$4|" -e "s|@TOP@|$top|g" \
         -e "s|@LIBERTY@|$quoted|" -e "s|@CLOCKS@|$clock_list|" -e "s|@CONSTANTS@|$constants|" \
         -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
         "$root/tools/eqcheck_job.yaml" > "$1/job.yaml"
 }
 cp -r "$(from_root "$stages")" "$work/rtl/stages"
-write_job "$work/rtl" "['$work/in/ref.v', '$work/in/ref.v.boxes']" "['$work/in/synth.v', '$work/in/ref.v.boxes']" "['stages']" $golden_x
-write_job "$work/layout" "['$work/in/synth.v']" "['$work/in/net.v']" "[]" free
+write_job "$work/rtl" "['$work/in/ref.v', '$work/in/ref.v.boxes']" "['$work/in/synth.v', '$work/in/ref.v.boxes']" "['stages']"
+write_job "$work/layout" "['$work/in/synth.v']" "['$work/in/net.v']" "[]"
 
 for step in rtl layout; do
     echo "eqcheck.sh: $step"
