@@ -22,7 +22,14 @@ Shared write bus below 7 lanes  475,661 um2  7.289 mm2  69.3%        -0.137 ns
 One-hot tone bus select per     488,554 um2  7.401 mm2  61.4%        +0.014 ns
 port, north margin of 3 rows,
 growth allowance 0.28
+Growth allowance 0.20, 16 rows  488,554 um2  7.336 mm2  65.8%        +0.118 ns
+at each channel mouth, setup
+repair with 0.1 ns in hand
 =============================== ============ ========== ============ =========
+
+The last row is the outline that the release run builds (2462.88 x 2978.64
+um, aspect 1.209). Its routed layout had no router violations and hold
++0.099 ns at the fast corner.
 
 The partition went from 1229.28 x 1349.46 um (part-route-3) to 1207.20 x
 1254.96 um (part-route-4), which takes 0.575 mm2 off the four. The top's
@@ -70,9 +77,20 @@ Utilization
 -----------
 
 The top is sized for its growth from the scan netlist to the routed layout
-(``TOP_REPAIR_GROWTH``). That growth follows the room the placer is given:
-it was 28% when the top was sized for 21% (69.3%), and 22.5% when sized
-for 28% (61.4%). The allowance is set between the two.
+(``TOP_REPAIR_GROWTH``). That growth follows the room the placer is given
+and the timing it has to repair: it was 28% on the run that missed setup,
+sized for 21% (69.3%), and 19.5% to 22.5% on the runs that met it (61.4%
+when sized for 28%). Sized for 20% the top came out at 65.8%.
+
+North channel
+-------------
+
+At 12 rows of cells at each end of a channel, the global route of the runs
+sized for 20% to 25% overflowed by one or two tracks on 3 to 8 gcell edges
+at the north channel's mouth, where the 126 AXI, clock and reset wires meet
+their port buffers and repeaters. With 16 rows there, the repeaters spread
+over a longer stretch, the channel's middle carries 130 nets on 166 tracks
+(it carried 184 before), and the route has no overflow.
 
 The die
 -------
