@@ -66,6 +66,47 @@ proc reserve_count {path} {
     return $count
 }
 
+# A diode beside every SRAM input
+# A net into an SRAM pin gathers its antenna ratio on the long channel wires
+# to the logic, and the final routes differ from the global ones that the
+# antenna repair below reads: one address net ended at 200.2 against the
+# limit of 200 in sign-off's check. Each net that drives an SRAM input gets a
+# diode against the pin, in the channel's rows, before anything is routed.
+set diode_master [[ord::get_db] findMaster $env(ANTENNA_CELL)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diodes 0
+set protected {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $env(MACRO_NAME)} continue
+    set box [$macro getBBox]
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![$pin isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$pin getMTerm] getSigType] eq "CLOCK" || [$net getName] in $protected} continue
+        # Tie cells stand against the pins they hold, so their nets are short
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $env(TIE_CELLS)} { set tied 1 }
+        }
+        if {$tied} continue
+        lappend protected [$net getName]
+        lassign [$pin getAvgXY] found x y
+        if {$y - [$box yMin] > [$box yMax] - $y} {
+            set y [expr {[$box yMax] + 2 * $row_height}]
+        } else {
+            set y [expr {[$box yMin] - 3 * $row_height}]
+        }
+        set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+    }
+}
+global_connect
+detailed_placement
+puts "global_route: $diodes diodes at the SRAM inputs"
+
 # Without -allow_congestion the router stops on any edge that lacks tracks.
 # The congestion report also lists the edges that only eat into the reserve
 # of the layer adjustments.
