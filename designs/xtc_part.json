@@ -49,6 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=framing",
+      "+test=slots",
       "+test=window",
       "+test=resets",
       "+test=handshake",

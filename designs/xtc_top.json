@@ -60,6 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=framing",
+      "+test=slots",
       "+test=window",
       "+test=resets",
       "+test=handshake",
