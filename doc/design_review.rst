@@ -383,9 +383,12 @@ resets.
 Mutant survivors
 ----------------
 
-Sign-off's mutant draw leaves these survivors at LANES = 7. Each was
-rebuilt by hand and run through the bench, and none can be caught by a
-testbench that sees only the ports and stays within the bench's limits.
+Sign-off's mutant draws at LANES = 7 and at LANES = 3 leave these
+survivors. Each was rebuilt by hand and run through the bench, and none can
+be caught by a testbench that sees only the ports and stays within the
+bench's limits, except the last, which is open. At LANES = 3 the draws
+caught 26 of 30 (17 of 20 in control) in the partition and 29 of 30 (19 of
+20) in the top, on the RTL of 5d545f2 and the bench of f642c98.
 
 .. list-table::
    :header-rows: 1
@@ -409,13 +412,22 @@ testbench that sees only the ports and stays within the bench's limits.
        Error streams with beats from 6 cycles after to 32 cycles before the
        ``sos`` gave no overflow and no mismatch in any partition.
    * - ``A_REN`` stuck at 1 in the SRAM wrapper (both levels)
-     - At LANES = 7 no held cycle exists. Below 7 lanes it is a real fault,
-       and ``make test-lanes`` fails on it at 4 and 3 lanes.
+     - At LANES = 7 no held cycle exists. At the built 3 lanes the bench
+       catches it.
    * - ``request_address[9]`` stuck at 1 in the announce compare of
        ``u_part3`` (top)
      - A write that it lets through lands in bank 1 before any read of its
        row, and one that it holds waits one cycle.
-   * - ``u_part3.sequence_active`` never reset (top)
-     - Rows left by a reset mid-tone land in merge entry 0, which the first
-       tone overwrites before any release. The merge's assertion catches it
-       from an all-ones start, but the mutant runs leave assertions out.
+   * - ``window_timer`` bit 4 stuck at 0, and its count enable stuck at 0
+       (partition, LANES = 3)
+     - Both change only the 2,048-cycle time-out. At 3 lanes a window holds
+       one tone and closes about 24 cycles after it opens.
+   * - ``window_open`` inverted in ``window_continues`` (partition, LANES = 3)
+     - At 3 lanes only position 0 starts, so a later position of the same
+       group never continues a window.
+   * - LMS rewind compare stuck at 0 for bank 0 in ``u_part1`` (top,
+       LANES = 3)
+     - Open. The bank-1 fault is caught by ``errors``, ``window`` and
+       ``clear``, but sweeps of the error beat's offset to the tone from -40
+       to 72 cycles never dropped a bank-0 row. It probably needs a test at
+       the partition's ports.
