@@ -412,8 +412,9 @@ caught 26 of 30 (17 of 20 in control) in the partition and 29 of 30 (19 of
        Error streams with beats from 6 cycles after to 32 cycles before the
        ``sos`` gave no overflow and no mismatch in any partition.
    * - ``A_REN`` stuck at 1 in the SRAM wrapper (both levels)
-     - At LANES = 7 no held cycle exists. At the built 3 lanes the bench
-       catches it.
+     - At LANES = 7 no held cycle exists (a survivor of the 7-lane draw).
+       Below 7 lanes it is a real fault, and the bench failed on it at 4
+       and 3 lanes when it was rebuilt by hand.
    * - ``request_address[9]`` stuck at 1 in the announce compare of
        ``u_part3`` (top)
      - A write that it lets through lands in bank 1 before any read of its
