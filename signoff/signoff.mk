@@ -5,12 +5,16 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-part signoff-top bench-part bench-top early-part early-top ci
 
-# Whole runs, partition first so that the top's check of levels finds it
+# Whole runs, partition first so that the top's check of levels finds it.
+# After a change that moves the main figures, run with SIGNOFF_RECORD=--record
+# and commit runs/signoff.csv, which the record check compares against.
+SIGNOFF_RECORD ?=
+
 signoff-part:
-	signoff run signoff/xtc_part.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/xtc_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top:
-	signoff run signoff/xtc_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/xtc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # Function checks that need only the sources, each in its own folder
 CI_CHECKS ?= lock,design,bench,mutants
