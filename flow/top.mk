@@ -5,6 +5,8 @@ VIEWS := $(PART)/views
 
 include flow/top_config.mk
 
+
+.PHONY: picture-top-routed
 .PHONY: views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top check-layout-top flat-timing scan-sim-top picture-top tm2-spacing-top gds-rules-top ir-top
 
 # Partition views, one session a corner. The clock port's driving cell would
@@ -232,6 +234,17 @@ scan-sim-top:
 	test $$(wc -w < $(TOP_SCAN_SIM)/lengths.txt) -eq $$(($(TOP_SCAN_LAST) - $(TOP_SCAN_FIRST) + 1))
 	$(TOP_SCAN_SIM)/obj/Vtop_scan_sim_tb $$(cat $(TOP_SCAN_SIM)/lengths.txt) > $(TOP_SCAN_SIM)/run.log 2>&1; status=$$?; \
 		grep "scan_sim:" $(TOP_SCAN_SIM)/run.log; exit $$status
+
+# Picture of the routed top, for the README
+TOP_ROUTED_PICTURE ?= runs/xtc_top_routed.png
+
+picture-top-routed: $(TOP_ROUTED_PICTURE)
+
+$(TOP_ROUTED_PICTURE): export ADDITIONAL_LEFS := $(MACRO_LEF) $(VIEWS)/xtc_part.lef
+
+$(TOP_ROUTED_PICTURE): $(TOP)/final.odb flow/top_picture.tcl
+	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/top_picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
 
 # Picture of the placed top
 TOP_PICTURE ?= runs/xtc_top_placed.png
