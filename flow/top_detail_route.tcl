@@ -33,7 +33,10 @@ read_corner_parasitics $env(RESULTS_DIR)/5_2_drt_first.spef
 puts [format "detail_route: setup %.3f ns, hold %.3f ns before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design
+# Load repair keeps 20% of each capacitance limit in hand. The AXI response
+# register drove 344 fF up the north channel in sign-off's extraction,
+# against 300, after this repair had passed it with none.
+repair_design -cap_margin 20
 repair_timing -setup -setup_margin $env(TOP_SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $env(TOP_ROUTE_HOLD_MARGIN)
 detailed_placement
