@@ -33,10 +33,11 @@ read_corner_parasitics $env(RESULTS_DIR)/5_2_drt_first.spef
 puts [format "detail_route: setup %.3f ns, hold %.3f ns before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 remove_fillers
 global_route -start_incremental -allow_congestion
-# Load repair keeps 20% of each capacitance limit in hand. The AXI response
-# register drove 344 fF up the north channel in sign-off's extraction,
-# against 300, after this repair had passed it with none.
-repair_design -cap_margin 20
+# Load repair keeps 40% of each capacitance limit in hand. Sign-off's own
+# extraction reads the long channel wires at a third more than this one: the
+# AXI response register's net down the north channel read 344 fF against 300
+# there after passing here with no margin, and 322 fF after passing with 20%.
+repair_design -cap_margin 40
 repair_timing -setup -setup_margin $env(TOP_SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $env(TOP_ROUTE_HOLD_MARGIN)
 detailed_placement
