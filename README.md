@@ -5,81 +5,100 @@ on IHP SG13G2 at 125 MHz. For every tone it adds to each victim port's sample
 the weighted sum of its seven disturbers' samples, and on sync symbols it adapts
 the weights by LMS from the demappers' slicer errors. The block is a top level,
 `xtc_top`, with four copies of the hardened partition `xtc_part`, each with
-seven complex MAC lanes and five 512x64 SRAMs.
+three complex MAC lanes (`LANES` = 3) and five 512x64 SRAMs. At 3 lanes a
+quarter of the tones are vectored (position 0 of each group, 512 of a symbol's
+2,048), below the proportional 3/7, because a group's four tones arrive within
+8 cycles and must all leave 40 cycles after they came in (specification,
+section Lanes).
 
-![placed top](runs/xtc_top_placed.png)
+![routed top](runs/xtc_top_routed.png)
 
-The partition is signed off (SIGNOFF PASS). The top's whole sign-off is OPEN
-on one item, its die area, which misses the 7.0 mm2 goal. This
-README gives the state at the commit named under the table.
+The partition is signed off (SIGNOFF PASS, part-signoff-4). The top is not
+signed off: its die area misses the 7.0 mm2 goal (7.336 mm2), which
+`signoff/pending` lists, and the release run of its whole sign-off also
+failed one capacitance item, repaired since on the same build (see below).
+This README gives the state at the commit named under the table.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part-signoff-3 | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC and LVS among them; only the die-area goal is open | top-signoff-2 | open (die area) |
-| core clock, partition | 125 MHz, slow corner, 5% OCV, 3% uncertainty | setup +0.023 ns, hold +0.129 ns (sign-off) | part-signoff-3 | met |
-| core clock, top | as above | setup +0.764 ns, hold +0.092 ns, partition clock pins +0.059 ns (sign-off) | top-signoff-2 | met |
-| flat timing | no negative slack, every mode and corner | func slow setup +0.113 ns, fast hold +0.028 ns | top-route-3 | met |
-| tone latency | 40 cycles on every tone | 40 on every tone, every run | part-signoff-3 bench | met |
-| symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles | part-signoff-3 bench | met |
-| coverage | 90% of lines and branches | partition 99.0% / 98.7%, top 99.0% / 98.9% | part-signoff-3, mutant runs of c9d8cdd | met |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 / 19, top 28 / 19 | part-signoff-3, mutant runs of c9d8cdd | met |
-| die area | at most 7.0 mm2 | 7.854 mm2 (2518.56 x 3118.50 um) | top-route-3 | missed, pending |
-| aspect ratio | 1.0 to 1.3 | 1.238 | top-route-3 | met |
-| plain channels | at most 40 um | 39.84 um | top-route-3 | met |
-| partition utilization | 64% | 65.1% | part-route-3 | met (within 2 points) |
-| top utilization | 66% | 69.2% | top-route-3 | missed, pending |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.044% (sign-off), top 0.29% (own script) | part-signoff-3, top-route-3 | met |
-| equivalence | last netlist equal to the RTL | both levels proved (two proofs each) | make eqcheck-part, eqcheck-top | met |
-| scan | every flop on a chain, shift intact | partition 4 chains, top 5 chains, 0 bits wrong | make scan-sim-part, scan-sim-top | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part-signoff-4 | met |
+| top sign-off | SIGNOFF PASS | first run on the release build: SIGNOFF FAIL, 27 checks pass (DRC, LVS, slack, levels, mutants among them), electrical failed on one net (344 fF against 300), goals open on die area; run on the repaired top in progress | top-signoff-3 | open |
+| core clock, partition | 125 MHz, slow corner, 5% OCV, 3% uncertainty | setup +0.204 ns, hold +0.138 ns (sign-off) | part-signoff-4 | met |
+| core clock, top | as above | setup +0.125 ns, hold +0.093 ns (sign-off, first run) | top-signoff-3 | met |
+| flat timing | no negative slack, every mode and corner | func slow setup +0.376 ns, fast hold +0.072 ns; shift met | release build (make flat-timing) | met |
+| tone latency | 40 cycles on every tone | 40 on every tone: RTL, each level's netlist in sign-off, and both routed netlists together | part-signoff-4 bench and gatesim, make bench-netlist | met |
+| symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles on the RTL and on both routed netlists together | part-signoff-4 bench, make bench-netlist | met |
+| tones vectored | proportionally fewer below 7 lanes (3/7) | a quarter (512 of 2,048), limited by the 40-cycle latency | specification, section Lanes | below the share, stated |
+| coverage | 90% of lines and branches | partition 99.0% / 98.8% | part-signoff-4 | met |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 / 17, top 29 / 19 | part-signoff-4, top-signoff-3 | met |
+| die area | at most 7.0 mm2 | 7.336 mm2 (2462.88 x 2978.64 um) | release build (top-route-4 outline) | missed, pending |
+| aspect ratio | 1.0 to 1.3 | 1.209 | release build | met |
+| plain channels | at most 40 um | 39.84 um | release build | met |
+| partition utilization | 64% | 63.6% | release build | met (within 2 points) |
+| top utilization | 66% | 65.2% | release build | met (within 2 points) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.062% (sign-off), top 0.78% (own script) | part-signoff-4, release build | met |
+| equivalence | last netlist equal to the RTL | both levels proved (two proofs each, free golden) | release build (make eqcheck-part, eqcheck-top) | met |
+| scan | every flop on a chain, shift intact | partition 4 chains, top 5 chains, 0 bits wrong | release build (make scan-sim-part, scan-sim-top) | met |
+| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, databases; checked against the layout | both levels written; pins agree, Liberty within 10 ps of the layout (largest 8.8 ps), pin order equal | release build (make handoff, check-handoff) | met |
+| withdrawn macro | in no netlist, DEF or GDS | 201 files read, 15 required, none names it | release build (make check-withdrawn) | met |
 
-Figures come from the runs named in `runs/runs.csv` and the records in
-`runs/`. The partition's layout and sign-off come from the RTL of a010189 and
-the flow of ed4a909; the top's from the flow of 86ac818 on that partition (top-signoff-2 ran on
-that layout at cd29241).
-The README was last brought up to date at the commit that follows cd29241.
+The release build is `make signoff` from a clean clone at ddf0459 into an
+empty build folder. Every project step passed. Its sign-off runs failed
+only the record check, because the figures had moved with LANES 3, so both
+whole sign-off runs were repeated on the same build with `--record`
+(`SIGNOFF_RECORD=--record`), which gave the verdicts above
+(`runs/part-signoff-4.rst`, `runs/top-signoff-3.rst`). The RTL was frozen at
+ea30a97; later RTL changes cite the report, review or failing test that
+calls for them. This README was last brought up to date at the commit that
+follows 15b2715.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the interface
-(`doc/interface.rst`), the design review record (`doc/design_review.rst`), the
-RTL of both levels (ready to freeze), the bench with coverage and mutants at
-both levels, the library set without the withdrawn 1024x64 macro, the
-constraints of both modes at both levels, the partition from RTL to a GDS that
-passes sign-off whole, the top routed to GDS on the final partition, flat
-timing across the hierarchy, equivalence of both levels' last netlists, and
-the scan shift tests.
+Closed: the specification with its size budget (`doc/specification.rst`),
+the interface (`doc/interface.rst`), the design review record with the
+reviews of the area plan and of the tone slots (`doc/design_review.rst`), the
+RTL of both levels at LANES = 3 (frozen at ea30a97), the bench with the
+tests the reviews name, coverage and mutants at both levels, the library set
+without the withdrawn 1024x64 macro, the constraints of both modes at both
+levels, both levels from RTL to GDS in one clean build, flat timing across the
+hierarchy, equivalence of both levels' last netlists, scan shift tests, the
+bench on both routed netlists together, and the hand-off views with their
+checks and the integration notes (`doc/integration.rst`, `doc/pin_order.csv`).
 
 Open:
 
-- The die is 7.854 mm2 against the 7.0 mm2 goal. The four partitions alone
-  take 6.64 mm2 (`runs/floorplan_top.rst`, `signoff/pending`).
-- Top utilization is 69.2% against the 66% target. The floorplan is sized for
-  70% so that the die grows no further past its goal (`signoff/pending`).
-- The top's rtl check lists the 38 stages of `u_merge.release_valid` under
-  `[[retimed]]`: synthesis and sign-off's reader number the elements of that
-  unpacked array in opposite orders. The equivalence check proves the top's
-  netlist equal to its RTL.
-- The direct equivalence proof of the routed partition against its RTL did
-  not end within 3,000 s. The check runs as two proofs instead, RTL to the
-  synthesized netlist and that netlist to the routed one (`tools/README.rst`).
-- Mutant survivors that no port-level test can catch are listed with reasons
-  in the design review record. The bench runs only at LANES = 7 in sign-off,
-  so the `A_REN` survivor is caught only by `make test-lanes`.
+- The die is 7.336 mm2 against the 7.0 mm2 goal (`signoff/pending`). At the
+  partition's height, fixed by its macro column, and the top at 66%, the
+  tone slots' 6,116 flops alone exceed the top's share of a 7 mm2 die
+  (specification, section Size budget). The steps taken this pass brought
+  the die from 7.854 mm2: LANES 3 with seven tone slots per partition, macro
+  channels cut from 24 to 18 rows at their measured demand, a shorter band,
+  4 um side margins, one write bus per partition's slots and no copy of the
+  tone on the tone bus (`runs/part-place-4.rst`, `runs/top-route-4.rst`,
+  `runs/area-units.rst`, `runs/layout-growth.rst`). 
+- At 3 lanes the block vectors a quarter of the tones, below the
+  proportional 3/7, because of the 40-cycle latency (specification, section
+  Lanes).
+- One control mutant of the top (the LMS rewind compare stuck at 0 for bank
+  0 in `u_part1`) survives without a reason shown; the other survivors are
+  listed with reasons in the design review record.
+- Sign-off's bench runs on the release build did not include the new
+  `slots` run, which was added to the sign-off configuration afterwards;
+  `make test` in the release build ran it and passed.
 - The SDC sets no clock-path transition limit, so the project has no
   clock-path slew script. Sign-off's clocks check holds clock pins to 150 ps
   at the typical corner.
 
 ## Landing check
 
-`.ci/run` runs `make ci`: the bench and mutants at both levels, the LANES 4
-and 3 runs, the four-state reset check, both levels built through detailed
-routing to GDS, the layout, scan shift, GDS rules, equivalence and
-flat-timing checks, and the early sign-off runs. From a clean clone with an
-empty HOME it passed in 31 minutes at 4 threads (a564741) and in 36 minutes, with the
-GDS rules check added, at 51fb125.
+`.ci/run` installs the Debian packages the checks call (`scripts/install_packages.sh`,
+whose absence fails the run) and runs `make ci`: the bench and mutants at both
+levels, the LANES 7 and 4 runs, the four-state reset check, both levels built
+through detailed routing to GDS, the layout, scan shift, GDS rules,
+equivalence and flat-timing checks, the bench on both routed netlists
+together, and the early sign-off runs. A clean-clone trial of the landing check at the commit before the figures of this README was started and had not finished when this README was written; the trial at 51fb125 passed in 36 minutes.
 
 ## Building
 
@@ -91,8 +110,11 @@ sign-off command `signoff`, which is the project's sign-off.
     make test           # the bench on the RTL (also test-lanes, test-random, xcheck)
     make final-part     # partition to GDS
     make gds-top        # top to GDS, on views of the routed partition
+    make bench-netlist  # the bench on the routed netlists of both levels together
+    make area-units     # area of each unit at LANES 7 and 3 (runs/area-units.rst)
     make ci             # what every landing runs (the test command)
     make signoff        # every level rebuilt, the project's checks, both whole sign-off runs
+    make handoff        # hand-off views of both levels (doc/integration.rst)
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
