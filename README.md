@@ -98,7 +98,8 @@ whose absence fails the run) and runs `make ci`: the bench and mutants at both
 levels, the LANES 7 and 4 runs, the four-state reset check, both levels built
 through detailed routing to GDS, the layout, scan shift, GDS rules,
 equivalence and flat-timing checks, the bench on both routed netlists
-together, and the early sign-off runs. A clean-clone trial of the landing check at the commit before the figures of this README was started and had not finished when this README was written; the trial at 51fb125 passed in 36 minutes.
+together, and the early sign-off runs. From a clean clone with an empty HOME it passed at 86078cc in 39 minutes at
+4 threads, on a machine busy with the release run.
 
 ## Building
 
