@@ -48,3 +48,27 @@ Hold slack (ns)              +0.092         +0.093
 Power (mW)                   201.1          128.0
 Timed endpoints              35,614         34,064
 ============================ ============== ==============
+
+Run on the repaired top
+-----------------------
+
+On the top rebuilt at 15b2715 every project step passed again (layout check
+65.3%, TopMetal2 spacing, GDS rules, IR 0.78%, scan shift, both equivalence
+proofs, flat timing with func slow setup +0.308 ns and fast hold +0.064 ns,
+the bench on both routed netlists together, the withdrawn-macro check over
+231 files, and the hand-off with its view checks). The whole sign-off, with
+``--record``, took 55 minutes on 8 jobs:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 262 s
+   PASS  slack        45 of 45 items passed, 273 s
+   PASS  lvs          10 of 10 items passed, 1025 s
+   PASS  mutants      2 of 2 items passed, 1202 s
+   PASS  drc          3 of 3 items passed, 3056 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN xtc_top (not signed off): 28 passed; open: goals
+
+The only open item is the die-area goal (7.336 mm2 against 7.0), which
+``signoff/pending`` lists with its cause and the attempts. Setup slack is
++0.125 ns and hold +0.093 ns, and the power is 128.0 mW.

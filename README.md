@@ -13,21 +13,21 @@ section Lanes).
 
 ![routed top](runs/xtc_top_routed.png)
 
-The partition is signed off (SIGNOFF PASS, part-signoff-4). The top is not
-signed off: its die area misses the 7.0 mm2 goal (7.336 mm2), which
-`signoff/pending` lists, and the release run of its whole sign-off also
-failed one capacitance item, repaired since on the same build (see below).
-This README gives the state at the commit named under the table.
+The partition is signed off (SIGNOFF PASS, part-signoff-4). The top's whole
+sign-off is OPEN on one item, its die area (7.336 mm2 against the 7.0 mm2
+goal), which `signoff/pending` lists with its cause and the attempts made;
+the other 28 checks pass (top-signoff-3). The top is therefore not signed
+off. This README gives the state at the commit named under the table.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part-signoff-4 | met |
-| top sign-off | SIGNOFF PASS | first run on the release build: SIGNOFF FAIL, 27 checks pass (DRC, LVS, slack, levels, mutants among them), electrical failed on one net (344 fF against 300), goals open on die area; run on the repaired top in progress | top-signoff-3 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC, LVS, electrical, slack, levels and mutants among them; only the die-area goal is open | top-signoff-3 | open (die area) |
 | core clock, partition | 125 MHz, slow corner, 5% OCV, 3% uncertainty | setup +0.204 ns, hold +0.138 ns (sign-off) | part-signoff-4 | met |
-| core clock, top | as above | setup +0.125 ns, hold +0.093 ns (sign-off, first run) | top-signoff-3 | met |
-| flat timing | no negative slack, every mode and corner | func slow setup +0.376 ns, fast hold +0.072 ns; shift met | release build (make flat-timing) | met |
+| core clock, top | as above | setup +0.125 ns, hold +0.093 ns (sign-off) | top-signoff-3 | met |
+| flat timing | no negative slack, every mode and corner | func slow setup +0.308 ns, fast hold +0.064 ns; shift met | release build (make flat-timing) | met |
 | tone latency | 40 cycles on every tone | 40 on every tone: RTL, each level's netlist in sign-off, and both routed netlists together | part-signoff-4 bench and gatesim, make bench-netlist | met |
 | symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles on the RTL and on both routed netlists together | part-signoff-4 bench, make bench-netlist | met |
 | tones vectored | proportionally fewer below 7 lanes (3/7) | a quarter (512 of 2,048), limited by the 40-cycle latency | specification, section Lanes | below the share, stated |
@@ -37,22 +37,25 @@ This README gives the state at the commit named under the table.
 | aspect ratio | 1.0 to 1.3 | 1.209 | release build | met |
 | plain channels | at most 40 um | 39.84 um | release build | met |
 | partition utilization | 64% | 63.6% | release build | met (within 2 points) |
-| top utilization | 66% | 65.2% | release build | met (within 2 points) |
+| top utilization | 66% | 65.3% | release build | met (within 2 points) |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.062% (sign-off), top 0.78% (own script) | part-signoff-4, release build | met |
 | equivalence | last netlist equal to the RTL | both levels proved (two proofs each, free golden) | release build (make eqcheck-part, eqcheck-top) | met |
 | scan | every flop on a chain, shift intact | partition 4 chains, top 5 chains, 0 bits wrong | release build (make scan-sim-part, scan-sim-top) | met |
-| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, databases; checked against the layout | both levels written; pins agree, Liberty within 10 ps of the layout (largest 8.8 ps), pin order equal | release build (make handoff, check-handoff) | met |
-| withdrawn macro | in no netlist, DEF or GDS | 201 files read, 15 required, none names it | release build (make check-withdrawn) | met |
+| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, databases; checked against the layout | both levels written; pins agree, Liberty within 10 ps of the layout (largest 9.1 ps), pin order equal | release build (make handoff, check-handoff) | met |
+| withdrawn macro | in no netlist, DEF or GDS | 231 files read, 15 required, none names it | release build (make check-withdrawn) | met |
 
 The release build is `make signoff` from a clean clone at ddf0459 into an
-empty build folder. Every project step passed. Its sign-off runs failed
-only the record check, because the figures had moved with LANES 3, so both
-whole sign-off runs were repeated on the same build with `--record`
-(`SIGNOFF_RECORD=--record`), which gave the verdicts above
-(`runs/part-signoff-4.rst`, `runs/top-signoff-3.rst`). The RTL was frozen at
-ea30a97; later RTL changes cite the report, review or failing test that
-calls for them. This README was last brought up to date at the commit that
-follows 15b2715.
+empty build folder. Every project step passed. Its sign-off runs failed the
+record check, because the figures had moved with LANES 3, so both whole
+sign-off runs were repeated on the same build with `--record`
+(`SIGNOFF_RECORD=--record`). The top's run also failed one capacitance item
+(the AXI response net, 344 fF against 300). The top was then rebuilt on the
+same build from its detailed route at 15b2715 (load repair with 40% of each
+limit in hand), its project steps and hand-off passed again, and its whole
+sign-off gave the verdict above (`runs/part-signoff-4.rst`,
+`runs/top-signoff-3.rst`). The RTL was frozen at ea30a97; later RTL changes
+cite the report, review or failing test that calls for them. This README was
+last brought up to date at the commit that follows 15b2715's records.
 
 ## What is closed and what is open
 
