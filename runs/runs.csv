@@ -14,3 +14,5 @@ top-route-3,2026-12-24,xtc_top,final (final partition views),0.650,0.000,0.091,0
 part-place-4,2026-12-24,xtc_part,final (LANES 3; channels 10+6),0.064,0.000,0.148,0 edges,0,427744.8,30327,67.5,8760ca1+
 part-route-4,2026-12-24,xtc_part,final (LANES 3; channels 10+8; read registers at pins),0.104,0.000,0.138,0 edges,0,425150.2,30124,63.2,82496f9+
 top-route-4,2026-12-25,xtc_top,final (LANES 3; tone slots; outline of the release),0.118,0.000,0.099,0 edges,0,720238.8,35796,65.8,628caf5
+part-signoff-4,2026-12-25,xtc_part,sign-off (release build; SIGNOFF PASS),0.204,0.000,0.138,0 edges,0,427920,30620,63.6,ddf0459
+top-signoff-3,2026-12-25,xtc_top,sign-off (release build; SIGNOFF OPEN on die area),0.125,0.000,0.093,0 edges,0,714700,34781,65.3,15b2715
