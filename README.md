@@ -81,6 +81,11 @@ Open:
   4 um side margins, one write bus per partition's slots and no copy of the
   tone on the tone bus (`runs/part-place-4.rst`, `runs/top-route-4.rst`,
   `runs/area-units.rst`, `runs/layout-growth.rst`). 
+- The top's signed-off layout is not from one uninterrupted `make signoff`:
+  the release build at ddf0459 was continued from the top's detailed route
+  at 15b2715 after the capacitance repair, and both whole sign-off runs were
+  repeated there with `--record`. A fresh `make signoff` at the current
+  commit has not been run.
 - At 3 lanes the block vectors a quarter of the tones, below the
   proportional 3/7, because of the 40-cycle latency (specification, section
   Lanes).
