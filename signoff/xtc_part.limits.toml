@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Partition outline of the size budget: 1,207.20 x 1,254.96 um, rows at 64%
+[[goal]]
+figure = "die_area_um2"
+max = 1515000
