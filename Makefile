@@ -8,7 +8,7 @@ PART := $(BUILD)/xtc_part
 include tools/tools.mk
 include flow/config.mk
 
-.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part scan-sim-part eqcheck-part eqcheck-top picture-part FORCE
+.PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part scan-sim-part equivalence-part equivalence-top picture-part FORCE
 
 all: lib
 
@@ -135,14 +135,14 @@ scan-sim-part:
 		grep "scan_sim:" $(SCAN_SIM)/run.log; exit $$status
 
 # Equivalence of the final netlist and the RTL, with the scan enable held low
-eqcheck-part:
-	$(call EQUIVALENCE_LEVEL,$(PART)/eqcheck,xtc_part,$(PART)/final.v,$(PART)/1_synth.v,$(PART_FILELIST),$(PART)/reports/synth/stages,\
+equivalence-part:
+	$(call EQUIVALENCE_LEVEL,$(PART)/equivalence,xtc_part,$(PART)/final.v,$(PART)/1_synth.v,$(PART_FILELIST),$(PART)/reports/synth/stages,\
 		$(LIB_SLOW),clk,$(SCAN_ENABLE),$(SCAN_OUT))
 
 # Equivalence of the top's final netlist and its RTL, the partitions compared
 # at their pins through the partition's timing view, and both scan controls low
-eqcheck-top:
-	$(call EQUIVALENCE_LEVEL,$(BUILD)/xtc_top/eqcheck,xtc_top,$(BUILD)/xtc_top/final.v,$(BUILD)/xtc_top/1_synth.v,\
+equivalence-top:
+	$(call EQUIVALENCE_LEVEL,$(BUILD)/xtc_top/equivalence,xtc_top,$(BUILD)/xtc_top/final.v,$(BUILD)/xtc_top/1_synth.v,\
 		rtl/xtc_top.f,$(BUILD)/xtc_top/reports/synth/stages,$(LIB_SLOW) $(PART)/views/xtc_part_slow.lib,\
 		clk axi_clk,$(SCAN_ENABLE) test_mode,$(SCAN_OUT))
 

@@ -91,7 +91,7 @@ Antenna faults             0
 ========================== ===================
 
 Checks: ``make check-layout-part`` fails only on the setup slack, the scan
-shift passes all four chains (663, 663, 663 and 664 flops), and eqcheck
+shift passes all four chains (663, 663, 663 and 664 flops), and the equivalence check
 proves the final netlist equal to the RTL with ``scan_en`` at 0 in 12
 minutes on 4 threads.
 

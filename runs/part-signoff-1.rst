@@ -92,7 +92,7 @@ Static drop                0.053%
 Power (workload, typical)  41.1 mW
 ========================== ============================
 
-The final netlist is proved equal to the RTL by ``make eqcheck-part``
+The final netlist is proved equal to the RTL by ``make equivalence-part``
 (EQUIVALENT, exit 0, with ``scan_en`` at 0). ``make scan-sim-part`` shifts
 all four chains clean (667, 668, 668 and 668 flops), ``make
 check-layout-part`` passes with the slack listed as pending, and the views

@@ -45,4 +45,4 @@ Mutants caught (all/control) 26/30, 19/20   26/30, 17/20
 The survivors are listed with their reasons in the design review record.
 The project's own checks of the same build passed: the layout check (63.6%
 against 64% +/- 2), scan shift through all four chains, and both
-equivalence proofs (``make check-layout-part scan-sim-part eqcheck-part``).
+equivalence proofs (``make check-layout-part scan-sim-part equivalence-part``).

@@ -39,7 +39,7 @@ early-top: $(TOP_EARLY)
 # through detailed routing and GDS, the project's layout, scan, equivalence and
 # flat-timing checks, and the early sign-off runs
 CI_STEPS ?= lib test test-lanes xcheck bench-part bench-top final-part check-layout-part scan-sim-part \
-	eqcheck-part views-part gds-top check-layout-top tm2-spacing-top gds-rules-top scan-sim-top eqcheck-top bench-netlist flat-timing \
+	equivalence-part views-part gds-top check-layout-top tm2-spacing-top gds-rules-top scan-sim-top equivalence-top bench-netlist flat-timing \
 	early-part early-top check-withdrawn
 
 ci:
@@ -51,8 +51,8 @@ ci:
 
 # Release: every level rebuilt to GDS, the project's checks, then the whole
 # sign-off runs, partition first so that the top's check of levels finds it
-SIGNOFF_STEPS ?= lib test test-lanes xcheck final-part check-layout-part scan-sim-part eqcheck-part signoff-part \
-	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top eqcheck-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff
+SIGNOFF_STEPS ?= lib test test-lanes xcheck final-part check-layout-part scan-sim-part equivalence-part signoff-part \
+	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff
 
 # Every step runs even after one fails, so that one release run shows every
 # miss; a step that needs a failed one fails in turn, and the run fails at

@@ -39,7 +39,7 @@ off. This README gives the state at the commit named under the table.
 | partition utilization | 64% | 63.6% | release build | met (within 2 points) |
 | top utilization | 66% | 65.3% | release build | met (within 2 points) |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.062% (sign-off), top 0.78% (own script) | part-signoff-4, release build | met |
-| equivalence | last netlist equal to the RTL | both levels proved (two proofs each, free golden) | release build (make eqcheck-part, eqcheck-top) | met |
+| equivalence | last netlist equal to the RTL | both levels proved (two proofs each, free golden) | release build (make equivalence-part, equivalence-top) | met |
 | scan | every flop on a chain, shift intact | partition 4 chains, top 5 chains, 0 bits wrong | release build (make scan-sim-part, scan-sim-top) | met |
 | hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, databases; checked against the layout | both levels written; pins agree, Liberty within 10 ps of the layout (largest 9.1 ps), pin order equal | release build (make handoff, check-handoff) | met |
 | withdrawn macro | in no netlist, DEF or GDS | 231 files read, 15 required, none names it | release build (make check-withdrawn) | met |
