@@ -37,16 +37,37 @@ early-top: $(TOP_EARLY)
 
 # Every landing: the bench and mutants at both levels, both levels built
 # through detailed routing and GDS, the project's layout, scan, equivalence and
-# flat-timing checks, and the early sign-off runs
-CI_STEPS ?= lib test test-lanes xcheck bench-part bench-top final-part check-layout-part scan-sim-part \
-	equivalence-part views-part gds-top check-layout-top tm2-spacing-top gds-rules-top scan-sim-top equivalence-top bench-netlist flat-timing \
-	early-part early-top check-withdrawn
+# flat-timing checks, and the early sign-off runs. The function steps read only
+# the sources and the layout steps only the build, so the two lanes run side by
+# side, each with its own share of the cores and its own log.
+CI_FUNCTION_STEPS ?= test test-lanes xcheck bench-part bench-top
+CI_LAYOUT_STEPS ?= final-part check-layout-part scan-sim-part equivalence-part views-part gds-top check-layout-top \
+	tm2-spacing-top gds-rules-top scan-sim-top equivalence-top bench-netlist flat-timing early-part early-top check-withdrawn
+CI_FUNCTION_CORES ?= 7
+CI_LAYOUT_THREADS ?= 8
+CI_LOGS := $(BUILD)/ci
 
-ci:
-	@for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		$(MAKE) --no-print-directory $$step || exit 1; \
+.PHONY: ci-lane
+
+ci-lane:
+	@for step in $(CI_LANE_STEPS); do \
+		echo "=== $$step (started $$(date -u +%H:%M:%S))"; \
+		$(MAKE) --no-print-directory $$step || { echo "=== failed: $$step"; exit 1; }; \
 	done
+
+ci: lib
+	@mkdir -p $(CI_LOGS)
+	@echo "=== function lane ($(CI_FUNCTION_CORES) cores) and layout lane ($(CI_LAYOUT_THREADS) threads) side by side, started $$(date -u +%H:%M:%S)"
+	@$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_FUNCTION_STEPS)" \
+		THREADS=$(CI_FUNCTION_CORES) SIGNOFF_CORES=$(CI_FUNCTION_CORES) > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_LAYOUT_STEPS)" \
+		THREADS=$(CI_LAYOUT_THREADS) SIGNOFF_CORES=$(CI_LAYOUT_THREADS) > $(CI_LOGS)/layout.log 2>&1 & layout=$$!; \
+	wait $$function; function_status=$$?; \
+	wait $$layout; layout_status=$$?; \
+	echo "=== function lane: exit $$function_status"; cat $(CI_LOGS)/function.log; \
+	echo "=== layout lane: exit $$layout_status"; cat $(CI_LOGS)/layout.log; \
+	echo "=== both lanes ended $$(date -u +%H:%M:%S)"; \
+	test $$function_status -eq 0 && test $$layout_status -eq 0
 	@echo "=== all landing checks passed"
 
 # Release: every level rebuilt to GDS, the project's checks, then the whole
