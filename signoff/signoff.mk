@@ -73,7 +73,7 @@ ci: lib
 # Release: every level rebuilt to GDS, the project's checks, then the whole
 # sign-off runs, partition first so that the top's check of levels finds it
 SIGNOFF_STEPS ?= lib test test-lanes xcheck final-part check-layout-part scan-sim-part equivalence-part signoff-part \
-	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff
+	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff picture-top-routed
 
 # Every step runs even after one fails, so that one release run shows every
 # miss; a step that needs a failed one fails in turn, and the run fails at
