@@ -106,8 +106,14 @@ whose absence fails the run) and runs `make ci`: the bench and mutants at both
 levels, the LANES 7 and 4 runs, the four-state reset check, both levels built
 through detailed routing to GDS, the layout, scan shift, GDS rules,
 equivalence and flat-timing checks, the bench on both routed netlists
-together, and the early sign-off runs. From a clean clone with an empty HOME it passed at 86078cc in 39 minutes at
-4 threads, on a machine busy with the release run.
+together, and the early sign-off runs. The steps run in two lanes side by
+side, each with its own log in `build/ci/`: the function lane (bench, LANES
+runs, reset check, bench and mutant runs of sign-off) on 7 cores
+(`CI_FUNCTION_CORES`) and the layout lane on 8 threads (`CI_LAYOUT_THREADS`),
+15 cores in all. The function lane is the longer one, and the mutant runs are
+most of it. From a clean clone with an empty HOME the check passed at b0a1b00
+in 1,481 s (25 minutes) with the lanes at 5 and 6 threads while a 4-thread
+job shared the machine; the serial check before it took 39 minutes at 86078cc.
 
 ## Building
 
