@@ -55,7 +55,8 @@
       "+test=handshake",
       "+test=errors",
       "+test=clear",
-      "+test=registers"
+      "+test=registers",
+      "+test=rewind"
     ]
   },
   "spec": "doc/specification.rst",

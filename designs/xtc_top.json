@@ -66,7 +66,8 @@
       "+test=handshake",
       "+test=errors",
       "+test=clear",
-      "+test=registers"
+      "+test=registers",
+      "+test=rewind"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@ include tools/sim.mk
 
 SIM_THREADS ?= 4
 TB_BUILD := $(BUILD)/tb
-TB_RUNS := workload framing slots window resets handshake errors clear registers
+TB_RUNS := workload framing slots window resets handshake errors clear registers rewind
 TB_PERIOD := +period_ns=8
 
 # A copy of the RTL elsewhere can stand in, for example to see a check fail

@@ -1020,6 +1020,36 @@
     read_random_coefficients(16);
   endtask
 
+  // Rows of bank 0 dropped and read again, in each partition. A short sync
+  // symbol runs up to the first tone of group p + 4, and the beats for groups
+  // 0 to p come eight cycles apart, the last 17 cycles ahead of that tone.
+  // The update of group p then has row 1 of bank 0 waiting in the write-data
+  // register when the tone's first row read takes the bank, so row 2 of bank
+  // 0 arrives behind it and is dropped. The last beat also comes up to two
+  // cycles either side. Every update must have finished before the next
+  // symbol, with the coefficients the model expects.
+  task automatic test_rewind();
+    longint first;
+    longint tone_at;
+    start_up();
+    write_reg(MU, 9);
+    write_reg(CTRL, 3);
+    for (int part = 0; part < 4; part++)
+      for (int shift = -2; shift <= 2; shift++) begin
+        first = cyc + 12;
+        tone_at = plan_symbol(first, 16 + 4 * part, 2, 1) + 22;
+        void'(plan_symbol(tone_at, 4, 2, 0));
+        void'(plan_errors(tone_at - 17 + shift - 8 * part, part + 1, 8));
+        drain();
+        wait_updates_done();
+        for (int group = 0; group <= part; group++) model.commit_group(group, cyc);
+        for (int v = 0; v < 8; v++)
+          for (int slot = 0; slot < 7; slot++) read_check(coef_address(part, v, slot));
+      end
+    check_counters();
+    check_idle_partitions();
+  endtask
+
   // Clears against an error stream and against coefficient writes
   task automatic test_clear();
     longint first;
@@ -1273,6 +1303,7 @@
       "handshake": test_handshake();
       "errors": test_errors();
       "clear": test_clear();
+      "rewind": test_rewind();
       "registers": test_registers();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
