@@ -386,7 +386,7 @@ Mutant survivors
 Sign-off's mutant draws at LANES = 7 and at LANES = 3 leave these
 survivors. Each was rebuilt by hand and run through the bench, and none can
 be caught by a testbench that sees only the ports and stays within the
-bench's limits, except the last, which is open. At LANES = 3 the draws
+bench's limits. At LANES = 3 the draws
 caught 26 of 30 (17 of 20 in control) in the partition and 29 of 30 (19 of
 20) in the top, on the RTL of 5d545f2 and the bench of f642c98.
 
@@ -426,9 +426,19 @@ caught 26 of 30 (17 of 20 in control) in the partition and 29 of 30 (19 of
    * - ``window_open`` inverted in ``window_continues`` (partition, LANES = 3)
      - At 3 lanes only position 0 starts, so a later position of the same
        group never continues a window.
-   * - LMS rewind compare stuck at 0 for bank 0 in ``u_part1`` (top,
-       LANES = 3)
-     - Open. The bank-1 fault is caught by ``errors``, ``window`` and
-       ``clear``, but sweeps of the error beat's offset to the tone from -40
-       to 72 cycles never dropped a bank-0 row. It probably needs a test at
-       the partition's ports.
+
+One survivor of the top's draw on the bench of f642c98, the LMS rewind
+compare stuck at 0 for bank 0 in ``u_part1``, is caught by the ``rewind``
+run, added in fea8d7a. The update engine reaches its row state 10 cycles
+after the partition sees the error beat, and two of its bank-0 reads then
+come two cycles apart. When the last error beat comes 17 cycles ahead of the
+first tone of group p + 4, the write-back of row 1 of bank 0 meets that
+tone's first row read, which holds the bank for a cycle. Row 2 then arrives
+with the write-data register still full, so it is dropped and read again.
+Without the rewind the engine stalls with rows open. Clear writes and
+register accesses cannot hold a write-back, because both wait until the
+engine has no rows open, and the earlier sweeps of the beat's offset never
+hit the one offset that lines up. We rebuilt the bench on sign-off's mutated
+model: with this mutant on, the run fails (partition 1 still updating, then
+the register reads time out), and with the same compare in ``u_part3`` it
+fails the same way on partition 3.
