@@ -87,10 +87,9 @@ in the flow, so the models keep its hold arcs.
 Placing the block
 -----------------
 
-The outline is a rectangle, 2518.56 um by 3118.50 um in the layout of
-top-route-3. The top is about to be rebuilt on a new outline, so the LEF and
-the pin order file are what to place against, and the figures here are only an
-example.
+The outline is a rectangle, 2462.88 um by 2978.64 um (7.336 mm2) in the
+layout of release 1.0. The LEF and the pin order file of that layout are what
+to place against.
 
 The pins sit on the four edges by interface. Each pin is 0.2 um by 0.8 um.
 
@@ -122,7 +121,7 @@ The pins sit on the four edges by interface. Each pin is 0.2 um by 0.8 um.
        mouth of the south channel
      - Metal2 and Metal4, in pairs on each 0.48 um track
 
-Pin counts are those of top-route-3. The neighbours take the exact order and
+Pin counts are those of release 1.0. The neighbours take the exact order and
 coordinates from ``doc/pin_order.csv``, which ``make check-handoff`` compares
 with the routed top.
 
@@ -135,7 +134,7 @@ Power
 The block has one supply pair, ``VDD`` (1.2 V nominal) and ``VSS``, and no
 power domains or switches. At the top, both are horizontal TopMetal2 straps,
 10 um wide at a 60 um pitch, with ``VDD`` and ``VSS`` half a pitch apart. They
-run to 10.08 um from the west and east edges, and those straps are the
+run to 4.32 um from the west and east edges, and those straps are the
 block's supply pins. The chip's grid is joined by carrying TopMetal2 across
 that margin to its own straps or ring at the west and east edges.
 

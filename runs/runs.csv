@@ -16,3 +16,5 @@ part-route-4,2026-12-24,xtc_part,final (LANES 3; channels 10+8; read registers a
 top-route-4,2026-12-25,xtc_top,final (LANES 3; tone slots; outline of the release),0.118,0.000,0.099,0 edges,0,720238.8,35796,65.8,628caf5
 part-signoff-4,2026-12-25,xtc_part,sign-off (release build; SIGNOFF PASS),0.204,0.000,0.138,0 edges,0,427920,30620,63.6,ddf0459
 top-signoff-3,2026-12-25,xtc_top,sign-off (release build; SIGNOFF OPEN on die area),0.125,0.000,0.093,0 edges,0,714700,34781,65.3,15b2715
+release-1.0-part,2026-12-25,xtc_part,sign-off (release 1.0; SIGNOFF PASS),0.204,0.000,0.138,0 edges,0,427923,30620,63.6,fea8d7a
+release-1.0-top,2026-12-25,xtc_top,sign-off (release 1.0; SIGNOFF OPEN on die area),0.125,0.000,0.093,0 edges,0,714701,34781,65.3,fea8d7a

@@ -129,9 +129,14 @@ figure "die" [format "%.2f x %.2f um, %.3f mm2, aspect %.3f" $die_width $die_hei
 if {$aspect < $env(TOP_ASPECT_MIN) || $aspect > $env(TOP_ASPECT_MAX)} {
     fail aspect [format "aspect %.3f outside %s to %s" $aspect $env(TOP_ASPECT_MIN) $env(TOP_ASPECT_MAX)]
 }
-if {$die_width * $die_height > $env(TOP_DIE_AREA_LIMIT) && ![excused check-layout-top::die_area]} {
-    fail die_area [format "%.3f mm2 over %.3f mm2" [expr {$die_width * $die_height / 1e6}] \
+if {$die_width * $die_height > $env(TOP_DIE_AREA_LIMIT)} {
+    set over [format "%.3f mm2 over %.3f mm2" [expr {$die_width * $die_height / 1e6}] \
         [expr {$env(TOP_DIE_AREA_LIMIT) / 1e6}]]
+    if {[excused check-layout-top::die_area]} {
+        puts "check-layout-top: OPEN die_area: $over, listed in signoff/pending"
+    } else {
+        fail die_area $over
+    }
 }
 
 # Utilization of the core less partitions and channels, held at the final layout

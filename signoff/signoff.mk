@@ -85,4 +85,4 @@ signoff:
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi; \
-	echo "=== every level built and signed off"
+	echo "=== every step passed; each sign-off verdict stands above (an OPEN verdict also passes this step)"
