@@ -154,7 +154,9 @@ configurations list all ten runs, ``slots`` among them, which the earlier
 release's sign-off bench had missed.
 
 ``make handoff`` found every view up to date from ``make signoff`` and
-rebuilt nothing.
+rebuilt nothing. ``make pin-order-doc``, run in the release clone after the
+run, left ``doc/pin_order.csv`` unchanged, as the hand-off's pin-order check
+had found.
 
 Two lines of the run's output said less than they should. The project's
 layout check of the top passed with the die area excused by its row in
