@@ -80,9 +80,9 @@ Open:
   proportional 3/7, because of the 40-cycle latency (specification, section
   Lanes).
 - Sign-off's rtl check of the partition proves 8,757 of its 9,082 compare
-  points and rests the other 325 (accumulator bits of the datapath) on
-  20,000 random cycles; the project's equivalence step proves the whole
-  netlist.
+  points and rests the other 325 (accumulator bits of the datapath among
+  them) on 20,000 random cycles. The project's equivalence step proves the
+  whole netlist.
 - The SDC sets no clock-path transition limit, so the project has no
   clock-path slew script. Sign-off's clocks check holds clock pins to 150 ps
   at the typical corner.
