@@ -106,8 +106,9 @@ most of it. From a clean clone with an empty HOME the check passed at b0a1b00
 in 1,481 s (25 minutes) with the lanes at 5 and 6 threads while a 4-thread
 job shared the machine, and at 10f465f in 1,744 s (29 minutes) with the lanes
 at 3 and 4 threads beside the release's 8-job top sign-off. The serial check
-before took 39 minutes at 86078cc. A run at the full 7 and 8 on an idle
-machine has not been timed.
+before took 39 minutes at 86078cc. At the full 7 and 8 on an otherwise idle
+machine it passed at 809e55b in 1,202 s (20 minutes); the layout lane ended
+about two minutes before the function lane.
 
 ## Building
 
