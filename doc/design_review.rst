@@ -441,4 +441,6 @@ engine has no rows open, and the earlier sweeps of the beat's offset never
 hit the one offset that lines up. We rebuilt the bench on sign-off's mutated
 model: with this mutant on, the run fails (partition 1 still updating, then
 the register reads time out), and with the same compare in ``u_part3`` it
-fails the same way on partition 3.
+fails the same way on partition 3. In the sign-off of release 1.0 the top's
+draw caught 29 of 30 and all 20 in control, this mutant by ``rewind``, and the
+partition's draw 26 of 30 and 17 of 20, with the survivors listed above.
