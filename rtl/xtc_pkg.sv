@@ -17,8 +17,8 @@ package xtc_pkg;
   // Longest wait from admission to start that still meets 40 cycles
   localparam int WAIT_BUDGET = 30 - TONE_CYCLES;
 
-  // Tone slots per partition and the tag that names one
-  localparam int SLOTS = 7;
+  // Tones in flight per partition, and the tag that names a vectored slot
+  localparam int IN_FLIGHT_TONES = 7;
   localparam int TAG_BITS = 3;
 
   // Start queue entries: the tone itself and those that can still wait ahead of it
@@ -30,6 +30,31 @@ package xtc_pkg;
 
   // Latency from the input register edge to the output register edge
   localparam int RELEASE_CYCLES = 39;
+
+  // Vectored slots per partition. A partition admits its k-th tone at least
+  // (k-1) TONE_CYCLES - WAIT_BUDGET cycles after the first, and the first is gone
+  // RELEASE_CYCLES - 1 cycles after its own admission.
+  localparam int VECTOR_SLOTS = (1 + (RELEASE_CYCLES - 2 + WAIT_BUDGET) / TONE_CYCLES < IN_FLIGHT_TONES)
+                                ? 1 + (RELEASE_CYCLES - 2 + WAIT_BUDGET) / TONE_CYCLES : IN_FLIGHT_TONES;
+
+  // Entries of the in-order store for the other tones. Admitted beats come at
+  // least two cycles apart, and skipping a vectored position costs one more, so
+  // n such tones span at least 2(n-1) cycles plus one for each position skipped.
+  function automatic int in_order_depth();
+    int others;
+    int tones;
+    others = 0;
+    for (int position = 0; position < 4; position++) begin
+      if (!VECTOR_POSITIONS[position]) others++;
+    end
+    tones = 0;
+    if (others > 0) begin
+      while (2 * tones + tones * (4 - others) / others <= RELEASE_CYCLES - 2) tones++;
+    end
+    return tones;
+  endfunction
+
+  localparam int IN_ORDER_ENTRIES = in_order_depth();
 
   localparam int PORTS = 8;
   localparam int SAMPLE_BITS = 12;

@@ -75,7 +75,8 @@ module xtc_top
   logic                     sync_start;
   logic [15:0]              symbol_index;
   logic [3:0]               budget_ok;
-  logic [3:0]               slot_free;
+  logic [3:0]               partition_room;
+  logic                     accept_vector;
   logic [3:0][TAG_BITS-1:0] allocate_tag;
   logic                     drop_spacing_event;
   logic                     drop_excess_event;
@@ -94,13 +95,14 @@ module xtc_top
     .sync_period        (sync_period),
     .sync_phase         (sync_phase),
     .budget_ok          (budget_ok),
-    .slot_free          (slot_free),
+    .partition_room     (partition_room),
     .accept             (accept),
     .admit              (admit),
     .accept_partition   (accept_partition),
     .accept_sos         (accept_sos),
     .accept_group       (accept_group),
     .accept_position    (accept_position),
+    .accept_vector      (accept_vector),
     .accept_capture     (accept_capture),
     .accept_data        (accept_data),
     .sync_start         (sync_start),
@@ -174,9 +176,10 @@ module xtc_top
     .accept           (accept),
     .accept_partition (accept_partition),
     .accept_sos       (accept_sos),
+    .accept_vector    (accept_vector),
     .accept_data      (accept_data),
     .allocate_tag     (allocate_tag),
-    .slot_free        (slot_free),
+    .partition_room   (partition_room),
     .tone_start       (tone_start),
     .tone_tag         (tone_tag),
     .tone_data        (tone_data),

@@ -1,7 +1,7 @@
 // Tone input register, tone count, admission and symbol count.
 // Each beat is registered at the west edge and numbered in the next cycle, where we also decide
 // whether it is admitted. The decision only reads registered state (previous beat, index past the
-// end, each partition's backlog and next tone slot), so the fan-out to the slots stays shallow. The
+// end, each partition's backlog and tones in flight), so the fan-out to the store stays shallow. The
 // symbol index keeps its next value and sync flag precomputed, so a beat with sos knows at once
 // whether it opens a sync symbol.
 module xtc_top_admission
@@ -18,7 +18,7 @@ module xtc_top_admission
   input  logic [15:0]  sync_period,
   input  logic [15:0]  sync_phase,
   input  logic [3:0]   budget_ok,
-  input  logic [3:0]   slot_free,
+  input  logic [3:0]   partition_room,
 
   output logic         accept,
   output logic [3:0]   admit,
@@ -26,6 +26,7 @@ module xtc_top_admission
   output logic         accept_sos,
   output logic [6:0]   accept_group,
   output logic [1:0]   accept_position,
+  output logic         accept_vector,
   output logic         accept_capture,
   output logic [191:0] accept_data,
 
@@ -99,24 +100,23 @@ module xtc_top_admission
   logic       spacing;
   logic       excess;
   logic       candidate;
-  logic       passes_partition;
   logic [3:0] room;
   logic [3:0] selected;
 
   assign spacing = beat_valid && previous_valid;
   assign excess = !beat_sos && next_index[11];
   assign candidate = beat_valid && !previous_valid && !excess;
-  assign passes_partition = VECTOR_POSITIONS[accept_position];
+  assign accept_vector = VECTOR_POSITIONS[accept_position];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       selected[p] = (accept_partition == p[1:0]);
-      room[p] = slot_free[p] && (budget_ok[p] || !passes_partition);
+      room[p] = partition_room[p] && (budget_ok[p] || !accept_vector);
     end
   end
 
   assign accept = candidate && (|(selected & room));
-  assign admit = (candidate && passes_partition) ? (selected & room) : 4'd0;
+  assign admit = (candidate && accept_vector) ? (selected & room) : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,10 +1,9 @@
-// Tone slots, release delay line and east output register.
-// Every admitted tone is written whole into the next of its partition's seven slots, and the
-// partition's results then replace its samples victim by victim, found by tag. Every tone holds
-// its slot for the same 38 cycles, so we take a partition's slots round a circle, and a slot that
-// the output register reads at an edge can be written again at that edge. Below 7 lanes the slots
-// of a partition share one write bus that carries either the admitted tone or the result, and the
-// clock gate of each slot field picks its own writes.
+// Tone store, release delay line and east output register.
+// A tone that passes through its partition is held in one of that partition's vectored slots,
+// and the partition's results then replace its samples victim by victim, found by tag. Every
+// other tone goes into one in-order store that only the output reads. Every tone is held for the
+// same 38 cycles, so each kind of storage is used round a circle, and an entry that the output
+// register reads at an edge can be written again at that edge.
 module xtc_top_merge
   import xtc_pkg::*;
 (
@@ -15,10 +14,11 @@ module xtc_top_merge
   input  logic                     accept,
   input  logic [1:0]               accept_partition,
   input  logic                     accept_sos,
+  input  logic                     accept_vector,
   input  logic [191:0]             accept_data,
 
   output logic [3:0][TAG_BITS-1:0] allocate_tag,
-  output logic [3:0]               slot_free,
+  output logic [3:0]               partition_room,
 
   input  logic [3:0]               tone_start,
   input  logic [3:0][TAG_BITS-1:0] tone_tag,
@@ -35,16 +35,17 @@ module xtc_top_merge
 );
 
   localparam int STAGES = RELEASE_CYCLES - 1;
+  localparam int COUNT_BITS = $clog2(IN_FLIGHT_TONES + 1);
 
   // Release delay line
-  logic [STAGES-1:0]               release_valid;
-  logic [STAGES-1:0]               release_sos;
-  logic [STAGES-1:0][1:0]          release_partition;
-  logic [STAGES-1:0][TAG_BITS-1:0] release_tag;
-  logic                            last_valid;
-  logic                            last_sos;
-  logic [1:0]                      last_partition;
-  logic [TAG_BITS-1:0]             last_tag;
+  logic [STAGES-1:0]      release_valid;
+  logic [STAGES-1:0]      release_sos;
+  logic [STAGES-1:0]      release_vector;
+  logic [STAGES-1:0][1:0] release_partition;
+  logic                   last_valid;
+  logic                   last_sos;
+  logic                   last_vector;
+  logic [1:0]             last_partition;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,27 +57,54 @@ module xtc_top_merge
 
   always_ff @(posedge clk) begin
     release_sos <= {release_sos[STAGES-2:0], accept_sos};
+    release_vector <= {release_vector[STAGES-2:0], accept_vector};
     release_partition <= {release_partition[STAGES-2:0], accept_partition};
-    release_tag <= {release_tag[STAGES-2:0], allocate_tag[accept_partition]};
   end
 
   assign last_valid = release_valid[STAGES-1];
   assign last_sos = release_sos[STAGES-1];
+  assign last_vector = release_vector[STAGES-1];
   assign last_partition = release_partition[STAGES-1];
-  assign last_tag = release_tag[STAGES-1];
 
-  // Slot allocation
-  logic [3:0][SLOTS-1:0] allocate_slot;
-  logic [3:0][SLOTS-1:0] release_slot;
-  logic [3:0][SLOTS-1:0] busy;
+  // Tones in flight
+  // A partition has room while fewer than seven of its tones are held, and a tone that the
+  // output register takes at this edge counts as gone.
+  logic [3:0]                 arrival;
+  logic [3:0]                 departure;
+  logic [3:0][COUNT_BITS-1:0] in_flight;
+
+  for (genvar p = 0; p < 4; p++) begin : g_flight
+    assign arrival[p] = accept && (accept_partition == p[1:0]);
+    assign departure[p] = last_valid && (last_partition == p[1:0]);
+    assign partition_room[p] = (in_flight[p] != COUNT_BITS'(IN_FLIGHT_TONES)) || departure[p];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        in_flight[p] <= in_flight[p] + COUNT_BITS'(arrival[p]) - COUNT_BITS'(departure[p]);
+      end
+    end
+  end
+
+  // Vectored slot allocation and release
+  // Vectored tones of a partition leave in the order they came, so the slot released is kept by
+  // a pointer of its own, and the delay line carries no tag.
+  logic [3:0]                     vector_arrival;
+  logic [3:0]                     vector_departure;
+  logic [3:0][TAG_BITS-1:0]       release_tag;
+  logic [3:0][VECTOR_SLOTS-1:0]   allocate_slot;
+  logic [3:0][VECTOR_SLOTS-1:0]   release_slot;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < SLOTS; t++) begin
-        allocate_slot[p][t] = accept && (accept_partition == p[1:0])
-                              && (allocate_tag[p] == t[TAG_BITS-1:0]);
-        release_slot[p][t] = last_valid && (last_partition == p[1:0])
-                             && (last_tag == t[TAG_BITS-1:0]);
+      vector_arrival[p] = arrival[p] && accept_vector;
+      vector_departure[p] = departure[p] && last_vector;
+      for (int t = 0; t < VECTOR_SLOTS; t++) begin
+        allocate_slot[p][t] = vector_arrival[p] && (allocate_tag[p] == t[TAG_BITS-1:0]);
+        release_slot[p][t] = vector_departure[p] && (release_tag[p] == t[TAG_BITS-1:0]);
       end
     end
   end
@@ -84,40 +112,30 @@ module xtc_top_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocate_tag <= '0;
-      busy <= '0;
+      release_tag <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (accept && (accept_partition == p[1:0])) begin
-          allocate_tag[p] <= (allocate_tag[p] == TAG_BITS'(SLOTS - 1)) ? '0 : allocate_tag[p] + 1'b1;
+        if (vector_arrival[p]) begin
+          allocate_tag[p] <= (allocate_tag[p] == TAG_BITS'(VECTOR_SLOTS - 1)) ? '0
+                                                                                : allocate_tag[p] + 1'b1;
+        end
+        if (vector_departure[p]) begin
+          release_tag[p] <= (release_tag[p] == TAG_BITS'(VECTOR_SLOTS - 1)) ? '0
+                                                                              : release_tag[p] + 1'b1;
         end
       end
-      busy <= (busy & ~release_slot) | allocate_slot;
     end
   end
 
-  // A slot that the output register takes at this edge counts as free, so that a partition
-  // drops a tone only when seven of its tones are really held.
-  // The next slot is decoded rather than indexed, so that the tag value 7, which no reset
-  // leaves, reads no slot past the last.
-  for (genvar p = 0; p < 4; p++) begin : g_free
-    logic [SLOTS-1:0] next_slot;
-
-    for (genvar t = 0; t < SLOTS; t++) begin : g_slot
-      assign next_slot[t] = (allocate_tag[p] == t[TAG_BITS-1:0]);
-    end
-
-    assign slot_free[p] = |(next_slot & (~busy[p] | release_slot[p]));
-  end
-
-  // Slot write data
-  logic [3:0][SLOTS-1:0]        admission_write;
-  logic [3:0][SLOTS-1:0][191:0] slot_input;
+  // Vectored slot write data
+  logic [3:0][VECTOR_SLOTS-1:0]        admission_write;
+  logic [3:0][VECTOR_SLOTS-1:0][191:0] slot_input;
 
   if (ROW_CYCLES == 1) begin : g_select
     assign admission_write = allocate_slot;
 
     for (genvar p = 0; p < 4; p++) begin : g_partition
-      for (genvar t = 0; t < SLOTS; t++) begin : g_slot
+      for (genvar t = 0; t < VECTOR_SLOTS; t++) begin : g_slot
         for (genvar v = 0; v < 8; v++) begin : g_victim
           assign slot_input[p][t][24*v +: 24] = allocate_slot[p][t] ? accept_data[24*v +: 24]
                                                                      : result_data[p];
@@ -125,7 +143,6 @@ module xtc_top_merge
       end
     end
   end else begin : g_bus
-    logic [3:0]               arrival;
     logic [3:0]               delayed;
     logic [3:0][TAG_BITS-1:0] delayed_tag;
     logic [3:0][191:0]        write_field;
@@ -138,27 +155,25 @@ module xtc_top_merge
       if (!rst_n) begin
         delayed <= '0;
       end else begin
-        delayed <= arrival & result_valid;
+        delayed <= vector_arrival & result_valid;
       end
     end
 
     always_ff @(posedge clk) begin
       for (int p = 0; p < 4; p++) begin
-        if (arrival[p]) begin
+        if (vector_arrival[p]) begin
           delayed_tag[p] <= allocate_tag[p];
         end
       end
     end
 
     for (genvar p = 0; p < 4; p++) begin : g_partition
-      assign arrival[p] = accept && (accept_partition == p[1:0]);
-
       for (genvar v = 0; v < 8; v++) begin : g_field
         assign write_field[p][24*v +: 24] = result_valid[p] ? result_data[p]
                                                             : accept_data[24*v +: 24];
       end
 
-      for (genvar t = 0; t < SLOTS; t++) begin : g_slot
+      for (genvar t = 0; t < VECTOR_SLOTS; t++) begin : g_slot
         assign admission_write[p][t] = (allocate_slot[p][t] && !result_valid[p])
                                        || (delayed[p] && (delayed_tag[p] == t[TAG_BITS-1:0]));
         assign slot_input[p][t] = write_field[p];
@@ -166,11 +181,11 @@ module xtc_top_merge
     end
   end
 
-  // Slots, one clock gate a victim
-  wire [3:0][SLOTS-1:0][191:0] slot;
+  // Vectored slots, one clock gate a victim
+  wire [3:0][VECTOR_SLOTS-1:0][191:0] slot;
 
   for (genvar p = 0; p < 4; p++) begin : g_partition
-    for (genvar t = 0; t < SLOTS; t++) begin : g_slot
+    for (genvar t = 0; t < VECTOR_SLOTS; t++) begin : g_slot
       for (genvar v = 0; v < 8; v++) begin : g_victim
         logic        result_write;
         logic        sample_write;
@@ -201,10 +216,9 @@ module xtc_top_merge
   // multiplexer, and the partition samples it three cycles after the select loads at S+1. That
   // is safe because the select holds until the next start, 8R cycles later at the earliest, and
   // the tone's first result reaches its slot only at S+7+R.
-  // The select is held one-hot, in a copy for each port's 24 bits. A single copy had to drive
-  // 192 multiplexers through a buffer tree of about 1.5 ns, which left too little of the top's
-  // half of the cycle for the wire to the far partitions.
-  logic [3:0][7:0][SLOTS-1:0] bus_select;
+  // The select is held one-hot, in a copy for each port's 24 bits, so that no one register
+  // drives all 192 multiplexers of a bus.
+  logic [3:0][7:0][VECTOR_SLOTS-1:0] bus_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,7 +227,7 @@ module xtc_top_merge
       for (int p = 0; p < 4; p++) begin
         if (tone_start[p]) begin
           for (int v = 0; v < 8; v++) begin
-            for (int t = 0; t < SLOTS; t++) begin
+            for (int t = 0; t < VECTOR_SLOTS; t++) begin
               bus_select[p][v][t] <= (tone_tag[p] == t[TAG_BITS-1:0]);
             end
           end
@@ -226,7 +240,7 @@ module xtc_top_merge
     for (int p = 0; p < 4; p++) begin
       tone_data[p] = '0;
       for (int v = 0; v < 8; v++) begin
-        for (int t = 0; t < SLOTS; t++) begin
+        for (int t = 0; t < VECTOR_SLOTS; t++) begin
           if (bus_select[p][v][t]) begin
             tone_data[p][24*v +: 24] = tone_data[p][24*v +: 24] | slot[p][t][24*v +: 24];
           end
@@ -235,20 +249,84 @@ module xtc_top_merge
     end
   end
 
-  // East output register; the select is all zero without a release, so the data then reads 0
-  logic [191:0] release_data;
+  // Release from the vectored slots; all zero without a vectored release
+  logic [191:0] vector_release_data;
 
   always_comb begin
-    release_data = '0;
+    vector_release_data = '0;
     for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < SLOTS; t++) begin
+      for (int t = 0; t < VECTOR_SLOTS; t++) begin
         if (release_slot[p][t]) begin
-          release_data = release_data | slot[p][t];
+          vector_release_data = vector_release_data | slot[p][t];
         end
       end
     end
   end
 
+  // In-order store
+  // Tones that stay out of the partitions are written from the input register at the
+  // admission edge and read by the output register 38 cycles later, in the same order.
+  logic [191:0] store_release_data;
+  logic         store_write;
+  logic         store_read;
+
+  assign store_write = accept && !accept_vector;
+  assign store_read = last_valid && !last_vector;
+
+  if (IN_ORDER_ENTRIES > 0) begin : g_store
+    logic [IN_ORDER_ENTRIES-1:0]        write_entry;
+    logic [IN_ORDER_ENTRIES-1:0]        read_entry;
+    wire  [IN_ORDER_ENTRIES-1:0][191:0] entry;
+
+    // Write and read pointers, one-hot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_entry <= IN_ORDER_ENTRIES'(1);
+        read_entry <= IN_ORDER_ENTRIES'(1);
+      end else begin
+        if (store_write) begin
+          write_entry <= {write_entry[IN_ORDER_ENTRIES-2:0], write_entry[IN_ORDER_ENTRIES-1]};
+        end
+        if (store_read) begin
+          read_entry <= {read_entry[IN_ORDER_ENTRIES-2:0], read_entry[IN_ORDER_ENTRIES-1]};
+        end
+      end
+    end
+
+    // Entries, one clock gate a victim
+    for (genvar e = 0; e < IN_ORDER_ENTRIES; e++) begin : g_entry
+      for (genvar v = 0; v < 8; v++) begin : g_victim
+        logic        sample_clock;
+        logic [23:0] sample;
+
+        assign entry[e][24*v +: 24] = sample;
+
+        xtc_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (store_write && write_entry[e]),
+          .test_enable (scan_en),
+          .gated_clk   (sample_clock)
+        );
+
+        always_ff @(posedge sample_clock) begin
+          sample <= accept_data[24*v +: 24];
+        end
+      end
+    end
+
+    always_comb begin
+      store_release_data = '0;
+      for (int e = 0; e < IN_ORDER_ENTRIES; e++) begin
+        if (store_read && read_entry[e]) begin
+          store_release_data = store_release_data | entry[e];
+        end
+      end
+    end
+  end else begin : g_no_store
+    assign store_release_data = '0;
+  end
+
+  // East output register; the data reads 0 without a release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_out_valid <= 1'b0;
@@ -260,26 +338,26 @@ module xtc_top_merge
   end
 
   always_ff @(posedge clk) begin
-    tone_out_data <= release_data;
+    tone_out_data <= vector_release_data | store_release_data;
   end
 
-  // Checks of the slots
-  logic [3:0][SLOTS-1:0] held;
-  logic [3:0][3:0]       tones_held;
-
-  assign held = busy & ~release_slot;
+  // Checks of the store
+`ifndef SYNTHESIS
+  logic [3:0][VECTOR_SLOTS-1:0] busy;
+  logic [3:0][VECTOR_SLOTS-1:0] held;
+  logic [5:0]                   store_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tones_held <= '0;
+      busy <= '0;
+      store_count <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        tones_held[p] <= tones_held[p]
-                         + 4'(accept && (accept_partition == p[1:0]))
-                         - 4'(last_valid && (last_partition == p[1:0]));
-      end
+      busy <= (busy & ~release_slot) | allocate_slot;
+      store_count <= store_count + 6'(store_write) - 6'(store_read);
     end
   end
+
+  assign held = busy & ~release_slot;
 
   // The checks wait until the reset has been seen low. Before that the
   // synchronized reset is only the random start state of its flops, and in
@@ -300,12 +378,15 @@ module xtc_top_merge
   release_of_held_slot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (release_slot & ~busy) == '0);
 
+  store_within_depth : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (store_count <= 6'(IN_ORDER_ENTRIES)) && !(store_read && store_count == '0));
+
   for (genvar p = 0; p < 4; p++) begin : g_check
     results_into_held_slot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      result_valid[p] |-> (result_tag[p] < TAG_BITS'(SLOTS)) && held[p][result_tag[p]]);
+      result_valid[p] |-> (result_tag[p] < TAG_BITS'(VECTOR_SLOTS)) && held[p][result_tag[p]]);
 
-    tones_held_within_slots : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      (tones_held[p] <= 4'(SLOTS)) && (tones_held[p] == 4'($countones(busy[p]))));
+    tones_in_flight_within_limit : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      in_flight[p] <= COUNT_BITS'(IN_FLIGHT_TONES));
   end
 
   // The delayed admission writes its own slot, and nothing else needs the bus then
@@ -319,8 +400,9 @@ module xtc_top_merge
     for (genvar p = 0; p < 4; p++) begin : g_partition
       delayed_write_into_own_slot : assert property (@(posedge clk)
         disable iff (!rst_n || !reset_seen) g_bus.delayed[p]
-        |-> (g_bus.delayed_tag[p] < TAG_BITS'(SLOTS)) && held[p][g_bus.delayed_tag[p]]);
+        |-> (g_bus.delayed_tag[p] < TAG_BITS'(VECTOR_SLOTS)) && held[p][g_bus.delayed_tag[p]]);
     end
   end
+`endif
 
 endmodule
