@@ -380,6 +380,45 @@ resets.
      - ``slots``, ``framing``; a cycle model of the rule with 10,000 random
        streams at R = 2 and 3
 
+Area recovery after release 1.0
+-------------------------------
+
+The plan to bring the die from 7.336 mm2 to 7.0 (specification, Size budget)
+was read against the requirements, the specification, the merge and
+admission RTL, the model and the run records. No input under the frozen
+rules was found that overflows, loses, reorders or misdirects a tone in the
+split store, or drops differently. Two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - The in-order store was planned at 19 entries. Tones 1, 2, 3 at t, t+2,
+       t+4, tone 4 at t+5 dropped for spacing, tones 5, 6, 7 at t+7, t+9,
+       t+11 and so on hold 17 tones that are not vectored at t+38, at most
+       six in a partition. Eighteen need 39 cycles against the 37 in which
+       they overlap, and 19 counted the position-0 tones twice.
+     - serious
+     - 17 entries at 3 lanes (25 in all against 28), 13 at 4 to 6 lanes,
+       both derived from LANES in the package.
+     - the store's occupancy assertion in every simulation; ``make
+       test-store`` sends that input over a whole symbol and reaches 17
+       (with 16 entries in a copy of the RTL the assertion stops it)
+   * - B2
+     - The layout growth that the plan counted on (constant reset net, clock
+       tree under the gated clocks, the spine's hold buffers) was measured on
+       the 7-lane top, whose slots were gated differently.
+     - serious
+     - The growth classes are measured again on the release-1.0 databases
+       and on the first placement of the new store before they count.
+     - ``make layout-growth`` on both, in the run records
+
 Mutant survivors
 ----------------
 

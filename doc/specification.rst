@@ -13,7 +13,7 @@ four copies of one hardened partition, ``xtc_part`` (``u_part0`` to
 ``u_part3``). Groups are dealt round-robin to the partitions. Each partition
 computes one victim row every three cycles on three complex multiply lanes
 and keeps its coefficients in four 512x64 SRAMs and its captured sync samples
-in a fifth. The top holds the input registers, the tone slots, the tone
+in a fifth. The top holds the input registers, the tone store, the tone
 distributor, the error distributor, the in-order output merge, the AXI4-Lite
 slave and the registers.
 
@@ -37,7 +37,7 @@ Levels and names
        engine with its error queue, clear engine, window decode
    * - top
      - ``xtc_top``
-     - input registers, admission, tone slots and start queues, distributor, error
+     - input registers, admission, tone store and start queues, distributor, error
        distributor, output merge, AXI4-Lite slave, register bridge, top
        registers, reset synchronizers
 
@@ -106,13 +106,13 @@ Tone path
 ---------
 
 A beat on ``tone_in`` carries one tone of all eight ports. The top registers
-it at the west edge, decides whether to admit it and writes it into a tone
-slot of its partition. A tone that is vectored is handed to the partition when
-the partition's row schedule allows. The partition computes the eight
-corrected samples one victim row at a time and returns them on its result
-bus, and they replace the tone's samples in its slot. Every admitted tone,
-vectored or not, leaves its slot on ``tone_out`` exactly 40 cycles after it
-came in.
+it at the west edge, decides whether to admit it and writes it into the tone
+store. A tone that is vectored is held in a slot of its partition and handed
+to the partition when the partition's row schedule allows. The partition
+computes the eight corrected samples one victim row at a time and returns
+them on its result bus, and they replace the tone's samples in its slot.
+Every admitted tone, vectored or not, leaves on ``tone_out`` exactly 40
+cycles after it came in.
 
 Tone count and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,8 +132,9 @@ and a dropped beat increments the named counter and produces no output:
      - ``DROP_SPACING``
    * - its tone index is 2,048 or more
      - ``DROP_EXCESS``
-   * - its partition has no free tone slot, or its position passes through
-       the partition and the partition cannot start it within the wait budget
+   * - its partition already holds seven tones, or its position passes
+       through the partition and the partition cannot start it within the
+       wait budget
      - ``DROP_WAIT``
 
 An early ``sos`` simply restarts the index. Tones already admitted finish
@@ -213,17 +214,67 @@ tones in 4,096 cycles of a symbol's 6,000.
 Tone slots
 ~~~~~~~~~~
 
-Each partition has seven tone slots of 192 bits. An admitted tone is written
-into the next slot of its partition at edge ``a+1`` (below 7 lanes sometimes
-at ``a+2``, as described below), vectored or not, and
-stays there until the output register loads it at ``a+39``. A vectored tone's
-results replace its samples victim by victim, so a tone that is not vectored
-leaves the block unchanged without any other path. Every tone takes the same
-40 cycles, so the slots of a partition are released in the order they were
-written, and they are used round a circle of seven. A slot that is released
-at an edge can be written again at the same edge.
+Every admitted tone is held in the top from its admission to the output
+register, for the same 38 cycles: it is written at edge ``a+1`` (below 7
+lanes sometimes at ``a+2``, as described below) and read by the output
+register at ``a+39``, which can write the same entry again. Where it is held
+depends on its position. A tone whose position passes through the partition
+goes into one of that partition's vectored slots, and its results replace
+its samples victim by victim. Every other tone goes into the in-order store,
+which only the output reads, so it leaves the block unchanged. Both are used
+round a circle, because tones of one kind leave in the order they came.
 
-Below 7 lanes the seven slots of a partition share one write bus. Each
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - vectored slots per partition
+     - in-order store entries
+     - entries in all
+   * - 3
+     - 2
+     - 17
+     - 25
+   * - 4 to 6
+     - 4
+     - 13
+     - 29
+   * - 7
+     - 7
+     - none
+     - 28
+
+Admission counts each partition's tones in flight, vectored or not, and
+drops a tone (``DROP_WAIT``) when seven are held, as the rule table says. A
+tone that the output register takes at the admission edge counts as gone.
+The release line keeps the partition of every tone, so the count also falls
+for tones of the in-order store.
+
+A partition starts a tone at most every ``8R`` cycles, and a tone waits at
+most ``30-8R`` cycles for its start, so the k-th vectored tone of a
+partition is admitted at least ``8R(k-1) - (30-8R)`` cycles after the first.
+At 3 lanes the second comes 18 cycles later at the earliest (after an early
+``sos``, or a burst of beats dropped for spacing, and 32 cycles at full
+rate) and the third 42 cycles later, when the first has left at 38. Two
+slots are therefore enough, and the package gives ``1 + (37 + 30 - 8R) /
+8R`` in general, at most seven.
+
+The in-order store is written only from the input register at ``a+1``.
+Admitted beats come at least two cycles apart with consecutive indices, or
+with an ``sos`` that makes the next one position 0. Every four consecutive
+indices hold one position 0, and skipping it costs at least one more cycle,
+since the skipped beat still arrives and breaks the spacing of the next. So
+``n`` tones that are not vectored span at least ``2(n-1) + floor((n-1)/3)``
+cycles at 3 lanes, and at most 17 of them can be held at once (18 would need
+39 cycles against the 37 in which they overlap). For example, tones 1, 2
+and 3 at ``t``, ``t+2`` and ``t+4``, tone 4 at ``t+5`` (dropped for
+spacing), tones 5, 6 and 7 at ``t+7``, ``t+9`` and ``t+11``, and so on,
+hold 17 at ``t+38``, at most six of them in any one partition. At 4 to 6
+lanes every step skips a position and the store holds 13. An assertion
+checks the store's occupancy against its depth in every simulation, and
+``make test-store`` sends that densest input over a whole symbol.
+
+Below 7 lanes the vectored slots of a partition share one write bus. Each
 24-bit field of the bus carries either the admitted tone's sample of that
 port or the partition's result, and each slot field's clock gate picks the
 writes meant for it, so a slot flop needs no multiplexer of its own. A
@@ -234,26 +285,18 @@ same partition is written one edge later instead, at ``a+2``. Results come
 free. The data field of the input register loads only when the beat is
 valid and does not come right after another valid beat, so a beat that will
 be dropped for spacing never overwrites it, and it still holds the admitted
-beat at ``a+2``. The valid and ``sos`` bits are registered every cycle. The later write is still in time for the
-tone bus, whose select loads at ``S+1``, and for the release at ``a+39``. At
-7 lanes a partition returns a result every cycle while it runs, so each slot
-field keeps its own choice between admission and result.
-
-Seven slots are enough while the tone index runs in order and beats come at
-least two cycles apart. A partition gets
-at most four tones in any 32 cycles (its group of four, then three other
-groups), so in the 38 cycles that a tone holds its slot it meets at most six
-others. At full rate these are the tones at ``a`` to ``a+6`` and ``a+32`` to
-``a+36``, and the tone at ``a+38`` is written at ``a+39``, the edge at which
-the tone at ``a`` leaves. An early ``sos`` restarts the index and can send a
-partition more tones than that, and so can beats that break the spacing
-rule, since a beat dropped for spacing still takes its tone index. A tone
-that finds no free slot is dropped and counted in ``DROP_WAIT``.
+beat at ``a+2``. The valid and ``sos`` bits are registered every cycle. The
+later write is still in time for the tone bus, whose select loads at
+``S+1``, and for the release at ``a+39``. At 7 lanes a partition returns a
+result every cycle while it runs, so each slot field keeps its own choice
+between admission and result. The in-order store's entries take the input
+register alone, with one clock gate for each entry's 24-bit field.
 
 A tone whose position passes through the partition waits for its start in
 its partition's start queue, which holds its slot number, group, position
 and capture flag. The tone bus to the partition is a read port of the
-slots, selected by the slot number of the tone that started last. It carries
+partition's vectored slots (a 2-to-1 select at 3 lanes), selected by the
+slot number of the tone that started last. It carries
 the tone's samples from ``S+1`` until the partition's tone register has
 loaded them at ``S+4``. The select register loads at ``S+1``, and the slot
 was written at ``a+1``, or at ``a+2`` when its write met a result (see
@@ -272,15 +315,16 @@ The slot number is the tag that the tone carries through the partition and
 back with each result.
 
 The release of admitted tones runs through a delay line from admission to the
-output register, which holds the valid bit, ``sos``, partition and slot of
-each cycle. A dropped beat leaves an empty stage in it.
+output register, which holds the valid bit, ``sos``, partition and kind
+(vectored or not) of each cycle. A dropped beat leaves an empty stage in it.
+The output register reads the head of the in-order store, or the vectored
+slot that a pointer of the partition names, since a partition's vectored
+tones also leave in order.
 
-The slot count does not depend on ``LANES``. The four partitions hold 28
-slots in all, against a peak of 19 tones in flight at full rate in the whole
-block. Sharing slots between partitions would save nine of them (1,728 flops)
-but cost more, because all four partitions can start at the same edge and
-the output reads at the same time, so every bit of a shared store would need
-four read ports and a five-way write select.
+The slots stay with their partition rather than being shared, because all
+four partitions can start at the same edge while the output reads, so a
+shared store would need four read ports and a five-way write select on every
+bit. The in-order store has one write port and one read port.
 
 Lanes
 ~~~~~
@@ -559,13 +603,14 @@ Partition boundary
 Every partition port is registered on both sides of the boundary, so each
 crossing has a whole cycle for the wire along the spine and into the
 partition. The cycle is split evenly. The tone bus is the exception on the
-top's side: it leaves the slots' flops through their read multiplexer. At
-the slow corner the select register, its buffer tree to 192 multiplexers
-and the 7:1 multiplexer take about 1.9 ns with derating, which leaves about
-1.9 ns of the top's 3.76 ns for the wire to the partition's pins. So each
+top's side: it leaves the vectored slots' flops through their read
+multiplexer. At the slow corner the select register, its buffer tree to 192
+multiplexers and the multiplexer took about 1.9 ns with derating at seven
+slots, which left about 1.9 ns of the top's 3.76 ns for the wire to the
+partition's pins, and the 2:1 select at 3 lanes takes less. So each
 partition's slots belong on the spine opposite its tone pins, and the output
-register's 28:1 read, which has a whole cycle inside the top, takes the long
-wire instead.
+register's read of the slots and the in-order store, which has a whole
+cycle inside the top, takes the long wire instead.
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +678,7 @@ north edge down to the spine.
 
 Along the spine, from west to east: input registers, admission and start
 queues, distributor, register block (under the north channel), error distributor, tone
-slots, and the east-edge output and error registers.
+store, and the east-edge output and error registers.
 
 Inside a partition (lower orientation, pin edge north) the main logic is a
 band along the pin edge. Below it the five macros form one column against the
