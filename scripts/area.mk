@@ -44,19 +44,20 @@ $(AREA_TABLE): scripts/area_units.py $(foreach run,$(AREA_RUNS),$(AREA)/$(run)/1
 		--apart xtc_part_lane=lanes --apart xtc_reset_sync=synchronizers --apart xtc_sync_bit=synchronizers
 
 # Cells that the layout adds over the scan netlist, read from each level's
-# scan-swapped and final databases in GROWTH_SOURCE as they stand, which it
-# builds none of
+# scan-swapped database and a later one (final, or GROWTH_STAGE) in
+# GROWTH_SOURCE as they stand, which it builds none of
 GROWTH := $(BUILD)/layout_growth
 GROWTH_SOURCE ?= $(BUILD)
+GROWTH_STAGE ?= final
 
 layout-growth:
 	mkdir -p $(GROWTH)
-	for level in xtc_part xtc_top; do for stage in 2_5_scan_swap final; do \
+	for level in xtc_part xtc_top; do for stage in 2_5_scan_swap $(GROWTH_STAGE); do \
 		test -f $(GROWTH_SOURCE)/$$level/$$stage.odb || exit 1; \
 		GROWTH_ODB=$(GROWTH_SOURCE)/$$level/$$stage.odb GROWTH_DUMP=$(GROWTH)/$${level}_$$stage.txt \
 			$(call PNR,scripts/layout_growth_dump.tcl,$(GROWTH)/$${level}_$$stage.log) > /dev/null 2>&1 \
 			|| (tail -20 $(GROWTH)/$${level}_$$stage.log; exit 1); \
 	done; done
 	python3 scripts/layout_growth.py --output $(GROWTH)/tables.rst --detail $(GROWTH)/detail.txt \
-		$(foreach level,xtc_part xtc_top,--level $(level) $(GROWTH)/$(level)_2_5_scan_swap.txt $(GROWTH)/$(level)_final.txt)
+		$(foreach level,xtc_part xtc_top,--level $(level) $(GROWTH)/$(level)_2_5_scan_swap.txt $(GROWTH)/$(level)_$(GROWTH_STAGE).txt)
 	cat $(GROWTH)/tables.rst $(GROWTH)/detail.txt
