@@ -44,6 +44,17 @@ foreach macro [$block getInsts] {
     }
 }
 
+# The top's channels between partitions carry wires only. Their soft
+# blockages still let the placer pull port logic into them (the AXI slave
+# toward its pins at the north edge), which crowded the north channel's mouth
+# beyond its tracks, so they are closed as well for this step. Port and
+# repair buffers go there later.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) \
     -pad_left $env(CELL_PAD_IN_SITES) -pad_right $env(CELL_PAD_IN_SITES)
 
