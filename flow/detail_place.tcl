@@ -9,8 +9,91 @@ foreach {layer adjustment} $env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 set_dont_use $env(DONT_USE_CELLS)
 
+# Tie cells shared by up to eight pins
+# Left to the repair, every SRAM test pin got a tie cell of its own and the
+# unused flop resets a buffer tree that reached into both channels. Each
+# constant now goes to groups of eight loads that stand together, and the
+# new nets are marked untouched, so that no later repair splits them again.
+proc tie_groups {points size} {
+    if {[llength $points] <= $size} { return [list $points] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $index $points]
+    set split [expr {(([llength $points] + $size - 1) / $size + 1) / 2 * $size}]
+    concat [tie_groups [lrange $points 0 $split-1] $size] [tie_groups [lrange $points $split end] $size]
+}
+
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $env(TIE_CELLS)} continue
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend tie_nets [$pin getNet] }
+    }
+}
+set ties 0
+set tie_loads 0
+set old_ties 0
+foreach net $tie_nets {
+    set driver ""
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin } else { lappend loads $pin }
+    }
+    set master [[$driver getInst] getMaster]
+    set output [[$driver getMTerm] getName]
+    set sets {}
+    foreach pin $loads {
+        set inst [$pin getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$pin getAvgXY] found x y
+            dict lappend sets [$inst getName] [list $x $y $pin]
+        } else {
+            set box [$inst getBBox]
+            dict lappend sets logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+        }
+    }
+    dict for {owner points} $sets {
+        if {$owner ne "logic"} { set box [[$block findInst $owner] getBBox] }
+        foreach group [tie_groups $points 8] {
+            set xs [lmap point $group { lindex $point 0 }]
+            set ys [lmap point $group { lindex $point 1 }]
+            set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - [$master getWidth] / 2)}]
+            set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            if {$owner ne "logic"} {
+                if {$y - [$box yMin] > [$box yMax] - $y} {
+                    set y [expr {[$box yMax] + 3 * $row_height}]
+                } else {
+                    set y [expr {[$box yMin] - 4 * $row_height}]
+                }
+            }
+            set tie [odb::dbInst_create $block $master "tie_shared_$ties"]
+            set tie_net [odb::dbNet_create $block "tie_shared_net_$ties"]
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            [$tie findITerm $output] connect $tie_net
+            foreach point $group {
+                set pin [lindex $point 2]
+                $pin disconnect
+                $pin connect $tie_net
+                incr tie_loads
+            }
+            $tie_net setDoNotTouch 1
+            incr ties
+        }
+    }
+    set old [$driver getInst]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $net
+    incr old_ties
+}
+puts "detail_place: $tie_loads tie loads of $old_ties constant nets on $ties shared tie cells"
+
 # A buffer at every port, then slew, load and fanout, which also builds the
-# scan enable and reset trees and spreads the tie cells
+# scan enable and reset trees
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design

@@ -55,6 +55,18 @@ foreach blockage [$block getBlockages] {
     lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Constant nets too, since detailed placement gives them shared tie cells
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $env(TIE_CELLS)} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend tie_nets $net
+    }
+}
+
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) \
     -pad_left $env(CELL_PAD_IN_SITES) -pad_right $env(CELL_PAD_IN_SITES)
 
@@ -91,7 +103,7 @@ foreach macro [$block getInsts] {
     }
 }
 puts "global_place: $moved macro read registers moved to their pins"
-foreach net $output_nets {
+foreach net [concat $output_nets $tie_nets] {
     $net setDoNotTouch 0
 }
 
