@@ -11,9 +11,11 @@ set_dont_use $env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # The kit's fanout limit of 8 holds on clock nets too, so the leaf clusters
-# stay at 8 sinks. Without a skew bound the builder spends skew on timing and
+# stay at 8 sinks, each driven by a buf_4, which has ample drive for them where
+# the builder chose a buf_8. Without a skew bound the builder spends skew on timing and
 # moves the port registers away from the mean arrival.
-clock_tree_synthesis -sink_clustering_size $env(CTS_CLUSTER_SIZE) -max_skew $env(CTS_MAX_SKEW) \
+clock_tree_synthesis -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_buffer $env(CTS_LEAF_BUFFER) -max_skew $env(CTS_MAX_SKEW) \
     -apply_ndr $env(CTS_NDR)
 report_cts -out_file $env(REPORTS_DIR)/4_1_cts_tree.txt
 

@@ -15,7 +15,8 @@ estimate_parasitics -placement
 # The partitions' timing views carry their own insertion delay at the clock
 # pins, which the builder balances against. Clusters stay at the kit's fanout
 # limit of 8, and the skew bound keeps the port registers near the mean.
-clock_tree_synthesis -sink_clustering_size $env(CTS_CLUSTER_SIZE) -max_skew $env(TOP_CTS_MAX_SKEW) \
+clock_tree_synthesis -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_buffer $env(CTS_LEAF_BUFFER) -max_skew $env(TOP_CTS_MAX_SKEW) \
     -apply_ndr $env(CTS_NDR)
 report_cts -out_file $env(REPORTS_DIR)/4_1_cts_tree.txt
 
@@ -35,12 +36,45 @@ proc mean_arrival {clock} {
     }
     error "top_cts.tcl: no arrivals of $clock at the slow corner"
 }
+# The buffers stand evenly down the north channel, as repeaters of the root
+# wire from the pin to the spine. Stacked beside the pin they crowded the
+# channel's mouth, where every bus pin enters.
+set floorplan [read_floorplan]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set pad_x [expr {round(([dict get $floorplan channel_x0_um] + [dict get $floorplan channel_x1_um]) / 2 * $dbu)}]
+set pad_top [[$block getCoreArea] yMax]
+set pad_bottom [expr {round([dict get $floorplan spine_y1_um] * $dbu)}]
+proc spread_padding {} {
+    global block pad_x pad_top pad_bottom
+    set chain {}
+    set net [[$block findBTerm axi_clk] getNet]
+    while {1} {
+        set next ""
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [string match axi_clk_pad* [[$pin getInst] getName]]} { set next [$pin getInst] }
+        }
+        if {$next eq ""} break
+        lappend chain $next
+        foreach pin [$next getITerms] {
+            if {[$pin isOutputSignal]} { set net [$pin getNet] }
+        }
+    }
+    set step [expr {($pad_top - $pad_bottom) / ([llength $chain] + 1)}]
+    set index 1
+    foreach inst $chain {
+        $inst setLocation $pad_x [expr {round($pad_top - $index * $step)}]
+        incr index
+    }
+}
+
 set target [mean_arrival clk]
 set root [get_net -of_objects [get_ports axi_clk]]
 set padding 0
 while {[mean_arrival axi_clk] < $target - $env(TOP_CLOCK_BALANCE) && $padding < 40} {
     insert_buffer -buffer_cell $env(TOP_CLOCK_PAD_CELL) -net $root -buffer_name axi_clk_pad -net_name axi_clk_pad
     incr padding
+    spread_padding
     estimate_parasitics -placement
 }
 puts [format "cts: %d buffers at the root of axi_clk, mean arrival %.3f ns against %.3f ns for clk" \
