@@ -36,6 +36,7 @@ package xtc_pkg;
   // RELEASE_CYCLES - 1 cycles after its own admission.
   localparam int VECTOR_SLOTS = (1 + (RELEASE_CYCLES - 2 + WAIT_BUDGET) / TONE_CYCLES < IN_FLIGHT_TONES)
                                 ? 1 + (RELEASE_CYCLES - 2 + WAIT_BUDGET) / TONE_CYCLES : IN_FLIGHT_TONES;
+  localparam int VECTOR_TAG_BITS = (VECTOR_SLOTS > 1) ? $clog2(VECTOR_SLOTS) : 1;
 
   // Entries of the in-order store for the other tones. Admitted beats come at
   // least two cycles apart, and skipping a vectored position costs one more, so

@@ -77,7 +77,7 @@ module xtc_top
   logic [3:0]               budget_ok;
   logic [3:0]               partition_room;
   logic                     accept_vector;
-  logic [3:0][TAG_BITS-1:0] allocate_tag;
+  logic [3:0][VECTOR_TAG_BITS-1:0] allocate_tag;
   logic                     drop_spacing_event;
   logic                     drop_excess_event;
   logic                     drop_wait_event;

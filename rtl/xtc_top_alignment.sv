@@ -14,7 +14,7 @@ module xtc_top_alignment
   input  logic                admit,
   input  logic [6:0]          accept_group,
   input  logic [1:0]          accept_position,
-  input  logic [TAG_BITS-1:0] accept_tag,
+  input  logic [VECTOR_TAG_BITS-1:0] accept_tag,
   input  logic                accept_capture,
   input  logic                vector_enable,
   input  logic                adapt_enable,
@@ -32,9 +32,23 @@ module xtc_top_alignment
   localparam int ENTRIES = START_ENTRIES;
   localparam int POINTER_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
-  localparam int CONTROL_BITS = 7 + 2 + TAG_BITS + 1;
+
+  // A queued tone keeps only the position bits that can differ between
+  // vectored tones (none at 3 lanes, bit 1 at 4 to 6) and its slot number
+  localparam int POSITION_BITS = (ROW_CYCLES == 1) ? 2 : (ROW_CYCLES == 2) ? 1 : 0;
+  localparam int CONTROL_BITS = 7 + POSITION_BITS + VECTOR_TAG_BITS + 1;
 
   typedef logic [CONTROL_BITS-1:0] control_t;
+
+  function automatic control_t pack(logic [6:0] group, logic [1:0] position,
+                                    logic [VECTOR_TAG_BITS-1:0] tag, logic capture);
+    control_t value;
+    value = CONTROL_BITS'(group) << (POSITION_BITS + VECTOR_TAG_BITS + 1);
+    value |= CONTROL_BITS'(position >> (2 - POSITION_BITS)) << (VECTOR_TAG_BITS + 1);
+    value |= CONTROL_BITS'(tag) << 1;
+    value |= CONTROL_BITS'(capture);
+    return value;
+  endfunction
 
   // Schedule state
   logic [4:0]              backlog;
@@ -103,7 +117,7 @@ module xtc_top_alignment
     );
 
     always_ff @(posedge entry_clock) begin
-      control <= {accept_group, accept_position, accept_tag, accept_capture};
+      control <= pack(accept_group, accept_position, accept_tag, accept_capture);
     end
   end
 
@@ -120,27 +134,31 @@ module xtc_top_alignment
   control_t start_control;
   logic     start_capture;
 
+  logic [CONTROL_BITS-1:1] started;
+
   assign start_control = from_queue ? head_control
-                                    : {accept_group, accept_position, accept_tag, accept_capture};
+                                    : pack(accept_group, accept_position, accept_tag, accept_capture);
   assign start_capture = start_control[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_start <= 1'b0;
-      tone_group <= 7'd0;
-      tone_position <= 2'd0;
-      tone_tag <= '0;
+      started <= '0;
       tone_vector <= 1'b0;
       tone_capture <= 1'b0;
     end else begin
       tone_start <= start_now;
       if (start_now) begin
-        {tone_group, tone_position, tone_tag} <= start_control[CONTROL_BITS-1:1];
+        started <= start_control[CONTROL_BITS-1:1];
         tone_vector <= vector_enable;
         tone_capture <= start_capture && adapt_enable;
       end
     end
   end
+
+  assign tone_group = 7'(started >> (POSITION_BITS + VECTOR_TAG_BITS));
+  assign tone_position = 2'((started >> VECTOR_TAG_BITS) & ((1 << POSITION_BITS) - 1)) << (2 - POSITION_BITS);
+  assign tone_tag = TAG_BITS'(started & ((1 << VECTOR_TAG_BITS) - 1));
 
   // Checks of the schedule
   logic [5:0] since_start;

@@ -17,7 +17,7 @@ module xtc_top_merge
   input  logic                     accept_vector,
   input  logic [191:0]             accept_data,
 
-  output logic [3:0][TAG_BITS-1:0] allocate_tag,
+  output logic [3:0][VECTOR_TAG_BITS-1:0] allocate_tag,
   output logic [3:0]               partition_room,
 
   input  logic [3:0]               tone_start,
@@ -94,7 +94,7 @@ module xtc_top_merge
   // a pointer of its own, and the delay line carries no tag.
   logic [3:0]                     vector_arrival;
   logic [3:0]                     vector_departure;
-  logic [3:0][TAG_BITS-1:0]       release_tag;
+  logic [3:0][VECTOR_TAG_BITS-1:0] release_tag;
   logic [3:0][VECTOR_SLOTS-1:0]   allocate_slot;
   logic [3:0][VECTOR_SLOTS-1:0]   release_slot;
 
@@ -103,8 +103,8 @@ module xtc_top_merge
       vector_arrival[p] = arrival[p] && accept_vector;
       vector_departure[p] = departure[p] && last_vector;
       for (int t = 0; t < VECTOR_SLOTS; t++) begin
-        allocate_slot[p][t] = vector_arrival[p] && (allocate_tag[p] == t[TAG_BITS-1:0]);
-        release_slot[p][t] = vector_departure[p] && (release_tag[p] == t[TAG_BITS-1:0]);
+        allocate_slot[p][t] = vector_arrival[p] && (allocate_tag[p] == t[VECTOR_TAG_BITS-1:0]);
+        release_slot[p][t] = vector_departure[p] && (release_tag[p] == t[VECTOR_TAG_BITS-1:0]);
       end
     end
   end
@@ -116,11 +116,11 @@ module xtc_top_merge
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (vector_arrival[p]) begin
-          allocate_tag[p] <= (allocate_tag[p] == TAG_BITS'(VECTOR_SLOTS - 1)) ? '0
+          allocate_tag[p] <= (allocate_tag[p] == VECTOR_TAG_BITS'(VECTOR_SLOTS - 1)) ? '0
                                                                                 : allocate_tag[p] + 1'b1;
         end
         if (vector_departure[p]) begin
-          release_tag[p] <= (release_tag[p] == TAG_BITS'(VECTOR_SLOTS - 1)) ? '0
+          release_tag[p] <= (release_tag[p] == VECTOR_TAG_BITS'(VECTOR_SLOTS - 1)) ? '0
                                                                               : release_tag[p] + 1'b1;
         end
       end
@@ -144,7 +144,7 @@ module xtc_top_merge
     end
   end else begin : g_bus
     logic [3:0]               delayed;
-    logic [3:0][TAG_BITS-1:0] delayed_tag;
+    logic [3:0][VECTOR_TAG_BITS-1:0] delayed_tag;
     logic [3:0][191:0]        write_field;
 
     // An admission that meets a result of its partition is written one edge later, at a+2. That
@@ -175,7 +175,7 @@ module xtc_top_merge
 
       for (genvar t = 0; t < VECTOR_SLOTS; t++) begin : g_slot
         assign admission_write[p][t] = (allocate_slot[p][t] && !result_valid[p])
-                                       || (delayed[p] && (delayed_tag[p] == t[TAG_BITS-1:0]));
+                                       || (delayed[p] && (delayed_tag[p] == t[VECTOR_TAG_BITS-1:0]));
         assign slot_input[p][t] = write_field[p];
       end
     end
@@ -216,9 +216,9 @@ module xtc_top_merge
   // multiplexer, and the partition samples it three cycles after the select loads at S+1. That
   // is safe because the select holds until the next start, 8R cycles later at the earliest, and
   // the tone's first result reaches its slot only at S+7+R.
-  // The select is held one-hot, in a copy for each port's 24 bits, so that no one register
-  // drives all 192 multiplexers of a bus.
-  logic [3:0][7:0][VECTOR_SLOTS-1:0] bus_select;
+  // The select is held in a copy for each port's 24 bits, so that no one register drives all
+  // 192 multiplexers of a bus.
+  logic [3:0][7:0][VECTOR_TAG_BITS-1:0] bus_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,9 +227,7 @@ module xtc_top_merge
       for (int p = 0; p < 4; p++) begin
         if (tone_start[p]) begin
           for (int v = 0; v < 8; v++) begin
-            for (int t = 0; t < VECTOR_SLOTS; t++) begin
-              bus_select[p][v][t] <= (tone_tag[p] == t[TAG_BITS-1:0]);
-            end
+            bus_select[p][v] <= tone_tag[p][VECTOR_TAG_BITS-1:0];
           end
         end
       end
@@ -238,13 +236,8 @@ module xtc_top_merge
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      tone_data[p] = '0;
       for (int v = 0; v < 8; v++) begin
-        for (int t = 0; t < VECTOR_SLOTS; t++) begin
-          if (bus_select[p][v][t]) begin
-            tone_data[p][24*v +: 24] = tone_data[p][24*v +: 24] | slot[p][t][24*v +: 24];
-          end
-        end
+        tone_data[p][24*v +: 24] = slot[p][bus_select[p][v]][24*v +: 24];
       end
     end
   end
@@ -400,7 +393,7 @@ module xtc_top_merge
     for (genvar p = 0; p < 4; p++) begin : g_partition
       delayed_write_into_own_slot : assert property (@(posedge clk)
         disable iff (!rst_n || !reset_seen) g_bus.delayed[p]
-        |-> (g_bus.delayed_tag[p] < TAG_BITS'(VECTOR_SLOTS)) && held[p][g_bus.delayed_tag[p]]);
+        |-> held[p][g_bus.delayed_tag[p]]);
     end
   end
 `endif
