@@ -55,21 +55,19 @@ set core_height [expr {max($core_height, $column_height + $env(MIN_BAND_HEIGHT))
 set core_width [expr {($placeable + $keepout) / $core_height}]
 set core_width [expr {max($core_width, $macro_width + $side_halo + $env(MIN_EAST_WIDTH))}]
 
-# Margins: the pin edge (north) and the column's edge (west) keep CORE_MARGIN,
-# since the routes to the pins and around the west end of the channels run
-# there. No wire uses the south and east margins.
+# Margins of a row or more, except on the east edge, where no wire runs. The
+# rails stop one site short of it, or they would become pins.
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
 set east_x [expr {ceil($env(CORE_MARGIN_EAST) / $site_width) * $site_width}]
-set south_y [expr {ceil($env(CORE_MARGIN_SOUTH) / $row_height) * $row_height}]
 if {[env_or DIE_WIDTH ""] ne ""} {
     set core_width [expr {$env(DIE_WIDTH) - $margin_x - $east_x}]
-    set core_height [expr {$env(DIE_HEIGHT) - $margin_y - $south_y}]
+    set core_height [expr {$env(DIE_HEIGHT) - 2 * $margin_y}]
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + $margin_x + $east_x}]
-set die_height [expr {$core_height + $margin_y + $south_y}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 puts [format "floorplan: cells %.0f um2, %d flops, expected after scan, repair and hold %.0f um2" \
     $cell_area $flops $final_area]
@@ -79,7 +77,7 @@ puts [format "floorplan: core %.2f x %.2f um, macro column %.2f um high, band %.
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $south_y [expr {$margin_x + $core_width}] [expr {$south_y + $core_height}]]
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # Tracks on the cell grid of the kit, where the router is fastest
 source $env(TRACKS_TCL)

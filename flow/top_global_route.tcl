@@ -21,7 +21,11 @@ proc add_diode {net x y} {
     set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # A shared tie net stays untouched by repair, but takes its diode
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     incr diodes
 }
 foreach partition [$block getInsts] {
