@@ -35,8 +35,8 @@ CORE_UTILIZATION := 0.64
 CORE_ASPECT_RATIO := 1.1
 CORE_MARGIN := 2.0
 CORE_MARGIN_EAST := 0.48
-# Outline of release 1.1, 325 rows, locked
-DIE_WIDTH := 1193.28
+# Outline of release 1.1, locked
+DIE_WIDTH := 1192.32
 DIE_HEIGHT := 1236.06
 SCAN_AREA_PER_FLOP := 14.5
 # Growth from the scan netlist to the routed cells, less the hold padding, as

@@ -30,7 +30,9 @@ TOP_PARTITION_HALO := 2.0
 # north and south wires; with 12 the AXI repeaters crowded the north mouth
 TOP_CHANNEL_MOUTH_ROWS := 16
 TOP_SCAN_AREA_PER_FLOP := 14.5
-TOP_REPAIR_GROWTH := 0.20
+# Growth from the scan netlist to the routed cells, as measured with shared
+# tie cells and buf_4 clock leaves (22.2%)
+TOP_REPAIR_GROWTH := 0.22
 TOP_EAST_FENCE_WIDTH := 90.0
 TOP_WEST_FENCE_WIDTH := 80.0
 
