@@ -87,8 +87,8 @@ in the flow, so the models keep its hold arcs.
 Placing the block
 -----------------
 
-The outline is a rectangle, 2462.88 um by 2978.64 um (7.336 mm2) in the
-layout of release 1.0. The LEF and the pin order file of that layout are what
+The outline is a rectangle, 2433.12 um by 2876.58 um (6.999 mm2) in the
+layout of release 1.1. The LEF and the pin order file of that layout are what
 to place against.
 
 The pins sit on the four edges by interface. Each pin is 0.2 um by 0.8 um.
@@ -121,7 +121,7 @@ The pins sit on the four edges by interface. Each pin is 0.2 um by 0.8 um.
        mouth of the south channel
      - Metal2 and Metal4, in pairs on each 0.48 um track
 
-Pin counts are those of release 1.0. The neighbours take the exact order and
+Pin counts are those of release 1.1, the same as in release 1.0. The neighbours take the exact order and
 coordinates from ``doc/pin_order.csv``, which ``make check-handoff`` compares
 with the routed top.
 

@@ -715,27 +715,27 @@ tall as its column and band:
      - height
    * - five macros, 191.34 um each
      - 956.70 um
-   * - two channels of 18 rows with their pin halos
-     - 2 x 76.04 um
-   * - halos, gaps and row rounding
-     - 15.56 um
+   * - two channels of 16 rows with their pin halos
+     - 2 x 72.26 um
+   * - halos and gaps
+     - 8.00 um
    * - macro column
-     - 1,124.34 um
-   * - band along the pin edge, at least
-     - 123.06 um
-   * - partition core, whole rows
-     - 1,247.40 um
+     - 1,109.22 um
+   * - band along the pin edge
+     - 119.28 um
+   * - partition core, 325 rows
+     - 1,228.50 um
    * - partition with its margins
-     - 1,254.96 um
+     - 1,236.06 um
 
-Two partitions, the spine and the die margins (7.56 um top and bottom) make
+Two partitions, the spine and the die margins (11.34 um top and bottom) make
 the die's height, and two partitions, the 39.84 um channel and the margins
-(4.32 um each side) its width. The partition's width then follows from its
-row area at 64%, which gives a die 2,462.88 um wide. At 7 mm2 the die may be
-2,842.2 um high, which leaves a spine of 317.2 um and 768,700 um2 of rows.
-The aspect is then 1.15, inside 1.0 to 1.3. The budget of final cells is
-therefore 430,500 um2 for a partition (64% of its 672,600 um2 of rows) and
-507,300 um2 for the top (66% of the spine).
+(4.32 um each side) its width. The partition's width follows from its row
+area at 64%, 1,192.32 um, which gives a die 2,433.12 um wide. At 7 mm2 the
+die may then be 2,877.0 um high, which leaves a spine of 382.2 um. The top's
+floorplan gives the spine 101 rows (381.78 um) for its cells at 66% with a
+growth of 22% over the scan netlist, so the die is 2,433.12 x 2,876.58 um,
+6.999 mm2, with an aspect of 1.18.
 
 Synthesis gives the cells of each unit, and the layout adds scan twins, the
 clock tree, repair, hold padding, port buffers and diodes. The growth from
@@ -799,12 +799,100 @@ the table of each unit in the run records (LANES = 3).
      - 488,204
      - 327,000
 
-The partition meets its budget. The top is 49% over, all of it in the tone
-slots: the 6,116 flops of ``u_merge`` take 300,000 um2 at synthesis, more
-than the unit's whole budget, before any multiplexer. The die is therefore
-larger than 7 mm2 (the run records give the measured outline), and it stays
-so while the 28 slots of 192 bits are held in flops. The steps that were
-taken against it, and what each gained, are in the run records.
+Release 1.0 met the partition's budget and missed the top's by 49%, all of
+it in the 28 tone slots, which left the die at 7.336 mm2. Release 1.1 takes
+the die below 7 mm2 with the behaviour unchanged. Each candidate was
+estimated first and then measured at synthesis and at placement, and global
+route judged the ones that touch routing. The run records give every run
+behind these figures (area recovery for release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 22 8
+
+   * - candidate
+     - estimate
+     - at synthesis
+     - at placement or global route
+     - taken
+   * - tone store split by position: two vectored slots a partition and a
+       17-entry in-order store
+     - 0.145 mm2 of die
+     - top 488,885 to 409,237 um2 (7,146 to 6,364 flops)
+     - top cells 680,966 to 574,842 um2, die 7.336 to 7.168 mm2
+     - yes
+   * - start queues and tone bus select keep only the slot and position bits
+       that can differ
+     - about 50 flops
+     - top 409,237 to 402,401 um2 (6,276 flops)
+     - spine two rows shorter at the same allowance
+     - yes
+   * - shared tie cells, eight loads each
+     - 6,400 um2 of partition cells
+     - none
+     - partition cells 396,987 to 391,511 um2, routing reserve 222 to 28
+       gcell edges
+     - yes
+   * - macro channels with 6 routing rows instead of 8
+     - 11,982 um2 of outline
+     - none
+     - 11,707 um2 of outline, no overflow (5 rows overflowed in three of
+       five placements, 4 in all)
+     - yes
+   * - macro side halo 4 um instead of 8
+     - 4,195 um2 of outline
+     - none
+     - 4,166 um2, no overflow
+     - yes
+   * - macro pin halo 2 um instead of 4
+     - 3,170 um2 of outline
+     - none
+     - 39 gcell edges over at the pin edge
+     - no
+   * - east margin of one site, south margin none
+     - 6,890 um2 of outline
+     - none
+     - 6,944 um2, but the TopMetal1 straps then end 0.63 um outside the
+       outline
+     - east only
+   * - band one row shorter (123.06 to 119.28 um)
+     - 4,510 um2 of outline
+     - none
+     - routed with no router violation
+     - yes
+   * - clock leaves driven by buf_4 instead of buf_8
+     - 3,000 to 6,000 um2 of outline
+     - none
+     - clock-tree stage 4,400 to 5,300 um2 smaller, skew 62.6 ps
+     - yes
+   * - no north and west margins either
+     - 7,484 um2 of outline
+     - none
+     - clean at global route, but the pin routes use the north margin
+     - no
+   * - placement density 0.80 instead of 0.70
+     - small
+     - none
+     - 2,971 um2 fewer cells at global route, one of four placements at
+       -0.047 ns setup
+     - no
+   * - repair allowances at the measured growth (partition 0.14, top 0.22)
+     - none
+     - none
+     - utilizations 64.9% and 65.3% routed
+     - yes
+
+Two changes to the top's layout came with the smaller spine. Global
+placement pulled AXI slave logic into the north channel, which then carried
+170 nets against 132, so the channels are closed to it for that step. The
+buffers that pad axi_clk's root stood at its pin in the channel's mouth and
+now stand evenly down the channel as repeaters of the root wire.
+
+The partitions are 1,192.32 x 1,236.06 um (1,473,780 um2 against
+1,514,988) and the die is 2,433.12 x 2,876.58 um, 6.999 mm2. The layout
+growth over the scan netlist was measured again on the release-1.0
+databases and on the new store's first placement before it entered the
+budget, since the earlier figures came from the 7-lane top.
 
 Power and layers
 ----------------

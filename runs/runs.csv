@@ -18,3 +18,11 @@ part-signoff-4,2026-12-25,xtc_part,sign-off (release build; SIGNOFF PASS),0.204,
 top-signoff-3,2026-12-25,xtc_top,sign-off (release build; SIGNOFF OPEN on die area),0.125,0.000,0.093,0 edges,0,714700,34781,65.3,15b2715
 release-1.0-part,2026-12-25,xtc_part,sign-off (release 1.0; SIGNOFF PASS),0.204,0.000,0.138,0 edges,0,427923,30620,63.6,fea8d7a
 release-1.0-top,2026-12-25,xtc_top,sign-off (release 1.0; SIGNOFF OPEN on die area),0.125,0.000,0.093,0 edges,0,714701,34781,65.3,fea8d7a
+top-store-1,2026-12-25,xtc_top,routed (split tone store; release-1.0 partition),0.097,0.000,0.093,0 edges,0,614381,28914,66.2,8e8cbcf
+area-1-part,2026-12-25,xtc_part,routed (shared ties; 6 routing rows; side halo 4; south margin none; buf_4 leaves; allowance 0.15),0.097,0.000,0.133,-,0,418823,29783,63.3,8e8cbcf+
+area-1-top,2026-12-25,xtc_top,routed (area-1 partition; die 7.032 mm2),0.246,0.000,0.094,0 edges,0,613015,27936,65.9,8e8cbcf+
+area-2-part,2026-12-25,xtc_part,routed (allowance 0.14; 1193.28 x 1236.06 um),0.136,0.000,0.135,-,0,420478,29932,64.1,8e8cbcf+
+area-3-part,2026-12-25,xtc_part,routed (margins a row; 325 rows),0.014,0.000,0.141,-,0,416978,29799,64.0,731d9f2+
+area-3-top,2026-12-25,xtc_top,routed (trimmed start queues; spine 99 rows; die 6.986 mm2),0.161,0.000,0.090,0 edges,0,618139,28761,68.1,731d9f2+
+area-4-part,2026-12-25,xtc_part,routed (1192.32 x 1236.06 um),0.049,0.000,0.122,-,0,422131,29899,64.9,3435f7b
+area-4-top,2026-12-25,xtc_top,routed (top allowance 0.22; die 6.999 mm2),0.164,0.000,0.095,0 edges,0,604810,27543,65.3,3435f7b
