@@ -82,6 +82,8 @@ area-1           kept partition candidates, allowance 0.15,   1198.08    63.3%  
 area-2           allowance 0.14                               1193.28    64.1%   -       -     -
 area-3           margins a row, 325 rows; top bits trimmed    1193.28    64.0%   68.1%   99    6.986
 area-4           two sites narrower, top allowance 0.22       1192.32    64.9%   65.3%   101   6.999
+area-5           builder's own leaves at the top, allowance   1192.32    64.9%   66.7%   100   6.990
+                 0.21 (not taken)
 ================ ============================================ ========== ======= ======= ===== =======
 
 In area-1 the narrower partitions crowded the north channel's mouth again
@@ -114,6 +116,17 @@ area-4, the candidate for release 1.1, as the flow reports it:
 Sign-off's slack and electrical checks on that layout (run with --only):
 partition setup +0.085 ns and hold +0.120 ns; top setup +0.200 ns and hold
 +0.089 ns in area-3.
+
+The buf_4 clock leaves serve the partition, whose tree stage came out 4,400
+to 5,300 um2 smaller, but not the top. Measured on the final databases, the
+top's tree under its 200 gated clocks took 16,313 um2 with the builder's own
+leaf buffers (top-store-1) and 21,943 um2 with buf_4 leaves (area-4). A run
+with the builder's leaves at the top and the spine at 100 rows (area-5)
+routed clean at 6.990 mm2, setup +0.178 ns and hold +0.089 ns, but with the
+top's cells at 66.7% of the spine, since the denser spine took more repair.
+At 101 rows it would land near area-4's 6.999 mm2. The release was already
+running on area-4's settings and keeps them; the top's leaf buffers are left
+for a later change.
 
 What was not checked here
 -------------------------

@@ -172,3 +172,46 @@ The chains are followed through added cells only, so a buffer whose chain
 starts at unnamed logic is counted as other logic (16,776 um2 of timing
 repair). The regions are the spine between the partitions' rows and the two
 channels between them.
+
+Measured again for release 1.1
+------------------------------
+
+The classes above came from the 7-lane top (top-route-3), whose slots were
+gated differently, so before the area recovery counted on them they were
+measured again with ``make layout-growth`` on the release-1.0 databases, on
+the first placement of the split tone store (``GROWTH_STAGE=3_3_detail_place``)
+and on the routed layouts of area-4, the settings of release 1.1 (run
+records, area recovery for release 1.1). Areas in um2; percentages are of the
+scan netlist.
+
+================================ ============== ============== ============== ==============
+Class                            Top, release   Top, area-4    Partition,     Partition,
+                                 1.0            (6.999 mm2)    release 1.0    area-4
+================================ ============== ============== ============== ==============
+Scan netlist                     592,610        493,626        355,182        355,182
+Clock tree                       19,826         28,853         11,088         10,264
+Timing repair, added             82,464         47,782         39,494         33,911
+Timing repair, resized           591            1,236          2,148          2,524
+Timing repair, removed logic     -835           -526           -5,409         -3,620
+Design-rule repair               9,796          8,620          5,042          5,541
+Hold buffers                     8,582          12,186         16,096         16,738
+Port buffers                     8,673          8,860          4,344          4,516
+Antenna diodes                   10,854         10,723         2,341          2,313
+Tie cells                        0              5,276          5,683          2,642
+Synthesis buffers removed        -17,861        -11,824        -8,085         -7,880
+Total, fill excluded             122,091 +20.6% 111,185 +22.5% 72,741 +20.5%  66,950 +18.8%
+================================ ============== ============== ============== ==============
+
+The three classes that the plan took from the 7-lane top came out as
+follows. The buffer tree on the constant that holds unused resets high took
+8,974 um2 of timing repair in release 1.0's top and 8,377 um2 at the split
+store's first placement; shared tie cells replace it (727 ties, 5,276 um2 in
+the top, 364 ties in the partition). The tree under the gated clocks took
+13,107 um2 in release 1.0's top, 16,313 um2 with the split store, and 21,943
+um2 with buf_4 leaves, which serve the partition but not the top. The
+spine's hold buffers took 8,582 um2 in release 1.0 and 12,186 um2 in area-4,
+most of it on the tone and error input ports and inside the denser spine.
+At placement the top's growth over its scan netlist was 14.9% in release 1.0
+and 15.3% with the split store, so the store itself changed it little; the
+routed growth rose to 22.5% because of the larger gated-clock tree and the
+denser spine.

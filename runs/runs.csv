@@ -26,3 +26,4 @@ area-3-part,2026-12-25,xtc_part,routed (margins a row; 325 rows),0.014,0.000,0.1
 area-3-top,2026-12-25,xtc_top,routed (trimmed start queues; spine 99 rows; die 6.986 mm2),0.161,0.000,0.090,0 edges,0,618139,28761,68.1,731d9f2+
 area-4-part,2026-12-25,xtc_part,routed (1192.32 x 1236.06 um),0.049,0.000,0.122,-,0,422131,29899,64.9,3435f7b
 area-4-top,2026-12-25,xtc_top,routed (top allowance 0.22; die 6.999 mm2),0.164,0.000,0.095,0 edges,0,604810,27543,65.3,3435f7b
+area-5-top,2026-12-25,xtc_top,routed (builder's own leaf buffers at the top; allowance 0.21; spine 100 rows; die 6.990 mm2; not taken),0.178,0.000,0.089,0 edges,0,611387,-,66.7,385bd0a+
