@@ -739,9 +739,10 @@ growth of 22% over the scan netlist, so the die is 2,433.12 x 2,876.58 um,
 
 Synthesis gives the cells of each unit, and the layout adds scan twins, the
 clock tree, repair, hold padding, port buffers and diodes. The growth from
-synthesis to the routed layout was measured as 1.34 in the partition
-(part-route-4) and 1.55 in the top (top-route-4), so the budgets at
-synthesis are 322,000 um2 for the partition and 327,000 um2 for the top.
+synthesis to the routed layout was measured as 1.33 in the partition and
+1.50 in the top (area-4 in the run records). The partition's rows hold
+415,900 um2 at 64% and the top's spine 610,900 um2 at 66%, so the budgets at
+synthesis are 313,700 um2 for the partition and 406,500 um2 for the top.
 Each unit's budget is its share of its level's budget. The figures are from
 the table of each unit in the run records (LANES = 3).
 
@@ -757,47 +758,51 @@ the table of each unit in the run records (LANES = 3).
      - 10,413
      - 493
      - 118,250
-     - 118,250
+     - 115,970
    * - ``u_datapath`` with three lanes
      - 8,060
      - 649
      - 103,771
-     - 103,771
+     - 101,770
    * - ``u_queue``, error queue
      - 1,981
      - 696
      - 45,731
-     - 45,731
+     - 44,850
    * - ``u_store``, control and the rest
      - 2,613
      - 697
      - 52,110
-     - 54,250
+     - 51,110
    * - partition
      - 23,067
      - 2,535
      - 319,862
-     - 322,000
-   * - ``u_merge``, tone slots and release line
-     - 17,970
-     - 6,116
-     - 419,728
-     - 258,500
+     - 313,700
+   * - ``u_merge``, tone store and release line
+     - 13,748
+     - 5,278
+     - 341,247
+     - 340,860
    * - start queues, admission, error distributor
-     - 1,386
-     - 687
-     - 39,839
-     - 39,839
+     - 1,228
+     - 655
+     - 37,418
+     - 37,418
    * - registers, bridge, AXI slave, synchronizers, own buffers
-     - 1,711
+     - 1,640
      - 343
-     - 28,635
-     - 28,635
+     - 28,222
+     - 28,222
    * - top
-     - 21,067
-     - 7,146
-     - 488,204
-     - 327,000
+     - 16,616
+     - 6,276
+     - 406,887
+     - 406,500
+
+The top meets its budget within 0.1% with every module kept, and the flow's
+flat synthesis (402,401 um2) is inside it. The partition is 2% over, which
+is why its routed cells fill 64.9% of the rows rather than 64%.
 
 Release 1.0 met the partition's budget and missed the top's by 49%, all of
 it in the 28 tone slots, which left the die at 7.336 mm2. Release 1.1 takes

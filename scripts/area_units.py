@@ -26,7 +26,7 @@ DESCRIPTIONS = {
     "u_store": "coefficient store",
     "u_capture": "capture memory wrapper",
     "u_request_gate": "clock gate",
-    "u_merge": "tone slots, release line",
+    "u_merge": "tone store, release line",
     "g_alignment[*].u_alignment": "start queues",
     "u_error": "error distributor",
     "u_admission": "input register, admission",
