@@ -161,5 +161,5 @@ FORCE:
 -include flow/handoff.mk
 include scripts/area.mk
 -include tb/tb.mk
-include scripts/store.mk
+include scripts/directed.mk
 -include signoff/signoff.mk

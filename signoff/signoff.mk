@@ -40,7 +40,7 @@ early-top: $(TOP_EARLY)
 # flat-timing checks, and the early sign-off runs. The function steps read only
 # the sources and the layout steps only the build, so the two lanes run side by
 # side, each with its own share of the cores and its own log.
-CI_FUNCTION_STEPS ?= test test-lanes test-store xcheck bench-part bench-top
+CI_FUNCTION_STEPS ?= test test-lanes test-store test-reset xcheck bench-part bench-top
 CI_LAYOUT_STEPS ?= final-part check-layout-part scan-sim-part equivalence-part views-part gds-top check-layout-top \
 	tm2-spacing-top gds-rules-top scan-sim-top equivalence-top bench-netlist flat-timing early-part early-top check-withdrawn
 CI_FUNCTION_CORES ?= 7
@@ -72,7 +72,7 @@ ci: lib
 
 # Release: every level rebuilt to GDS, the project's checks, then the whole
 # sign-off runs, partition first so that the top's check of levels finds it
-SIGNOFF_STEPS ?= lib test test-lanes test-store xcheck final-part check-layout-part scan-sim-part equivalence-part signoff-part \
+SIGNOFF_STEPS ?= lib test test-lanes test-store test-reset xcheck final-part check-layout-part scan-sim-part equivalence-part signoff-part \
 	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff picture-top-routed
 
 # Every step runs even after one fails, so that one release run shows every
