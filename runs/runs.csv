@@ -27,3 +27,5 @@ area-3-top,2026-12-25,xtc_top,routed (trimmed start queues; spine 99 rows; die 6
 area-4-part,2026-12-25,xtc_part,routed (1192.32 x 1236.06 um),0.049,0.000,0.122,-,0,422131,29899,64.9,3435f7b
 area-4-top,2026-12-25,xtc_top,routed (top allowance 0.22; die 6.999 mm2),0.164,0.000,0.095,0 edges,0,604810,27543,65.3,3435f7b
 area-5-top,2026-12-25,xtc_top,routed (builder's own leaf buffers at the top; allowance 0.21; spine 100 rows; die 6.990 mm2; not taken),0.178,0.000,0.089,0 edges,0,611387,-,66.7,385bd0a+
+release-1.1-part,2026-12-25,xtc_part,sign-off (release 1.1; SIGNOFF PASS),0.085,0.000,0.120,0 edges,0,422131,29899,64.95,385bd0a
+release-1.1-top,2026-12-25,xtc_top,sign-off (release 1.1; SIGNOFF PASS),0.199,0.000,0.095,0 edges,0,604810,27543,65.3,385bd0a
