@@ -465,6 +465,21 @@ caught 26 of 30 (17 of 20 in control) in the partition and 29 of 30 (19 of
    * - ``window_open`` inverted in ``window_continues`` (partition, LANES = 3)
      - At 3 lanes only position 0 starts, so a later position of the same
        group never continues a window.
+   * - ``!result_valid`` stuck at 1 in the vectored slot's admission write
+       (top, release 1.1)
+     - An admission that meets a result of its partition then also writes
+       its slot at a+1, with the result's samples on the shared write bus.
+       The delayed write at a+2 overwrites the slot before anything reads
+       it: the tone bus reads from S+1 >= a+2, and the slot's previous tone
+       left at an edge that samples the old contents. No port shows it.
+   * - ``sequence_active`` never reset in ``u_part3`` (top, release 1.1)
+     - After a reset in the middle of partition 3's rows the partition would
+       go on returning results for a tone that the reset dropped. The locked
+       bench's ``resets`` run does not reset the block while partition 3's
+       rows run, so the draw keeps it. ``make test-reset`` does, and fails
+       on the mutant built into a copy of the RTL (the merge's
+       held-slot assertion stops it). Sign-off's draw runs only the bench,
+       which this job may not change.
 
 One survivor of the top's draw on the bench of f642c98, the LMS rewind
 compare stuck at 0 for bank 0 in ``u_part1``, is caught by the ``rewind``
@@ -483,3 +498,8 @@ the register reads time out), and with the same compare in ``u_part3`` it
 fails the same way on partition 3. In the sign-off of release 1.0 the top's
 draw caught 29 of 30 and all 20 in control, this mutant by ``rewind``, and the
 partition's draw 26 of 30 and 17 of 20, with the survivors listed above.
+
+In the sign-off of release 1.1 (385bd0a) the top's draw, on the split tone
+store, caught 29 of 30 (two more proved equivalent) and 18 of 20 in control,
+and the partition's draw 26 of 30 and 17 of 20. The top's survivors are the
+announce compare of ``u_part3`` and the two release-1.1 rows above.
