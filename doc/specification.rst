@@ -687,12 +687,14 @@ low (pins down), a logic channel, bank 1 low (pins up), bank 0 high (pins
 down), a logic channel, bank 1 high (pins up). Each channel holds the
 read-data registers, input drivers, tie cells and hold padding of the two
 halves facing it, so both banks' bit ``i`` meet at the same x. A channel is
-18 rows: five rows of cells against each pin edge and eight rows in the
-middle for the wires, which all leave by the channel's east mouth on Metal3
-and Metal5. The placer sees the channels blocked, so no other logic is drawn
-into them, and the read registers are then put against their pins. The rest
-of the logic fills the column east of the macros and the band along the pin
-edge, which is at least 120 um high.
+16 rows: five rows of cells against each pin edge and six rows in the middle
+for the wires, which all leave by the channel's east mouth on Metal3 and
+Metal5. The placer sees the channels blocked, so no other logic is drawn
+into them, and the read registers are then put against their pins. Each
+constant goes to the macros' tied pins through tie cells shared by up to
+eight pins that stand together. The rest of the logic fills the column east
+of the macros and the band along the pin edge, which is at least 119 um
+high.
 
 The sizes of the outline are derived from measured cell areas in the run
 records and join the locked limits at RTL freeze. Partition utilization is

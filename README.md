@@ -13,82 +13,88 @@ section Lanes).
 
 ![routed top](runs/xtc_top_routed.png)
 
-Release 1.0 is the commit fea8d7a. One uninterrupted `make signoff` and then
-`make handoff`, from a clean clone into an empty build folder at 8 threads,
-built both levels and ran every check (`runs/release-1.0.rst`). The
-partition is signed off (SIGNOFF PASS, 29 checks). The top's whole sign-off
-is OPEN on one item, its die area (7.336 mm2 against the 7.0 mm2 goal),
-which `signoff/pending` lists with its cause and the attempts made; the other
-29 checks pass. The top is therefore not signed off. Every figure in the
-table comes from that run, and this README was last brought up to date at
-the commit that records it.
+Release 1.1 is the commit 385bd0a. It takes the die from 7.336 mm2 to 6.999
+mm2 (2433.12 x 2876.58 um) with the behaviour, the bench and every limit
+unchanged: the top's tone store is split by position (two vectored slots a
+partition and one in-order store of 17 entries), and the partitions are
+narrower and shorter (specification, section Size budget; run records, area
+recovery for release 1.1). One uninterrupted `make signoff` and then `make
+handoff`, from a clean clone into an empty build folder at 8 threads, built
+both levels and ran every check (`runs/release-1.1.rst`). Both levels are
+signed off: SIGNOFF PASS for the partition and for the top, 29 and 30 checks.
+Every figure in the table comes from that run. Release 1.0 (fea8d7a, top
+SIGNOFF OPEN on its 7.336 mm2 die) keeps its record in `runs/release-1.0.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the locked limits and the outline goal among them | release-1.0 | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC, LVS, electrical, slack, levels and mutants among them; only the die-area goal is open | release-1.0 | open (die area) |
-| core clock, partition | 125 MHz, slow corner, 5% OCV, 3% uncertainty | setup +0.204 ns, hold +0.138 ns (sign-off) | release-1.0 | met |
-| core clock, top | as above | setup +0.125 ns, hold +0.093 ns (sign-off) | release-1.0 | met |
-| flat timing | no negative slack, every mode and corner | func slow setup +0.308 ns, fast hold +0.064 ns; shift met | release-1.0 (make flat-timing) | met |
-| tone latency | 40 cycles on every tone | 40 on every tone: RTL, each level's netlist in sign-off, and both routed netlists together | release-1.0 (bench, gatesim, make bench-netlist) | met |
-| symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles on the RTL and on both routed netlists together | release-1.0 (bench, make bench-netlist) | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the locked limits and the outline goal among them | release-1.1 | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC, LVS, electrical, slack, levels, mutants and the die-area goal among them | release-1.1 | met |
+| core clock, partition | 125 MHz, slow corner, 5% OCV, 3% uncertainty | setup +0.085 ns, hold +0.120 ns (sign-off) | release-1.1 | met |
+| core clock, top | as above | setup +0.199 ns, hold +0.095 ns (sign-off) | release-1.1 | met |
+| flat timing | no negative slack, every mode and corner | func slow setup +0.255 ns, fast hold +0.033 ns; shift met | release-1.1 (make flat-timing) | met |
+| tone latency | 40 cycles on every tone | 40 on every tone: RTL, each level's netlist in sign-off, and both routed netlists together | release-1.1 (bench, gatesim, make bench-netlist) | met |
+| symbol rate | 2,048 tones within 4,096 cycles | 4,095 cycles on the RTL and on both routed netlists together | release-1.1 (bench, make bench-netlist) | met |
 | tones vectored | proportionally fewer below 7 lanes (3/7) | a quarter (512 of 2,048), limited by the 40-cycle latency | specification, section Lanes | below the share, stated |
-| coverage | 90% of lines and branches | partition 99.0% lines, 98.8% branches; top 99.0% lines, 98.3% branches | release-1.0 | met |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 / 17, top 29 / 20 | release-1.0 | met |
-| partition outline | at most 1,515,000 um2 (1,207.20 x 1,254.96 um) | 1,514,988 um2 | release-1.0 | met |
-| die area | at most 7.0 mm2 | 7.336 mm2 (2462.88 x 2978.64 um) | release-1.0 | missed, pending |
-| aspect ratio | 1.0 to 1.3 | 1.209 | release-1.0 | met |
-| plain channels | at most 40 um | 39.84 um | release-1.0 | met |
-| partition utilization | 64% | 63.6% | release-1.0 | met (within 2 points) |
-| top utilization | 66% | 65.3% | release-1.0 | met (within 2 points) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.062% (sign-off), top 0.78% (own script: the top's own cells on its placed grid at the slow corner; sign-off's ir check reads 0.074%) | release-1.0 | met |
-| equivalence | last netlist equal to the RTL | both levels proved (two proofs each, free golden) | release-1.0 (make equivalence-part, equivalence-top) | met |
-| scan | every flop on a chain, shift intact | partition 4 chains, top 5 chains, 0 bits wrong | release-1.0 (make scan-sim-part, scan-sim-top) | met |
-| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, databases; checked against the layout | both levels written; pins agree in every view, Liberty within 10 ps of the layout at every port and corner (largest gap 9.1 ps), pin order equal to doc/pin_order.csv | release-1.0 (make handoff, check-handoff) | met |
-| withdrawn macro | in no netlist, DEF or GDS | 201 files read, 15 required, none names it | release-1.0 (make check-withdrawn) | met |
+| coverage | 90% of lines and branches | partition 99.0% lines, 98.8% branches; top 99.1% lines, 98.3% branches | release-1.1 | met |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 / 17, top 29 / 18 | release-1.1 | met |
+| partition outline | at most 1,515,000 um2 | 1,473,780 um2 (1,192.32 x 1,236.06 um) | release-1.1 | met |
+| die area | at most 7.0 mm2 | 6.999 mm2 (2433.12 x 2876.58 um) | release-1.1 | met |
+| aspect ratio | 1.0 to 1.3 | 1.182 | release-1.1 | met |
+| plain channels | at most 40 um | 39.84 um | release-1.1 | met |
+| partition utilization | 64% | 64.95% (the layout check prints 65.0%) | release-1.1 | met (within 2 points, see below) |
+| top utilization | 66% | 65.3% | release-1.1 | met (within 2 points) |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.051% (sign-off), top 0.59% (own script: the top's own cells on its placed grid at the slow corner; sign-off's ir check reads 0.128%) | release-1.1 | met |
+| equivalence | last netlist equal to the RTL | both levels proved (two proofs each, free golden) | release-1.1 (make equivalence-part, equivalence-top) | met |
+| scan | every flop on a chain, shift intact | partition 4 chains, top 5 chains, 0 bits wrong | release-1.1 (make scan-sim-part, scan-sim-top) | met |
+| in-order store | 17 entries hold the densest legal input | 1,536 tones, 17 held at once, all out whole after 40 cycles | release-1.1 (make test-store) | met |
+| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, databases; checked against the layout | both levels written; pins agree in every view, Liberty within 10 ps of the layout at every port and corner (largest gap 8.4 ps), pin order equal to doc/pin_order.csv | release-1.1 (make handoff, check-handoff) | met |
+| withdrawn macro | in no netlist, DEF or GDS | 201 files read, 15 required, none names it | release-1.1 (make check-withdrawn) | met |
 
 ## What is closed and what is open
 
 Closed: the specification with its size budget (`doc/specification.rst`),
 the interface (`doc/interface.rst`), the design review record with the
-reviews of the area plan and of the tone slots and the mutant survivors with
-their reasons (`doc/design_review.rst`), the RTL of both levels at LANES = 3
-(frozen at ea30a97), the bench with the tests the reviews name (the
-`rewind` run catches the LMS rewind mutant that survived before), coverage
-and mutants at both levels, the library set without the withdrawn 1024x64
+reviews of the area plan, of the tone slots and of the area recovery, and the
+mutant survivors with their reasons (`doc/design_review.rst`), the RTL of both
+levels at LANES = 3, the bench (locked, as released at fea8d7a) and the
+project's directed runs (`make test-store`, `make test-reset`), coverage and
+mutants at both levels, the library set without the withdrawn 1024x64
 macro, the constraints of both modes at both levels, both levels from RTL to
-GDS in one clean build, flat timing across the hierarchy, equivalence of both
-levels' last netlists, scan shift tests, the bench on both routed netlists
-together, and the hand-off views with their checks and the integration notes
-(`doc/integration.rst`, `doc/pin_order.csv`).
+GDS in one clean build within the 7.0 mm2 outline, flat timing across the
+hierarchy, equivalence of both levels' last netlists, scan shift tests, the
+bench on both routed netlists together, and the hand-off views with their
+checks and the integration notes (`doc/integration.rst`,
+`doc/pin_order.csv`).
 
 Open:
 
-- The die is 7.336 mm2 against the 7.0 mm2 goal (`signoff/pending`). At the
-  partition's height, fixed by its macro column, and the top at 66%, the
-  tone slots' 6,116 flops alone exceed the top's share of a 7 mm2 die
-  (specification, section Size budget). The steps taken so far brought the
-  die from 7.854 mm2: LANES 3 with seven tone slots per partition, macro
-  channels cut from 24 to 18 rows at their measured demand, a shorter band,
-  4 um side margins, one write bus per partition's slots and no copy of the
-  tone on the tone bus (`runs/part-place-4.rst`, `runs/top-route-4.rst`,
-  `runs/area-units.rst`, `runs/layout-growth.rst`). Work on the tone storage
-  itself follows as a separate job.
 - At 3 lanes the block vectors a quarter of the tones, below the
   proportional 3/7, because of the 40-cycle latency (specification, section
   Lanes).
-- Sign-off's rtl check of the partition proves 8,757 of its 9,082 compare
-  points and rests the other 325 (accumulator bits of the datapath among
-  them) on 20,000 random cycles. The project's equivalence step proves the
-  whole netlist.
+- The partition's routed cells fill 64.95% of its rows against the 64%
+  target. Its outline was narrowed by two sites to bring the die under
+  7.0 mm2, which moved the figure by about 0.15 points; the rest is the
+  scatter of the repair (the same netlist gave 417,000 to 422,000 um2 of
+  cells on neighbouring outlines). The die is 936 um2 inside the goal.
+- The top's mutant draw leaves two survivors in control: `sequence_active`
+  never reset in `u_part3`, which the locked bench's resets run does not
+  reach and `make test-reset` catches (it runs outside sign-off's mutant
+  check, which runs only the bench), and the early slot write of an
+  admission that meets a result, which the delayed write overwrites before
+  any read (design review record).
+- The buf_4 clock leaves serve the partition but made the top's tree under
+  its gated clocks about 7,000 um2 larger (run records, area recovery); the
+  top keeps them in this release.
+- Sign-off's rtl check of the partition proves the next state of 2,206 of
+  its 2,532 registers and rests the rest on 64 random runs of 20,000 cycles.
+  The project's equivalence step proves the whole netlist.
 - The SDC sets no clock-path transition limit, so the project has no
   clock-path slew script. Sign-off's clocks check holds clock pins to 150 ps
   at the typical corner.
 - The release ran sign-off with `--record`, so its record check wrote the
-  figures rather than comparing them; `runs/release-1.0.rst` compares them
-  with the earlier record by hand.
+  figures rather than comparing them; `runs/release-1.1.rst` lists them.
 
 ## Landing check
 
@@ -118,6 +124,7 @@ sign-off command `signoff`, which is the project's sign-off.
 
     make lib            # library set from the installed kit
     make test           # the bench on the RTL (also test-lanes, test-random, xcheck)
+    make test-store     # the in-order tone store filled to its depth (also test-reset)
     make final-part     # partition to GDS
     make gds-top        # top to GDS, on views of the routed partition
     make bench-netlist  # the bench on the routed netlists of both levels together
