@@ -100,21 +100,17 @@ Open:
 
 `.ci/run` installs the Debian packages the checks call (`scripts/install_packages.sh`,
 whose absence fails the run) and runs `make ci`: the bench and mutants at both
-levels, the LANES 7 and 4 runs, the four-state reset check, both levels built
-through detailed routing to GDS, the layout, scan shift, GDS rules,
-equivalence and flat-timing checks, the bench on both routed netlists
-together, and the early sign-off runs. The steps run in two lanes side by
-side, each with its own log in `build/ci/`: the function lane (bench, LANES
-runs, reset check, bench and mutant runs of sign-off) on 7 cores
-(`CI_FUNCTION_CORES`) and the layout lane on 8 threads (`CI_LAYOUT_THREADS`),
-15 cores in all. The function lane is the longer one, and the mutant runs are
-most of it. From a clean clone with an empty HOME the check passed at b0a1b00
-in 1,481 s (25 minutes) with the lanes at 5 and 6 threads while a 4-thread
-job shared the machine, and at 10f465f in 1,744 s (29 minutes) with the lanes
-at 3 and 4 threads beside the release's 8-job top sign-off. The serial check
-before took 39 minutes at 86078cc. At the full 7 and 8 on an otherwise idle
-machine it passed at 809e55b in 1,202 s (20 minutes); the layout lane ended
-about two minutes before the function lane.
+levels, the LANES 7 and 4 runs, the directed store and reset runs, the
+four-state reset check, both levels built through detailed routing to GDS,
+the layout, scan shift, GDS rules, equivalence and flat-timing checks, the
+bench on both routed netlists together, and the early sign-off runs. The
+steps run in two lanes side by side, each with its own log in `build/ci/`:
+the function lane (bench, LANES runs, directed runs, reset check, bench and
+mutant runs of sign-off) on 7 cores (`CI_FUNCTION_CORES`) and the layout
+lane on 8 threads (`CI_LAYOUT_THREADS`), 15 cores in all. From a clean clone
+with an empty HOME on an otherwise idle machine the check passed at 8091996
+in 1,098 s (18 minutes). At release 1.0 it took 1,202 s at 809e55b under the
+same conditions.
 
 ## Building
 
