@@ -25,7 +25,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 filler_placement $env(FILL_CELLS)

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) \
+global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED) \
     -pad_left $env(CELL_PAD_IN_SITES) -pad_right $env(CELL_PAD_IN_SITES)
 
 foreach blockage $channel_blockages {
