@@ -6,11 +6,11 @@ set report_path $env(FLAT_REPORT)
 
 # Each level's netlist and parasitics come from its sign-off run when that run
 # judged the level's present layout, and from the flow's own extraction
-# otherwise, which has one set of wires for both corners
+# otherwise, in the copy scaled for the corner as sign-off scales it
 proc level_files {level_dir signoff_dir signoff_corner} {
     set def $level_dir/final.def
     set netlist $level_dir/final.v
-    set spef $level_dir/final.spef
+    set spef $level_dir/final_$::corner.spef
     set source flow
     set report $signoff_dir/report.json
     if {[file exists $report] && [file exists $signoff_dir/parasitics/$signoff_corner.spef]
@@ -125,6 +125,12 @@ set report [open $report_path w]
 puts $report [join $lines "\n"]
 close $report
 foreach line $lines { puts "flat_timing: $line" }
+
+# Hold slack of each endpoint inside the partitions, for the hold margin's gaps
+if {[info exists env(FLAT_ENDPOINTS)] && $env(FLAT_ENDPOINTS) ne ""} {
+    source [file join [file dirname [info script]] .. scripts endpoint_slacks.tcl]
+    write_endpoint_slacks $env(FLAT_ENDPOINTS) $env(FLAT_ENDPOINT_LIMIT) {}
+}
 
 file delete -force $report_path.paths
 foreach {side pin} $worst_ends {
