@@ -162,4 +162,5 @@ FORCE:
 include scripts/area.mk
 -include tb/tb.mk
 include scripts/directed.mk
+include scripts/hold.mk
 -include signoff/signoff.mk
