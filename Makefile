@@ -61,10 +61,11 @@ $(PART)/%: export SDC_FILE := $(PART_SDC)
 # TopMetal2, the top's tracks and libraries) would otherwise reach them
 $(foreach variable,$(FLOW_VARIABLES),$(eval $(PART)/%: export $(variable) := $($(variable))))
 
-# stage name, script, previous stage, and the database it writes if not STAGE.odb
+# stage name, script, previous stage, the database it writes if not STAGE.odb,
+# and further scripts that it sources
 define part_stage
 $(PART)/$(1).hash: $(PART)/$(3).hash FORCE
-	@scripts/stamp.sh $$@ $(PART)/$(3).hash flow/$(2).tcl $(PART_LAYOUT_SETTINGS) -- $(FLOW_SETTINGS)
+	@scripts/stamp.sh $$@ $(PART)/$(3).hash flow/$(2).tcl $(5) $(PART_LAYOUT_SETTINGS) -- $(FLOW_SETTINGS)
 
 $(PART)/$(or $(4),$(1)).odb: $(PART)/$(1).hash | $(PART)/$(3)$(if $(filter 1_synth,$(3)),.v,.odb)
 	mkdir -p $(PART)/logs $(PART)/reports
@@ -79,7 +80,7 @@ $(eval $(call part_stage,2_3_pins,pins,2_2_macros))
 $(eval $(call part_stage,2_4_pdn,pdn,2_3_pins))
 $(eval $(call part_stage,2_5_scan_swap,scan_swap,2_4_pdn))
 $(eval $(call part_stage,3_1_global_place,global_place,2_5_scan_swap))
-$(eval $(call part_stage,3_2_scan_stitch,scan_stitch,3_1_global_place))
+$(eval $(call part_stage,3_2_scan_stitch,scan_stitch,3_1_global_place,,flow/scan_order.tcl))
 $(eval $(call part_stage,3_3_detail_place,detail_place,3_2_scan_stitch))
 $(eval $(call part_stage,4_1_cts,cts,3_3_detail_place))
 $(eval $(call part_stage,5_1_grt,global_route,4_1_cts))

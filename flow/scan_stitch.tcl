@@ -1,6 +1,7 @@
 # Scan chains stitched by location, each one a loop that starts and ends at the pin edge
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 load_checkpoint $env(RESULTS_DIR)/3_1_global_place.odb slow
 
 set block [ord::get_db_block]
@@ -54,8 +55,8 @@ set report [open $env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [slice $by_x $chains $chain]
     set half [expr {[llength $members] / 2}]
-    set order [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
-                      [serpentine [lrange $members $half end] $band 0]]
+    set order [group_by_clock_net [concat [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
+                      [serpentine [lrange $members $half end] $band 0]]]
 
     # scan_in to the first SCD, each Q to the next SCD
     set port [$block findBTerm "$env(SCAN_IN)\[$chain\]"]
@@ -92,7 +93,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set input [$driver findITerm A]
     $input disconnect
     $input connect $from
-    puts $report "chain $chain: [llength $order] flops, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+    puts $report "chain $chain: [llength $order] flops, [clock_net_changes $order] changes of clock net, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
 }
 close $report
 

@@ -1,6 +1,7 @@
 # The top's own scan chains, stitched by location, one clock to a chain
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 load_checkpoint $env(RESULTS_DIR)/3_1_global_place.odb slow
 
 set block [ord::get_db_block]
@@ -117,7 +118,8 @@ foreach {clock first chains} $env(TOP_SCAN_CLOCKS) {
     set by_x [lsort -integer -index 1 $flops]
     for {set index 0} {$index < $chains} {incr index} {
         set chain [expr {$first + $index}]
-        set order [keep_off_end [loop_order [slice $by_x $chains $index] $band $middle] $env(TOP_SYNC_FIRST_STAGES)]
+        set order [keep_off_end [group_by_clock_net [loop_order [slice $by_x $chains $index] $band $middle]] \
+            $env(TOP_SYNC_FIRST_STAGES)]
 
         # scan_in to the first SCD, each Q to the next SCD
         set port [$block findBTerm "$env(SCAN_IN)\[$chain\]"]
@@ -144,7 +146,7 @@ foreach {clock first chains} $env(TOP_SCAN_CLOCKS) {
         set input [[output_buffer "$env(SCAN_OUT)\[$chain\]" $chain] findITerm A]
         $input disconnect
         $input connect $from
-        puts $report "chain $chain: $clock, [llength $order] flops, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+        puts $report "chain $chain: $clock, [llength $order] flops, [clock_net_changes $order] changes of clock net, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
         incr stitched [llength $order]
     }
     dict unset by_clock $clock
