@@ -118,6 +118,7 @@ proc load_checkpoint {odb corners} {
     read_db $odb
     read_constraints
     read_wire_rc
+    if {[env_or REPAIR_SPEND_SLACK 0]} { set_opt_config -spend_slack 1 }
 }
 
 proc save_checkpoint {name {def 0}} {

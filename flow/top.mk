@@ -89,6 +89,7 @@ $(TOP)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
 $(TOP)/%: export ROUTING_LAYER_ADJUSTMENTS := $(TOP_ROUTING_LAYER_ADJUSTMENTS)
 $(TOP)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
 $(TOP)/%: export TRACKS_TCL := flow/top_tracks.tcl
+$(TOP)/%: override export REPAIR_SPEND_SLACK := $(TOP_REPAIR_SPEND_SLACK)
 
 # The partition's density cap between stacked macros would find the spine
 # between two partitions, so it stays off at the top
