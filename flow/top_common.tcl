@@ -96,7 +96,17 @@ proc add_port_buffers {cell} {
             [$inst findITerm A] connect $inner_net
             [$inst findITerm X] connect $net
         }
+        # An input's buffer stands at its pin. An output's stands at its
+        # driver and drives the wire out to the pin, which for the bus runs
+        # up the north channel: placed at the pin, these buffers crowded the
+        # channel's mouth, where every bus net enters, and its global route
+        # overflowed on some placements.
         set box [$bterm getBBox]
+        if {[$bterm getIoType] ne "INPUT"} {
+            foreach iterm [$inner_net getITerms] {
+                if {[$iterm isOutputSignal]} { set box [[$iterm getInst] getBBox] }
+            }
+        }
         set core [$block getCoreArea]
         $inst setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
             [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
