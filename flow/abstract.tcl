@@ -38,7 +38,77 @@ if {$routed} {
 puts "abstract: $name from [file tail $env(VIEW_SOURCE)], corner $corner, [expr {$routed ? "extracted" : "placement"}] parasitics"
 
 if {"lef" in $env(VIEW_OUTPUTS)} {
-    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    set lef $views/$name.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # Gate and diffusion area on each pin's net, from the cells' antenna models
+    proc largest_area {entries} {
+        set largest 0.0
+        foreach entry $entries { set largest [expr {max($largest, [lindex $entry 0])}] }
+        return $largest
+    }
+    set measured {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set gate 0.0
+        set diffusion 0.0
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm hasDefaultAntennaModel]} {
+                set gate [expr {$gate + [largest_area [[$mterm getDefaultAntennaModel] getGateArea]]}]
+            }
+            set diffusion [expr {$diffusion + [largest_area [$mterm getDiffArea]]}]
+        }
+        dict set measured [$bterm getName] [list $gate $diffusion]
+    }
+
+    # Antenna figures as written, the largest entry of each pin
+    set stream [open $lef]
+    set lines [split [string trimright [read $stream] "\n"] "\n"]
+    close $stream
+    set written {}
+    foreach line $lines {
+        lassign [regexp -all -inline {\S+} $line] keyword value
+        switch -- $keyword {
+            PIN { set pin $value }
+            ANTENNAGATEAREA { dict lappend written $pin,gate $value }
+            ANTENNADIFFAREA { dict lappend written $pin,diffusion $value }
+        }
+    }
+
+    # The written gate and diffusion areas must be the measured ones. A pin
+    # with nothing on its net inside gets a gate area of 0, because a pin with
+    # no figure reads as unknown at the top, whose antenna repair then puts a
+    # diode on its net. The partial metal and ratio figures stay as written.
+    set wrong {}
+    set unloaded {}
+    dict for {pin areas} $measured {
+        foreach kind {gate diffusion} area $areas {
+            set stated 0.0
+            if {[dict exists $written $pin,$kind]} { set stated [tcl::mathfunc::max {*}[dict get $written $pin,$kind]] }
+            if {abs($stated - $area) > 1e-4} { lappend wrong "$pin $kind $stated, measured [format %.4f $area]" }
+        }
+        if {![dict exists $written $pin,gate] && ![dict exists $written $pin,diffusion]} { lappend unloaded $pin }
+    }
+    if {[llength $wrong]} {
+        error "abstract.tcl: [llength $wrong] antenna figures differ from the layout: [join [lrange $wrong 0 9] {; }]"
+    }
+    set output {}
+    set pin ""
+    foreach line $lines {
+        lassign [regexp -all -inline {\S+} $line] keyword value
+        if {$keyword eq "PIN"} { set pin $value }
+        if {$keyword eq "PORT" && $pin in $unloaded} {
+            lappend output "    ANTENNAMODEL OXIDE1 ;" "    ANTENNAGATEAREA 0 ;"
+            set pin ""
+        }
+        lappend output $line
+    }
+    set stream [open $lef w]
+    puts $stream [join $output "\n"]
+    close $stream
+    puts "abstract: antenna figures of [dict size $measured] pins agree with the layout, [llength $unloaded] unloaded inputs given a gate area of 0"
 }
 if {"netlist" in $env(VIEW_OUTPUTS)} {
     write_verilog $views/$name.v

@@ -1,4 +1,4 @@
-# Diodes at the partitions' edges, global route, repair on its wires, antenna repair
+# Global route, repair on its wires, antenna repair
 
 source [file join [file dirname [info script]] top_common.tcl]
 load_top $env(RESULTS_DIR)/4_1_cts.odb
@@ -7,50 +7,6 @@ set_top_routing
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set floorplan [read_floorplan]
-
-# The partitions' abstract has no antenna values, so a net across their edge
-# can break the rule in the GDS while the router's own check passes. Every
-# partition input and every gate that a partition drives gets a diode beside
-# it, placed here and legalized below.
-set diode_master [[ord::get_db] findMaster $env(TOP_DIODE_CELL)]
-set spine_y0 [expr {round(([dict get $floorplan spine_y0_um] + $env(TOP_PARTITION_HALO)) * $dbu)}]
-set spine_y1 [expr {round(([dict get $floorplan spine_y1_um] - $env(TOP_PARTITION_HALO)) * $dbu) - [$diode_master getHeight]}]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    # A shared tie net stays untouched by repair, but takes its diode
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$diode findITerm A] connect $net
-    $net setDoNotTouch $kept
-    incr diodes
-}
-foreach partition [$block getInsts] {
-    if {![[$partition getMaster] isBlock]} continue
-    foreach iterm [$partition getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            add_diode $net $x [expr {min(max($y, $spine_y0), $spine_y1)}]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach sink [$net getITerms] {
-                set gate [$sink getInst]
-                if {![$sink isInputSignal] || [[$gate getMaster] isBlock]} continue
-                lassign [$gate getLocation] x y
-                add_diode $net $x $y
-            }
-        }
-    }
-}
-puts "global_route: $diodes diodes at the partitions' pins"
-
-connect_supplies
-detailed_placement
-check_placement -verbose
 
 # The placement's layer adjustments would leave the north channel too few
 # vertical tracks for its 126 nets, so the global route takes its own
@@ -114,9 +70,8 @@ puts $report "north channel nets $channel_nets"
 close $report
 
 # Repair on the global routes. The routes change with the repair, so it is
-# done twice, each time followed by a fresh route. The diodes above load the
-# nets at the partitions' edges, and nets of a millimetre and more are first
-# seen here, so slew is repaired as well as timing.
+# done twice, each time followed by a fresh route. Nets of a millimetre and
+# more are first seen here, so slew is repaired as well as timing.
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     repair_design
@@ -129,8 +84,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Antennas by the technology's rules, with a margin for the wires that the
-# detailed route adds
-repair_antennas $env(TOP_DIODE_CELL) -ratio_margin $env(TOP_ANTENNA_MARGIN)
+# detailed route adds. The gates and drivers inside a partition count through
+# the antenna figures of its abstract's pins.
+set diodes [repair_antennas $env(TOP_DIODE_CELL) -ratio_margin $env(TOP_ANTENNA_MARGIN)]
 check_placement -verbose
 set antennas [check_antennas -report_file $env(REPORTS_DIR)/5_1_grt_antennas.rpt]
 
@@ -147,7 +103,7 @@ report_stage 5_1_grt
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 >> $env(REPORTS_DIR)/5_1_grt.rpt
 lassign [report_port_skew $env(REPORTS_DIR)/5_1_grt_port_skew.txt] port_gap port_over
 write_top_metrics 5_1_grt [dict merge [top_cell_figures] [clock_slacks] [dict create \
-    overflow $overflow partition_diodes $diodes antenna_nets $antennas north_channel_nets $channel_nets \
+    overflow $overflow antenna_diodes $diodes antenna_nets $antennas north_channel_nets $channel_nets \
     port_register_gap_ns $port_gap port_registers_over $port_over]]
 
 if {$overflow > 0} {
