@@ -30,8 +30,11 @@ TOP_PARTITION_HALO := 2.0
 # north and south wires; with 12 the AXI repeaters crowded the north mouth
 TOP_CHANNEL_MOUTH_ROWS := 16
 TOP_SCAN_AREA_PER_FLOP := 14.5
-# Growth from the scan netlist to the routed cells, as measured with shared
-# tie cells and buf_4 clock leaves (22.2%)
+# Growth from the scan netlist to the routed cells: 18.9 to 21.6% over placer
+# seeds 1 to 4 with the scan order by clock net and no blanket diodes, at
+# 101 spine rows. At 100 rows it was 21.2 to 21.9%, over the 21.3% that 100
+# rows allow, and one seed overflowed the north channel's mouth, so the
+# allowance stays at 0.22 and the spine at 101 rows.
 TOP_REPAIR_GROWTH := 0.22
 TOP_EAST_FENCE_WIDTH := 90.0
 TOP_WEST_FENCE_WIDTH := 80.0
