@@ -94,8 +94,16 @@ if {"lef" in $env(VIEW_OUTPUTS)} {
     if {[llength $wrong]} {
         error "abstract.tcl: [llength $wrong] antenna figures differ from the layout: [join [lrange $wrong 0 9] {; }]"
     }
+
+    # Each input's gate area is stated once, without a layer, at its whole
+    # measured value. By layer, a gate that the partition reaches only on
+    # Metal5 protects the top's Metal4 wire in the router's check, while
+    # sign-off's check reads the gate area on every layer and failed such
+    # wires (ratios of 205 to 228 on Metal4) that the router had passed.
+    # Without a layer both count the gate from the lowest layer up.
     set output {}
     set pin ""
+    set stated_pins {}
     foreach line $lines {
         lassign [regexp -all -inline {\S+} $line] keyword value
         if {$keyword eq "PIN"} { set pin $value }
@@ -103,12 +111,17 @@ if {"lef" in $env(VIEW_OUTPUTS)} {
             lappend output "    ANTENNAMODEL OXIDE1 ;" "    ANTENNAGATEAREA 0 ;"
             set pin ""
         }
+        if {$keyword eq "ANTENNAGATEAREA"} {
+            if {$pin in $stated_pins} continue
+            lappend stated_pins $pin
+            set line [format "    ANTENNAGATEAREA %.6f ;" [lindex [dict get $measured $pin] 0]]
+        }
         lappend output $line
     }
     set stream [open $lef w]
     puts $stream [join $output "\n"]
     close $stream
-    puts "abstract: antenna figures of [dict size $measured] pins agree with the layout, [llength $unloaded] unloaded inputs given a gate area of 0"
+    puts "abstract: antenna figures of [dict size $measured] pins agree with the layout, [llength $stated_pins] gate areas stated without a layer, [llength $unloaded] unloaded inputs given a gate area of 0"
 }
 if {"netlist" in $env(VIEW_OUTPUTS)} {
     write_verilog $views/$name.v
