@@ -419,6 +419,64 @@ split store, or drops differently. Two faults were found.
        and on the first placement of the new store before they count.
      - ``make layout-growth`` on both, in the run records
 
+Utilization at target after release 1.1
+---------------------------------------
+
+The plan to bring the partition to 64% and keep the top within its band
+inside 7.0 mm2 (specification, Size budget) was read against the
+requirements, the run records of release 1.1, the floorplan scripts and the
+layout checks. Five faults were found, all serious. The runs that settle
+them are in the run records (utilization for release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - The spine is sized from the synthesized area times the top's repair
+       allowance, so a cut in the top's routed growth lowers its
+       utilization without shrinking the die, and can take it under the
+       band's 64%.
+     - A spine row comes out only when the allowance, derived again from
+       routed layouts, permits it and the top stays within its band.
+     - fin and r100: growth 18.9 to 21.6% at 101 rows, 21.2 to 21.9% at 100
+       rows against the 21.3% that 100 rows allow, and an overflow at 100
+       rows; the spine keeps 101 rows and the allowance 0.22
+   * - C2
+     - One layout a candidate lies inside the scatter: the same partition
+       netlist gave 416,978 and 422,131 um2 on outlines two sites apart.
+     - Sites and rows settled first; every candidate routed at both levels
+       over placer seeds 1 to 4 and taken on the top of its band, with
+       sign-off's slack and antenna checks and flat timing before
+       combining.
+     - the candidate tables of the run records, with the band of each;
+       H + T1 fails sign-off's setup on seed 3 and was not taken
+   * - C3
+     - A hold margin cut from 0.1 ns guarded only by each level's sign-off
+       could break flat hold, which read +0.033 ns.
+     - The margin after routing is derived from the gaps between the
+       flow's hold, sign-off's parasitics and flat timing at every
+       partition endpoint, and flat timing stays met with room for them.
+     - ``make hold-gaps`` on release 1.1 (largest gap 0.017 ns, margin 0.04
+       ns) and ``make flat-timing`` on all four seeds of the release 1.2
+       settings
+   * - C4
+     - The plan's utilization left out the macros and halos but not the
+       channels' routing rows, and could be read as counting filler.
+     - The plan states the layout checks' definition: routed standard cells,
+       filler and decap left out, over the placement rows.
+     - the layout checks as they stand, unchanged
+   * - C5
+     - Two partition sites widen the die by 1.92 um over its whole height,
+       5,523 um2, and give 0.12 points.
+     - 2,761 um2 of die a site; sites only against a spine row.
+     - the outline kept: the partition reached 63.3 to 63.7% with its own
+       cells and no row came out
+
 Mutant survivors
 ----------------
 

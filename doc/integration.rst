@@ -37,7 +37,12 @@ In the table, ``L`` is ``xtc_part`` or ``xtc_top``, and the corners are
      - ``make final-part``, ``make gds-top`` (copied by ``make handoff``)
    * - ``L.lef``
      - abstract: outline, signal pins, supply pins, every routing layer
-       blocked over the whole outline
+       blocked over the whole outline. Each signal pin carries its antenna
+       figures: the gate area on its net inside the level, stated without a
+       layer, and by layer the diffusion area, the partial metal, side and
+       cut areas and the largest cumulative ratios. The gate and diffusion
+       areas are checked against the routed layout when the LEF is written,
+       and an input that reaches no cell inside states a gate area of 0.
      - all
      - ``make views-part`` (partition), ``make handoff`` (top)
    * - ``L_slow.lib``, ``L_typ.lib``, ``L_fast.lib``
@@ -87,8 +92,8 @@ in the flow, so the models keep its hold arcs.
 Placing the block
 -----------------
 
-The outline is a rectangle, 2433.12 um by 2876.58 um (6.999 mm2) in the
-layout of release 1.1. The LEF and the pin order file of that layout are what
+The outline is a rectangle, 2433.12 um by 2876.58 um (6.999 mm2), the same in
+releases 1.1 and 1.2. The LEF and the pin order file of release 1.2 are what
 to place against.
 
 The pins sit on the four edges by interface. Each pin is 0.2 um by 0.8 um.

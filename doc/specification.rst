@@ -99,6 +99,8 @@ Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 and both clock ports carry the 25 MHz scan clock (40 ns). Every flop is
 on a scan chain, and every clock gate takes ``scan_en`` on its test enable.
 Chains never mix ``clk`` and ``axi_clk`` flops, so no lockup latch is needed.
+Within a chain the flops of each clock net follow each other, so that few
+links cross between the branches of different clock gates.
 The top has 21 chains: chains 4k to 4k+3 run through partition k, chains 16
 to 19 hold the top's ``clk`` flops and chain 20 its ``axi_clk`` flops.
 
@@ -804,7 +806,8 @@ the table of each unit in the run records (LANES = 3).
 
 The top meets its budget within 0.1% with every module kept, and the flow's
 flat synthesis (402,401 um2) is inside it. The partition is 2% over, which
-is why its routed cells fill 64.9% of the rows rather than 64%.
+is why its routed cells filled 64.9% of the rows in release 1.1; release 1.2
+takes the difference out of the layout's growth instead (below).
 
 Release 1.0 met the partition's budget and missed the top's by 49%, all of
 it in the 28 tone slots, which left the die at 7.336 mm2. Release 1.1 takes
@@ -900,6 +903,79 @@ The partitions are 1,192.32 x 1,236.06 um (1,473,780 um2 against
 growth over the scan netlist was measured again on the release-1.0
 databases and on the new store's first placement before it entered the
 budget, since the earlier figures came from the 7-lane top.
+
+Release 1.1 left the partition's routed cells at 64.95% of its rows. Release
+1.2 brings them under 64% on the same outline. Utilization is the layout
+checks' figure: routed standard cells, filler and decap left out, over the
+placement rows, which leave out the macros, their halos and the channels'
+routing rows in the partition and the partitions and channels in the top.
+At release 1.1's rows the partition holds 415,936 um2 of routed cells at
+64.0%. A partition site costs 2,761 um2 of die and a spine row 9,200 um2, so
+the outline was settled first: the spine keeps 101 rows, because the top's
+routed growth (18.9 to 21.6% at 101 rows, 21.2 to 21.9% at 100) is above
+the 21.3% that 100 rows allow, and the partition needed no site. Each
+candidate was estimated, then routed at both levels over four placer seeds
+and taken on the top of its band (run records, utilization for release
+1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 34 8
+
+   * - candidate
+     - estimate
+     - routed over four seeds
+     - taken
+   * - partition: hold margin after routing 0.04 ns, derived from the gaps
+       between the flow, sign-off's parasitics and flat timing (largest
+       0.017 ns)
+     - 6,000 to 7,100 um2 of partition cells
+     - 412,780 to 416,031 um2 (63.5 to 64.0%)
+     - yes
+   * - partition: the timing-driven placer's own repair left out of the
+       netlist
+     - up to 28,000 um2
+     - 415,117 to 421,821 um2; one seed at -0.093 ns setup
+     - no
+   * - partition: repair gives slack beyond the target back
+     - a few thousand um2
+     - 416,980 to 418,784 um2; with the others, sign-off setup +0.13 to
+       +0.16 ns where it read -0.013 ns without
+     - yes
+   * - both levels: scan chains keep each clock net's flops together
+     - 2,244 um2 of partition and 1,700 to 9,500 um2 of top hold padding
+     - partition 414,549 to 416,267 um2; top 599,249 to 605,075 um2 with
+       every seed clean, where two of four had failed
+     - yes
+   * - top: builder's own clock leaves
+     - 5,600 um2
+     - top 595,999 to 610,058 um2, band top 5,000 um2 higher
+     - no
+   * - top: an output's port buffer at its driver, not in the north
+       channel's mouth
+     - no area; the mouth overflowed on one seed in four
+     - top 599,950 to 609,506 um2, every seed clean
+     - yes
+   * - top: no blanket diodes; the partition's abstract states each pin's
+       gate and diffusion areas, measured from its layout
+     - 10,723 um2 of top cells
+     - no diode needed; with the rest, top 586,869 to 600,062 um2 (63.4 to
+       64.8%)
+     - yes
+   * - top: spine of 100 rows
+     - 9,200 um2 of die
+     - growth 21.2 to 21.9%, one seed overflowed
+     - no
+   * - partition sites
+     - 2,761 um2 of die each
+     - not needed
+     - no
+
+With the candidates taken, the partition's routed cells are 411,152 to
+413,718 um2 over the four seeds, 63.3 to 63.7% of its rows, and the top's
+586,869 to 600,062 um2, 63.4 to 64.8% of its spine, on the same 6.999 mm2
+die. The top's band reaches under 64% on one seed; the release's seed gives
+64.8%.
 
 Power and layers
 ----------------

@@ -135,9 +135,12 @@ Antenna diodes and port buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout puts a diode at every partition input and at every gate that a
-partition drives, because the partition's abstract carries no antenna
-figures: 1,623 diodes sit on nets into the partitions and 331 on nets out of
-them. All but two of the 585 port buffers are ``sg13g2_buf_4`` or larger,
+partition drives, because the partition's abstract was taken to carry no
+antenna figures: 1,623 diodes sit on nets into the partitions and 331 on
+nets out of them. (Correction for release 1.2: the abstract did carry each
+pin's gate and diffusion areas by layer, equal to those of the cells on the
+net inside, and the top needs none of these diodes; run records,
+utilization for release 1.2.) All but two of the 585 port buffers are ``sg13g2_buf_4`` or larger,
 since the tree stage brings them all up to the size that the bus outputs
 need.
 

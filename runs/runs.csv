@@ -29,3 +29,64 @@ area-4-top,2026-12-25,xtc_top,routed (top allowance 0.22; die 6.999 mm2),0.164,0
 area-5-top,2026-12-25,xtc_top,routed (builder's own leaf buffers at the top; allowance 0.21; spine 100 rows; die 6.990 mm2; not taken),0.178,0.000,0.089,0 edges,0,611387,-,66.7,385bd0a+
 release-1.1-part,2026-12-25,xtc_part,sign-off (release 1.1; SIGNOFF PASS),0.085,0.000,0.120,0 edges,0,422131,29899,64.95,385bd0a
 release-1.1-top,2026-12-25,xtc_top,sign-off (release 1.1; SIGNOFF PASS),0.199,0.000,0.095,0 edges,0,604810,27543,65.3,385bd0a
+util12-base-s2-part,2026-12-25,xtc_part,routed (seed 2; release 1.1 settings),0.097,0.000,0.139,-,0,418644,29827,64.42,1b8be6e
+util12-base-s3-part,2026-12-25,xtc_part,routed (seed 3; release 1.1 settings),0.095,0.000,0.139,-,0,418319,29797,64.37,1b8be6e
+util12-base-s4-part,2026-12-25,xtc_part,routed (seed 4; release 1.1 settings),0.109,0.000,0.132,-,0,419676,30202,64.57,1b8be6e
+util12-h04-s1-part,2026-12-25,xtc_part,routed (seed 1; hold margin after routing 0.04 ns (H)),0.066,0.000,0.085,-,0,416031,29084,64.01,1b8be6e+
+util12-h04-s2-part,2026-12-25,xtc_part,routed (seed 2; hold margin after routing 0.04 ns (H)),0.100,0.000,0.107,-,0,412780,29075,63.51,1b8be6e+
+util12-h04-s3-part,2026-12-25,xtc_part,routed (seed 3; hold margin after routing 0.04 ns (H)),0.109,0.000,0.107,-,0,412858,29108,63.53,1b8be6e+
+util12-h04-s4-part,2026-12-25,xtc_part,routed (seed 4; hold margin after routing 0.04 ns (H)),0.111,0.000,0.097,-,0,413729,29413,63.66,1b8be6e+
+util12-g0-s1-part,2026-12-25,xtc_part,routed (seed 1; placer repair left out (G; not taken)),0.131,0.000,0.124,-,0,415470,29267,63.93,1b8be6e+
+util12-g0-s2-part,2026-12-25,xtc_part,routed (seed 2; placer repair left out (G; not taken)),-0.093,-0.453,0.097,-,0,421821,29825,64.90,1b8be6e+
+util12-g0-s3-part,2026-12-25,xtc_part,routed (seed 3; placer repair left out (G; not taken)),0.233,0.000,0.118,-,0,415117,29158,63.87,1b8be6e+
+util12-g0-s4-part,2026-12-25,xtc_part,routed (seed 4; placer repair left out (G; not taken)),0.078,0.000,0.118,-,0,420289,29917,64.67,1b8be6e+
+util12-s1-s1-part,2026-12-25,xtc_part,routed (seed 1; spend slack (S)),0.087,0.000,0.135,-,0,418784,29818,64.44,1b8be6e+
+util12-s1-s2-part,2026-12-25,xtc_part,routed (seed 2; spend slack (S)),0.070,0.000,0.112,-,0,418569,29904,64.40,1b8be6e+
+util12-s1-s3-part,2026-12-25,xtc_part,routed (seed 3; spend slack (S)),0.013,0.000,0.136,-,0,417383,29718,64.22,1b8be6e+
+util12-s1-s4-part,2026-12-25,xtc_part,routed (seed 4; spend slack (S)),0.078,0.000,0.125,-,0,416980,29672,64.16,1b8be6e+
+util12-pt1-s1-part,2026-12-25,xtc_part,routed (seed 1; scan order by clock net (T1)),0.122,0.000,0.141,-,0,416267,29468,64.05,e26c7fd+
+util12-pt1-s2-part,2026-12-25,xtc_part,routed (seed 2; scan order by clock net (T1)),-0.004,-0.004,0.135,-,0,414549,29112,63.79,e26c7fd+
+util12-pt1-s3-part,2026-12-25,xtc_part,routed (seed 3; scan order by clock net (T1)),0.002,0.000,0.138,-,0,415875,29427,63.99,e26c7fd+
+util12-pt1-s4-part,2026-12-25,xtc_part,routed (seed 4; scan order by clock net (T1)),0.112,0.000,0.120,-,0,414799,29276,63.82,e26c7fd+
+util12-hs-s1-part,2026-12-25,xtc_part,routed (seed 1; H + S),0.100,0.000,0.095,-,0,412910,29008,63.53,1b8be6e+
+util12-hs-s2-part,2026-12-25,xtc_part,routed (seed 2; H + S),0.105,0.000,0.086,-,0,412660,29138,63.50,1b8be6e+
+util12-hs-s3-part,2026-12-25,xtc_part,routed (seed 3; H + S),0.102,0.000,0.080,-,0,411435,28937,63.31,1b8be6e+
+util12-hs-s4-part,2026-12-25,xtc_part,routed (seed 4; H + S),0.098,0.000,0.093,-,0,411234,28926,63.28,1b8be6e+
+util12-ht1-s1-part,2026-12-25,xtc_part,routed (seed 1; H + T1 (not taken)),0.132,0.000,0.091,-,0,411804,28889,63.36,e26c7fd+
+util12-ht1-s2-part,2026-12-25,xtc_part,routed (seed 2; H + T1 (not taken)),0.006,0.000,0.107,-,0,411624,28798,63.34,e26c7fd+
+util12-ht1-s3-part,2026-12-25,xtc_part,routed (seed 3; H + T1 (not taken)),0.001,0.000,0.105,-,0,411941,28924,63.38,e26c7fd+
+util12-ht1-s4-part,2026-12-25,xtc_part,routed (seed 4; H + T1 (not taken)),0.113,0.000,0.103,-,0,413404,29121,63.61,e26c7fd+
+util12-fin-s1-part,2026-12-25,xtc_part,routed (seed 1; H + S + T1 (release 1.2 settings)),0.108,0.000,0.110,-,0,413718,29078,63.66,0e3da82+
+util12-fin-s2-part,2026-12-25,xtc_part,routed (seed 2; H + S + T1 (release 1.2 settings)),0.079,0.000,0.094,-,0,413286,29284,63.59,0e3da82+
+util12-fin-s3-part,2026-12-25,xtc_part,routed (seed 3; H + S + T1 (release 1.2 settings)),0.101,0.000,0.097,-,0,411230,28912,63.28,0e3da82+
+util12-fin-s4-part,2026-12-25,xtc_part,routed (seed 4; H + S + T1 (release 1.2 settings)),0.093,0.000,0.101,-,0,411152,28901,63.26,0e3da82+
+util12-base-s2-top,2026-12-25,xtc_top,routed (seed 2; release 1.1 settings and partition),0.105,0.000,0.098,0 edges,0,605670,27794,65.43,1b8be6e
+util12-base-s3-top,2026-12-25,xtc_top,detailed route not started (axi_clk hold -0.221 ns at global route) (seed 3; release 1.1 settings and partition),-,-,-,0 edges,-,-,-,-,1b8be6e
+util12-base-s4-top,2026-12-25,xtc_top,global route stopped (4 congested gcell edges at the north channel's mouth) (seed 4; release 1.1 settings and partition),-,-,-,4 edges,-,-,-,-,1b8be6e
+util12-t1-s1-top,2026-12-25,xtc_top,routed (seed 1; scan order by clock net (T1) on the release 1.1 partition),0.339,0.000,0.094,0 edges,0,599249,27079,64.74,92a2a8e
+util12-t1-s2-top,2026-12-25,xtc_top,routed (seed 2; scan order by clock net (T1) on the release 1.1 partition),0.100,0.000,0.101,0 edges,0,601459,27313,64.98,92a2a8e
+util12-t1-s3-top,2026-12-25,xtc_top,routed (seed 3; scan order by clock net (T1) on the release 1.1 partition),0.112,0.000,0.089,0 edges,0,603137,27458,65.16,92a2a8e
+util12-t1-s4-top,2026-12-25,xtc_top,routed (seed 4; scan order by clock net (T1) on the release 1.1 partition),0.185,0.000,0.105,0 edges,0,605075,27907,65.37,92a2a8e
+util12-tl-s1-top,2026-12-25,xtc_top,routed (seed 1; T1 + builder leaf buffers (not taken)),0.120,0.000,0.101,0 edges,0,610058,27943,65.91,92a2a8e+
+util12-tl-s2-top,2026-12-25,xtc_top,routed (seed 2; T1 + builder leaf buffers (not taken)),0.316,0.000,0.087,0 edges,0,596000,27387,64.39,92a2a8e+
+util12-tl-s3-top,2026-12-25,xtc_top,routed (seed 3; T1 + builder leaf buffers (not taken)),0.106,0.000,0.092,0 edges,0,599445,27736,64.76,92a2a8e+
+util12-tl-s4-top,2026-12-25,xtc_top,routed (seed 4; T1 + builder leaf buffers (not taken)),0.099,0.000,0.092,0 edges,0,606645,28021,65.54,92a2a8e+
+util12-ca-s1-top,2026-12-25,xtc_top,routed (seed 1; release 1.2 partition + T1),0.159,0.000,0.092,0 edges,0,618221,28768,66.79,7643e34
+util12-ca-s2-top,2026-12-25,xtc_top,global route stopped (18 congested gcell edges at the north channel's mouth) (seed 2; release 1.2 partition + T1),-,-,-,18 edges,-,-,-,-,7643e34
+util12-ca-s3-top,2026-12-25,xtc_top,routed (seed 3; release 1.2 partition + T1),0.117,0.000,0.110,0 edges,0,606933,27948,65.57,7643e34
+util12-ca-s4-top,2026-12-25,xtc_top,routed (seed 4; release 1.2 partition + T1),0.313,0.000,0.103,0 edges,0,600893,27294,64.92,7643e34
+util12-ck-s1-top,2026-12-25,xtc_top,routed (seed 1; ca + output port buffers at drivers (K)),0.111,0.000,0.083,0 edges,0,609506,27789,65.85,16c2ba2
+util12-ck-s2-top,2026-12-25,xtc_top,routed (seed 2; ca + output port buffers at drivers (K)),0.118,0.000,0.104,0 edges,0,599950,27303,64.82,16c2ba2
+util12-ck-s3-top,2026-12-25,xtc_top,routed (seed 3; ca + output port buffers at drivers (K)),0.101,0.000,0.115,0 edges,0,603168,27699,65.16,16c2ba2
+util12-ck-s4-top,2026-12-25,xtc_top,routed (seed 4; ca + output port buffers at drivers (K)),0.098,0.000,0.106,0 edges,0,607488,27824,65.63,16c2ba2
+util12-fin-s1-top,2026-12-25,xtc_top,routed (seed 1; release 1.2 settings: T1 and K and no blanket diodes at 101 rows),0.108,0.000,0.085,0 edges,0,600062,25992,64.83,0e3da82+
+util12-fin-s2-top,2026-12-25,xtc_top,routed (seed 2; release 1.2 settings: T1 and K and no blanket diodes at 101 rows),0.150,0.000,0.085,0 edges,0,586869,25121,63.40,0e3da82+
+util12-fin-s3-top,2026-12-25,xtc_top,routed (seed 3; release 1.2 settings: T1 and K and no blanket diodes at 101 rows),0.102,0.000,0.117,0 edges,0,593804,25451,64.15,0e3da82+
+util12-fin-s4-top,2026-12-25,xtc_top,routed (seed 4; release 1.2 settings: T1 and K and no blanket diodes at 101 rows),0.111,0.000,0.097,0 edges,0,595388,25759,64.32,0e3da82+
+util12-r100-s1-top,2026-12-25,xtc_top,routed (seed 1; fin at 100 spine rows (not taken)),0.134,0.000,0.098,0 edges,0,598211,26128,65.27,0e3da82+
+util12-r100-s2-top,2026-12-25,xtc_top,global route stopped (14 congested gcell edges at the north channel's mouth) (seed 2; fin at 100 spine rows (not taken)),-,-,-,14 edges,-,-,-,-,0e3da82+
+util12-r100-s3-top,2026-12-25,xtc_top,routed (seed 3; fin at 100 spine rows (not taken)),0.113,0.000,0.088,0 edges,0,600167,26404,65.49,0e3da82+
+util12-r100-s4-top,2026-12-25,xtc_top,routed (seed 4; fin at 100 spine rows (not taken)),0.123,0.000,0.105,0 edges,0,601526,26668,65.64,0e3da82+
+util12-h04-s1-top,2026-12-25,xtc_top,routed (seed 1; partition of H; release 1.1 top settings),0.035,0.000,0.084,0 edges,0,644827,31421,69.66,1b8be6e+
+util12-h04-s2-top,2026-12-25,xtc_top,routed (seed 2; partition of H; release 1.1 top settings),0.101,0.000,0.099,0 edges,0,619897,28733,66.97,1b8be6e+
+util12-s1-s1-top,2026-12-25,xtc_top,global route stopped (7 congested gcell edges at the north channel's mouth) (seed 1; partition of S; release 1.1 top settings),-,-,-,7 edges,-,-,-,-,1b8be6e+
