@@ -65,6 +65,13 @@ on the first extraction padded every endpoint to the 0.1 ns margin. It found
 the worst endpoint at +0.040 ns, 42 endpoints under the margin, and added
 960 buffers.
 
+The other classes were left as they are. The clock tree (10,264 um2) is
+the root tree of ``clk`` (4,003 um2) and the trees under the gated clocks
+(6,261 um2), already with buf_4 leaves at the kit's fanout limit of 8.
+Design-rule repair (5,541 um2) is slew repair, most of it on the SRAM data
+inputs and on logic nets. The port buffers (4,516 um2) are one buf_1 a port
+from the port budgets' model, sized up where a port net needs it.
+
 Hold margin
 -----------
 
@@ -212,6 +219,20 @@ electrical check passing. Flat timing met every mode and corner on all four
 seeds; the worst fast hold (+0.014 to +0.060 ns) is on the top's own input
 paths (``tone_in_sos``, ``scan_in[18]``), and inside the partitions it is
 +0.103 ns or more.
+
+What was left
+-------------
+
+Of the top's classes named in the plan, the diodes (candidate A) and the
+gated-clock leaves (L) were tried. ``scan_en`` still takes 7,085 um2 of
+timing repair and 1,753 um2 of design-rule repair in the fin top of seed 1:
+with the fanout limit of 8 its tree needs about 930 buffers for its 6,482
+flops and gates however it is built, so a tree of its own would save at most
+the difference between those sizes and buf_1, and was not tried. The error
+bus into the partitions (5,556 um2) and the logic into the tone store
+(10,083 um2) are setup repair on the spine's longest wires, and the spine's
+hold buffers (10,362 um2) are mostly on the tone and error input ports; none
+of these was changed.
 
 What was not run
 ----------------
