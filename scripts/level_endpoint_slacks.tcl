@@ -1,21 +1,22 @@
-# Hold slack of every partition endpoint near the margin, in one mode at the
-# fast corner, with the partition alone on a given netlist and parasitics
+# Hold slack of every endpoint near the margin of one level alone, in one
+# mode and corner, on a given netlist and parasitics; the top reads the
+# partition through its timing view
 
+set design $env(SLACKS_DESIGN)
 set mode $env(SLACKS_MODE)
-set corner $env(SLACKS_SIGNOFF_CORNER)
-foreach file [list $env(SLACKS_NETLIST) $env(SLACKS_SPEF)] {
-    if {![file exists $file]} { error "part_endpoint_slacks.tcl: missing $file" }
+foreach file [concat [list $env(SLACKS_NETLIST) $env(SLACKS_SPEF)] $env(SLACKS_LIBS)] {
+    if {![file exists $file]} { error "level_endpoint_slacks.tcl: missing $file" }
 }
 foreach lib $env(SLACKS_LIBS) { read_liberty $lib }
 read_verilog $env(SLACKS_NETLIST)
-link_design xtc_part
+link_design $design
 read_spef $env(SLACKS_SPEF)
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) fast
-source constraints/xtc_part.$mode.sdc
+set ::env(SIGNOFF_CORNER) $env(SLACKS_SIGNOFF_CORNER)
+set ::env(SIGNOFF_ROLE) $env(SLACKS_ROLE)
+source constraints/$design.$mode.sdc
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
