@@ -80,7 +80,12 @@ TOP_ROUTE_SLACK_ALLOWANCE := 0.05
 # Setup repair on routes keeps 0.1 ns in hand: the 28:1 output read ended at
 # +0.004 ns with none
 TOP_SETUP_SLACK_MARGIN := 0.1
-TOP_ROUTE_HOLD_MARGIN := 0.02
+# Hold margin after routing. Flat timing counts the port budgets from the
+# clock's mean arrival over all registers, the partitions' included, and read
+# the paths from input ports up to 0.097 ns worse at the fast corner than the
+# top alone (make hold-gaps); at 0.02 ns flat hold ended at -0.001 ns at the
+# slow corner. The margin covers that gap and the 0.02 ns it had.
+TOP_ROUTE_HOLD_MARGIN := 0.12
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TOP_VARIABLES := PART_VIEW_CORNERS EXTRACTION_RULES TOP_PARTITIONS TOP_UTILIZATION TOP_ASPECT_MIN \
