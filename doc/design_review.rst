@@ -462,8 +462,10 @@ them are in the run records (utilization for release 1.2).
        flow's hold, sign-off's parasitics and flat timing at every
        partition endpoint, and flat timing stays met with room for them.
      - ``make hold-gaps`` on release 1.1 (largest gap 0.017 ns, margin 0.04
-       ns) and ``make flat-timing`` on all four seeds of the release 1.2
-       settings
+       ns) and on the first release 1.2 build, which also set the top's
+       margin after routing to 0.12 ns (gap 0.097 ns on paths from input
+       ports, where flat hold had read -0.001 ns); ``make flat-timing`` on
+       all four seeds of the final settings
    * - C4
      - The plan's utilization left out the macros and halos but not the
        channels' routing rows, and could be read as counting filler.

@@ -966,6 +966,13 @@ and taken on the top of its band (run records, utilization for release
      - 9,200 um2 of die
      - growth 21.2 to 21.9%, one seed overflowed
      - no
+   * - top: hold margin after routing 0.12 ns instead of 0.02, from the
+       gap between the top alone and flat timing on paths from input ports
+       (0.097 ns)
+     - 600 to 5,000 um2 more top cells
+     - top 591,750 to 604,720 um2 (63.9 to 65.3%); flat hold +0.021 ns or
+       more, where it read -0.001 ns
+     - yes
    * - partition sites
      - 2,761 um2 of die each
      - not needed
@@ -973,9 +980,9 @@ and taken on the top of its band (run records, utilization for release
 
 With the candidates taken, the partition's routed cells are 411,152 to
 413,718 um2 over the four seeds, 63.3 to 63.7% of its rows, and the top's
-586,869 to 600,062 um2, 63.4 to 64.8% of its spine, on the same 6.999 mm2
+591,750 to 604,720 um2, 63.9 to 65.3% of its spine, on the same 6.999 mm2
 die. The top's band reaches under 64% on one seed; the release's seed gives
-64.8%.
+65.3%.
 
 Power and layers
 ----------------

@@ -90,3 +90,9 @@ util12-r100-s4-top,2026-12-25,xtc_top,routed (seed 4; fin at 100 spine rows (not
 util12-h04-s1-top,2026-12-25,xtc_top,routed (seed 1; partition of H; release 1.1 top settings),0.035,0.000,0.084,0 edges,0,644827,31421,69.66,1b8be6e+
 util12-h04-s2-top,2026-12-25,xtc_top,routed (seed 2; partition of H; release 1.1 top settings),0.101,0.000,0.099,0 edges,0,619897,28733,66.97,1b8be6e+
 util12-s1-s1-top,2026-12-25,xtc_top,global route stopped (7 congested gcell edges at the north channel's mouth) (seed 1; partition of S; release 1.1 top settings),-,-,-,7 edges,-,-,-,-,1b8be6e+
+release-1.2-first-part,2026-12-25,xtc_part,sign-off (first release build of bf9c469; SIGNOFF PASS),-,-,-,0 edges,0,413718,-,63.66,bf9c469
+release-1.2-first-top,2026-12-25,xtc_top,routed; stopped in flat timing (slow hold -0.001 ns at tone_in_sos),0.108,0.000,0.085,0 edges,0,600062,-,64.83,bf9c469
+util12-hm-s1-top,2026-12-25,xtc_top,routed (seed 1; fin with the top's hold margin after routing 0.12 ns),0.105,0.000,0.125,0 edges,0,604720,26539,65.33,0e3da82+
+util12-hm-s2-top,2026-12-25,xtc_top,routed (seed 2; fin with the top's hold margin after routing 0.12 ns),0.150,0.000,0.127,0 edges,0,591750,25660,63.93,0e3da82+
+util12-hm-s3-top,2026-12-25,xtc_top,routed (seed 3; fin with the top's hold margin after routing 0.12 ns),0.110,0.000,0.143,0 edges,0,596687,25797,64.46,0e3da82+
+util12-hm-s4-top,2026-12-25,xtc_top,routed (seed 4; fin with the top's hold margin after routing 0.12 ns),0.115,0.000,0.124,0 edges,0,600630,26426,64.89,0e3da82+

@@ -185,6 +185,8 @@ fin            release 1.2 (T1, K, A),        -            586,869 to 600,062   
 r100           fin at 100 rows                -9,200 of    598,211 to 601,526 on seeds    no
                                               die          1, 3, 4 (65.3 to 65.6%);
                                                            seed 2 overflowed
+hm             fin with the top's hold        +600 to      591,750 to 604,720              yes
+               margin after routing 0.12 ns   +5,000       (63.9 to 65.3%), all clean
 ============== ============================== ============ ============================== =========
 
 The north channel's mouth holds every bus pin, and its 16 rows lose about
@@ -211,14 +213,50 @@ which the router reads and sign-off's check does not. The abstract now
 states each input's whole gate area without a layer, and sign-off's check
 passes on all four seeds with the same layouts.
 
-The top's utilization band at 101 rows, 63.4 to 64.8%, reaches under the
-specification's 64 +/- 2 on seed 2; the release's seed gives 64.8%.
+The top's utilization band at 101 rows, 63.4 to 64.8% in fin and 63.9 to
+65.3% with the hold margin of run hm, reaches under the specification's 64
++/- 2 on seed 2; the release's seed gives 65.3%.
 Sign-off's slack check on the four fin tops read setup +0.128, +0.211,
 +0.154 and +0.168 ns and hold +0.111, +0.076, +0.095 and +0.103 ns, with the
 electrical check passing. Flat timing met every mode and corner on all four
 seeds; the worst fast hold (+0.014 to +0.060 ns) is on the top's own input
 paths (``tone_in_sos``, ``scan_in[18]``), and inside the partitions it is
 +0.103 ns or more.
+
+Flat timing and the top's hold margin
+-------------------------------------
+
+The first release build of these settings (bf9c469) stopped in flat timing:
+hold -0.001 ns at the slow corner from ``tone_in_sos`` into
+``u_admission.beat_sos``, a path that the top alone read at +0.320 ns (slow)
+and +0.113 ns (fast). ``make hold-gaps``, extended to the top's endpoints
+and both corners, ran on that build:
+
+===================================== ========= ========= =========
+Gap, top alone less flat, at the      largest   99%       median
+top's endpoints
+===================================== ========= ========= =========
+fast corner                           +0.097    +0.097    +0.000
+slow corner                           +0.308    +0.000    +0.000
+===================================== ========= ========= =========
+
+Every endpoint with a gap over 0.02 ns (328) is reached from an input port.
+The port budgets count from the clock's mean arrival at the registers; in
+flat timing that mean takes in the partitions' 10,140 registers behind
+their own trees and falls earlier than the mean over the top's registers
+that the top alone sees, so an input arrives earlier against its capture.
+The top's hold margin after routing went from 0.02 to 0.12 ns, the fast
+gap and the 0.02 ns it had; at the slow corner the top alone reads those
+paths 0.25 ns or more, and the padding for the fast corner counts about
+twice there. The partition's side of these figures (same build): flow less
+sign-off's parasitics at most +0.015 ns (fast) and +0.029 ns (slow, on an
+SRAM input at +0.56 ns), flow less flat at most +0.013 ns.
+
+Run hm, seeds 1 to 4 of fin with the new margin: flat hold at the fast
+corner +0.021, +0.103, +0.095 and +0.060 ns, at the slow corner +0.037 ns
+or more, setup +0.095 ns or more; seed 1 was timed with sign-off's
+partition parasitics as the release reads them, the others with the flow's.
+Seed 1 took 656 hold buffers more than fin, 4,658 um2.
 
 What was left
 -------------
