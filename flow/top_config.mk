@@ -30,11 +30,13 @@ TOP_PARTITION_HALO := 2.0
 # north and south wires; with 12 the AXI repeaters crowded the north mouth
 TOP_CHANNEL_MOUTH_ROWS := 16
 TOP_SCAN_AREA_PER_FLOP := 14.5
-# Growth from the scan netlist to the routed cells: 18.9 to 21.6% over placer
-# seeds 1 to 4 with the scan order by clock net and no blanket diodes, at
-# 101 spine rows. At 100 rows it was 21.2 to 21.9%, over the 21.3% that 100
-# rows allow, and one seed overflowed the north channel's mouth, so the
-# allowance stays at 0.22 and the spine at 101 rows.
+# Growth from the scan netlist to the routed cells: 19.9 to 22.5% over placer
+# seeds 1 to 4 at 101 spine rows, with the scan order by clock net, no
+# blanket diodes and the hold margin of 0.12 ns. 100 rows allow 21.3%, and at
+# 100 rows the growth was 21.2 to 21.9% with one seed overflowing the north
+# channel's mouth; 0.225 would give 102 rows and a die over 7.0 mm2. The
+# allowance stays at 0.22, which gives 101 rows, and the top fills 63.9 to
+# 65.3% of them.
 TOP_REPAIR_GROWTH := 0.22
 TOP_EAST_FENCE_WIDTH := 90.0
 TOP_WEST_FENCE_WIDTH := 80.0
