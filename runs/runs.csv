@@ -96,3 +96,5 @@ util12-hm-s1-top,2026-12-25,xtc_top,routed (seed 1; fin with the top's hold marg
 util12-hm-s2-top,2026-12-25,xtc_top,routed (seed 2; fin with the top's hold margin after routing 0.12 ns),0.150,0.000,0.127,0 edges,0,591750,25660,63.93,0e3da82+
 util12-hm-s3-top,2026-12-25,xtc_top,routed (seed 3; fin with the top's hold margin after routing 0.12 ns),0.110,0.000,0.143,0 edges,0,596687,25797,64.46,0e3da82+
 util12-hm-s4-top,2026-12-25,xtc_top,routed (seed 4; fin with the top's hold margin after routing 0.12 ns),0.115,0.000,0.124,0 edges,0,600630,26426,64.89,0e3da82+
+release-1.2-part,2026-12-25,xtc_part,sign-off (release 1.2; SIGNOFF PASS),0.132,0.000,0.109,0 edges,0,413718,29078,63.66,97bc85d
+release-1.2-top,2026-12-25,xtc_top,sign-off (release 1.2; SIGNOFF PASS),0.130,0.000,0.124,0 edges,0,604720,26539,65.33,97bc85d
