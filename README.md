@@ -127,8 +127,7 @@ mutant runs of sign-off) on 7 cores (`CI_FUNCTION_CORES`) and the layout
 lane on 8 threads (`CI_LAYOUT_THREADS`), 15 cores in all. From a clean clone with an empty HOME on an otherwise idle
 machine the check passed at 363b371 (release 1.2's code with its sign-off
 record) in 1,353 s (23 minutes). At release 1.1 it took 1,098 s at 8091996
-under the same conditions; the layout lane now also runs both levels'
-scan-order and antenna-figure steps and the top's larger hold repair.
+under the same conditions; the longer time was not traced.
 
 ## Building
 
