@@ -92,6 +92,16 @@ foreach net $tie_nets {
 }
 puts "detail_place: $tie_loads tie loads of $old_ties constant nets on $ties shared tie cells"
 
+# Spare gates keep their place in the base layers from here on. Spare flops
+# stay free, so that the tree builder can take them as sinks.
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] isSequential]} continue
+    $inst setDoNotTouch 1
+    incr spares
+}
+puts "detail_place: $spares spare gates set dont_touch"
+
 # A buffer at every port, then slew, load and fanout, which also builds the
 # scan enable and reset trees
 buffer_ports -inputs -outputs

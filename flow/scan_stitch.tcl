@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 load_checkpoint $env(RESULTS_DIR)/3_1_global_place.odb slow
 
 set block [ord::get_db_block]
@@ -51,7 +52,6 @@ proc serpentine {flops band downward} {
 
 set band [expr {round($env(SCAN_BAND_HEIGHT) * $dbu)}]
 set by_x [lsort -integer -index 1 $flops]
-set report [open $env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [slice $by_x $chains $chain]
     set half [expr {[llength $members] / 2}]
@@ -93,9 +93,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set input [$driver findITerm A]
     $input disconnect
     $input connect $from
-    puts $report "chain $chain: [llength $order] flops, [clock_net_changes $order] changes of clock net, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
 }
-close $report
 
 # Tie cells that held the scan outputs low and now drive nothing
 foreach inst [$block getInsts] {
@@ -110,6 +108,73 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Spare sites by region: each macro channel's own rows, the band along the
+# pin edge and the east column
+set core [$block getCoreArea]
+set macros [lsort -integer -index 2 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+set east [tcl::mathfunc::max {*}[lmap macro $macros { lindex $macro 1 }]]
+set top [lindex $macros end 3]
+set regions {}
+for {set index 1} {$index < [llength $macros]} {incr index} {
+    set low [lindex $macros [expr {$index - 1}] 3]
+    set high [lindex $macros $index 2]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < $east && [$box yMin] >= $low && [$box yMax] <= $high} {
+            lappend rows [$box yMin] [$box yMax]
+        }
+    }
+    if {[llength $rows]} {
+        lappend regions channel [list [$core xMin] [tcl::mathfunc::min {*}$rows] $east [tcl::mathfunc::max {*}$rows]]
+    }
+}
+set band_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top} { lappend band_rows [$box yMin] }
+}
+set band [tcl::mathfunc::min {*}$band_rows]
+lappend regions band [list [$core xMin] $band [$core xMax] [$core yMax]]
+lappend regions east [list $east [$core yMin] [$core xMax] $band]
+
+# A channel's centre line runs between its two strips of rows, so its sites
+# move onto the nearest row west of the macros' edge
+proc onto_row {site east} {
+    global block
+    lassign $site x y
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $east} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {$best eq "" || abs($centre - $y) < abs($best - $y)} { set best $centre }
+    }
+    list $x $best
+}
+
+set cluster_sites {}
+set flop_sites {}
+foreach {kind box} $regions {
+    foreach site [spare_line $box [dict get $env(SPARE_SITES) $kind]] {
+        lappend cluster_sites [expr {$kind eq "channel" ? [onto_row $site $east] : $site}]
+    }
+    if {[dict exists $env(SPARE_FLOP_SITES) $kind]} {
+        foreach site [spare_line $box [dict get $env(SPARE_FLOP_SITES) $kind]] {
+            lappend flop_sites [expr {$kind eq "channel" ? [onto_row $site $east] : $site}]
+        }
+    }
+}
+make_spares $cluster_sites $flop_sites clk
+
+set labels {}
+for {set chain 0} {$chain < $chains} {incr chain} { dict set labels $chain "" }
+write_chain_report $env(REPORTS_DIR)/scan_chains.txt [dict keys $labels] $labels
 
 puts "scan_stitch: $count flops in $chains chains"
 global_connect

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 load_checkpoint $env(RESULTS_DIR)/3_1_global_place.odb slow
 
 set block [ord::get_db_block]
@@ -109,7 +110,7 @@ proc output_buffer {port_name chain} {
     return $driver
 }
 
-set report [open $env(REPORTS_DIR)/scan_chains.txt w]
+set labels {}
 set stitched 0
 foreach {clock first chains} $env(TOP_SCAN_CLOCKS) {
     if {![dict exists $by_clock $clock]} { error "top_scan_stitch.tcl: no scan flops on $clock" }
@@ -146,12 +147,11 @@ foreach {clock first chains} $env(TOP_SCAN_CLOCKS) {
         set input [[output_buffer "$env(SCAN_OUT)\[$chain\]" $chain] findITerm A]
         $input disconnect
         $input connect $from
-        puts $report "chain $chain: $clock, [llength $order] flops, [clock_net_changes $order] changes of clock net, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+        dict set labels $chain "$clock, "
         incr stitched [llength $order]
     }
     dict unset by_clock $clock
 }
-close $report
 if {[dict size $by_clock]} { error "top_scan_stitch.tcl: scan flops on clocks without chains: [dict keys $by_clock]" }
 
 # Tie cells that held the scan outputs low and now drive nothing
@@ -167,6 +167,27 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Spare sites on a grid over the spine, the rows that span the core
+set core [$block getCoreArea]
+set spine {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {2 * [$box dx] < [$core dx]} continue
+    if {![llength $spine]} { set spine [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign $spine x0 y0 x1 y1
+    set spine [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+lassign $spine x0 y0 x1 y1
+lassign $env(TOP_SPARE_GRID) columns lines
+set cluster_sites {}
+for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {$y0 + ($y1 - $y0) * ($line + 0.5) / $lines}]
+    lappend cluster_sites {*}[spare_line [list $x0 $y $x1 $y] $columns]
+}
+make_spares $cluster_sites [spare_line $spine $env(TOP_SPARE_FLOPS)] clk
+write_chain_report $env(REPORTS_DIR)/scan_chains.txt [dict keys $labels] $labels
 
 puts "scan_stitch: $stitched flops in [expr {[llength $env(TOP_SCAN_CLOCKS)] / 3}] clock groups"
 global_connect
