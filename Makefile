@@ -8,6 +8,13 @@ PART := $(BUILD)/xtc_part
 include tools/tools.mk
 include flow/config.mk
 
+# Metal revisions of this release, in order, each a change under eco/. The
+# top as released is the last one's layout, built on the base layers.
+RELEASE_ECOS := id_rev2
+RELEASE_TOP_ECO = $(lastword $(RELEASE_ECOS))
+RELEASED_TOP = $(if $(RELEASE_TOP_ECO),$(BUILD)/eco/$(RELEASE_TOP_ECO)/xtc_top,$(TOP))
+RELEASED_TOP_HASH = $(if $(RELEASE_TOP_ECO),$(RELEASED_TOP)/eco.hash,$(TOP)/final.hash)
+
 .PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part scan-sim-part equivalence-part equivalence-top picture-part FORCE
 
 all: lib
@@ -160,6 +167,8 @@ FORCE:
 
 -include flow/top.mk
 -include flow/handoff.mk
+include flow/eco.mk
+include scripts/spares.mk
 include scripts/area.mk
 -include tb/tb.mk
 include scripts/directed.mk

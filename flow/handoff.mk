@@ -18,7 +18,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) $(HANDOFF)/xtc_top/
 # The hand-off reads each level's routed database as it stands and builds no
 # stage of the layout, so that it ships what sign-off judged. A stamp of the
 # sources reruns the views when they change.
-handoff_source_dir = $(if $(filter xtc_part,$(1)),$(PART),$(TOP))
+handoff_source_dir = $(if $(filter xtc_part,$(1)),$(PART),$(RELEASED_TOP))
 
 $(HANDOFF)/%/sources.hash: FORCE
 	@mkdir -p $(@D)
@@ -57,9 +57,9 @@ handoff-xtc_part: $(HANDOFF)/xtc_part/copied $(HANDOFF)/xtc_part/xtc_part_pg.v \
 handoff-xtc_top: $(HANDOFF)/xtc_top/copied $(HANDOFF)/xtc_top/xtc_top_pg.v $(HANDOFF)/xtc_top/xtc_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_top/xtc_top_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xtc_top/xtc_top.$(mode).sdc)
-	@grep -q "$$(sha256sum < $(PART)/final.gds | cut -d' ' -f1)" $(TOP)/gds.hash \
+	@grep -q "$$(sha256sum < $(PART)/final.gds | cut -d' ' -f1)" $(RELEASED_TOP)/gds.hash \
 		|| { echo "handoff: the top's GDS was not merged with $(PART)/final.gds, run make gds-top"; exit 1; }
-	@grep -q "$$(sha256sum < $(VIEWS)/xtc_part.lef | cut -d' ' -f1)" $(TOP)/final.hash \
+	@grep -q "$$(sha256sum < $(VIEWS)/xtc_part.lef | cut -d' ' -f1)" $(RELEASED_TOP_HASH) \
 		|| { echo "handoff: the top was not laid out on the present partition views"; exit 1; }
 
 # Netlist with supply pins, and each mode's SDC as sign-off reads it. The
@@ -90,7 +90,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # script, one session a corner, from the top's functional SDC without its
 # driving cells
 TOP_HANDOFF_VIEWS := $(HANDOFF)/xtc_top/views
-top_view_session = DESIGN_NAME=xtc_top RESULTS_DIR=$(TOP_HANDOFF_VIEWS) VIEW_SOURCE=$(TOP)/final.odb \
+top_view_session = DESIGN_NAME=xtc_top RESULTS_DIR=$(TOP_HANDOFF_VIEWS) VIEW_SOURCE=$(RELEASED_TOP)/final.odb \
 	SDC_FILE=$(HANDOFF)/xtc_top/xtc_top.views.sdc $(call handoff_libraries,xtc_top)
 
 $(HANDOFF)/xtc_top/xtc_top.views.sdc: $(TOP_SDC) $(HANDOFF)/xtc_top/sources.hash
@@ -113,7 +113,7 @@ $(HANDOFF)/xtc_top/xtc_top_%.lib: $(HANDOFF)/xtc_top/xtc_top.views.sdc flow/abst
 # Pin order of the routed top along each edge
 $(HANDOFF)/xtc_top/xtc_top.pins.csv: $(HANDOFF)/xtc_top/sources.hash scripts/pin_order.tcl
 	mkdir -p $(@D)/logs
-	PIN_ORDER_ODB=$(TOP)/final.odb PIN_ORDER_CSV=$@ $(call PNR,scripts/pin_order.tcl,$(@D)/logs/pin_order.log) \
+	PIN_ORDER_ODB=$(RELEASED_TOP)/final.odb PIN_ORDER_CSV=$@ $(call PNR,scripts/pin_order.tcl,$(@D)/logs/pin_order.log) \
 		> /dev/null 2>&1 || (tail -20 $(@D)/logs/pin_order.log; exit 1)
 	grep '^pin_order:' $(@D)/logs/pin_order.log
 

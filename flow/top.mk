@@ -190,7 +190,10 @@ $(TOP)/reports/check_layout_%.txt: FORCE
 # Flat timing of the whole block in each mode at the slow and fast corners.
 # Each level's netlist and parasitics come from its sign-off run where that
 # run judged the present layout, and from the flow's extraction otherwise.
-FLAT := $(TOP)/flat
+# A metal revision is timed the same way from its own folder and sign-off run.
+FLAT_TOP_DIR ?= $(TOP)
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/xtc_top
+FLAT := $(FLAT_TOP_DIR)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 flat_signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
@@ -205,7 +208,7 @@ $(FLAT)/%.txt: FORCE
 		FLAT_SIGNOFF_CORNER=$(call flat_signoff_corner,$(word 2,$(subst _, ,$*))) \
 		FLAT_LIBS="$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(LIB_SLOW),$(LIB_FAST))" \
 		FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
-		FLAT_TOP_DIR=$(TOP) FLAT_TOP_SIGNOFF=$(BUILD)/signoff/xtc_top \
+		FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
 		FLAT_PART_DIR=$(PART) FLAT_PART_SIGNOFF=$(BUILD)/signoff/xtc_part \
 		$(call PNR,flow/top_flat_timing.tcl,$(FLAT)/$*.log) > /dev/null 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
 	@grep -h '^flat_timing: .* from ' $(FLAT)/$*.log
@@ -236,15 +239,15 @@ scan-sim-top:
 	$(TOP_SCAN_SIM)/obj/Vtop_scan_sim_tb $$(cat $(TOP_SCAN_SIM)/lengths.txt) > $(TOP_SCAN_SIM)/run.log 2>&1; status=$$?; \
 		grep "scan_sim:" $(TOP_SCAN_SIM)/run.log; exit $$status
 
-# Picture of the routed top, for the README
+# Picture of the released top, for the README
 TOP_ROUTED_PICTURE ?= runs/xtc_top_routed.png
 
 picture-top-routed: $(TOP_ROUTED_PICTURE)
 
 $(TOP_ROUTED_PICTURE): export ADDITIONAL_LEFS := $(MACRO_LEF) $(VIEWS)/xtc_part.lef
 
-$(TOP_ROUTED_PICTURE): $(TOP)/final.odb flow/top_picture.tcl
-	PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+$(TOP_ROUTED_PICTURE): $(RELEASED_TOP)/final.odb flow/top_picture.tcl
+	PICTURE_DEF=$(RELEASED_TOP)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/top_picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
 
 # Picture of the placed top

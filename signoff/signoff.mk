@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-part signoff-top bench-part bench-top early-part early-top ci
+.PHONY: signoff signoff-part signoff-top signoff-eco-top bench-part bench-top early-part early-top ci
 
 # Whole runs, partition first so that the top's check of levels finds it.
 # After a change that moves the main figures, run with SIGNOFF_RECORD=--record
@@ -15,6 +15,24 @@ signoff-part:
 
 signoff-top:
 	signoff run signoff/xtc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+# A metal revision's top, under its own configuration
+signoff-eco-top:
+	@test -n "$(ECO)" || { echo "signoff-eco-top: ECO=NAME is missing"; exit 1; }
+	signoff run signoff/xtc_top_$(ECO).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+# The release's metal revisions, each built, signed off and timed flat
+# after the base
+RELEASE_ECO_STEPS := $(foreach eco,$(RELEASE_ECOS),eco-top-$(eco) signoff-eco-top-$(eco) flat-timing-eco-$(eco))
+
+eco-top-%:
+	$(MAKE) --no-print-directory eco-top ECO=$*
+
+signoff-eco-top-%:
+	$(MAKE) --no-print-directory signoff-eco-top ECO=$*
+
+flat-timing-eco-%:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(BUILD)/eco/$*/xtc_top FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/xtc_top_$*
 
 # Function checks that need only the sources, each in its own folder
 CI_CHECKS ?= lock,design,bench,mutants
@@ -41,7 +59,8 @@ early-top: $(TOP_EARLY)
 # the sources and the layout steps only the build, so the two lanes run side by
 # side, each with its own share of the cores and its own log.
 CI_FUNCTION_STEPS ?= test test-lanes test-store test-reset xcheck bench-part bench-top
-CI_LAYOUT_STEPS ?= final-part check-layout-part scan-sim-part equivalence-part views-part gds-top check-layout-top \
+CI_LAYOUT_STEPS ?= final-part check-layout-part scan-sim-part equivalence-part views-part gds-top check-eco-refusal \
+	$(foreach eco,$(RELEASE_ECOS),eco-top-$(eco)) check-layout-top \
 	tm2-spacing-top gds-rules-top scan-sim-top equivalence-top bench-netlist flat-timing early-part early-top check-withdrawn
 CI_FUNCTION_CORES ?= 7
 CI_LAYOUT_THREADS ?= 8
@@ -73,7 +92,8 @@ ci: lib
 # Release: every level rebuilt to GDS, the project's checks, then the whole
 # sign-off runs, partition first so that the top's check of levels finds it
 SIGNOFF_STEPS ?= lib test test-lanes test-store test-reset xcheck final-part check-layout-part scan-sim-part equivalence-part signoff-part \
-	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top flat-timing bench-netlist check-withdrawn signoff-top handoff check-handoff picture-top-routed
+	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top flat-timing bench-netlist check-withdrawn signoff-top \
+	check-eco-refusal $(RELEASE_ECO_STEPS) spare-list handoff check-handoff picture-top-routed
 
 # Every step runs even after one fails, so that one release run shows every
 # miss; a step that needs a failed one fails in turn, and the run fails at

@@ -1,0 +1,228 @@
+# Metal-only change of a routed level: the change's script rewires spare
+# cells and ties, and only the nets that it names are routed again
+
+if {$env(ECO_LEVEL) eq "top"} {
+    source [file join [file dirname [info script]] top_common.tcl]
+    load_top $env(ECO_START)
+    set_top_routing
+} else {
+    source [file join [file dirname [info script]] load.tcl]
+    load_checkpoint $env(ECO_START) {slow typ fast}
+    set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
+}
+
+set block [ord::get_db_block]
+
+proc refuse {reason} {
+    puts "eco: refused: $reason"
+    exit 1
+}
+
+# Start state
+proc instance_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $states
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc net_states {block} {
+    set states {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set states [$net getName] [net_pins $net]
+    }
+    return $states
+}
+
+set start_instances [instance_states $block]
+set start_nets [net_states $block]
+
+# What the change's script touches. Each instance and net loses its
+# dont_touch for the edit and gets it back after the route.
+set touched_nets {}
+set touched_instances {}
+set held_nets {}
+set held_instances {}
+
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        puts "eco: new net $name"
+    }
+    set name [$net getName]
+    if {$name ni $::touched_nets} {
+        lappend ::touched_nets $name
+        if {[$net isDoNotTouch]} {
+            lappend ::held_nets $name
+            $net setDoNotTouch 0
+        }
+    }
+    return $net
+}
+
+proc eco_instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    set name [$inst getName]
+    if {$name ni $::touched_instances} {
+        lappend ::touched_instances $name
+        if {[$inst isDoNotTouch]} {
+            lappend ::held_instances $name
+            $inst setDoNotTouch 0
+        }
+    }
+    return $inst
+}
+
+proc eco_pin {inst_name pin} {
+    set iterm [[eco_instance $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: $inst_name has no pin $pin" }
+    return $iterm
+}
+
+proc eco_disconnect {inst_name pin} {
+    set iterm [eco_pin $inst_name $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        eco_net [$net getName]
+        $iterm disconnect
+    }
+}
+
+proc eco_connect {inst_name pin net_name} {
+    eco_disconnect $inst_name $pin
+    [eco_pin $inst_name $pin] connect [eco_net $net_name]
+}
+
+# The unused spare of a kind (inv, nand2, aoi21 ...) nearest to an instance.
+# A spare is unused while its output has no net.
+proc eco_spare {kind near} {
+    set block [ord::get_db_block]
+    set anchor [[$block findInst $near] getBBox]
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^spare_\[0-9\]+_${kind}(_\[0-9\]+)?\$" $name] || $name in $::touched_instances} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+        }
+        if {$used} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xCenter] - [$anchor xCenter]) + abs([$box yCenter] - [$anchor yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "eco: no unused spare $kind" }
+    puts [format "eco: spare %s for %s, %.1f um away" $best $near [expr {$best_distance / double([$block getDefUnits])}]]
+    return $best
+}
+
+# The change, and the checks that it stayed in metal
+global_route -start_incremental
+source $env(ECO_SCRIPT)
+
+set end_instances [instance_states $block]
+dict for {name state} $start_instances {
+    if {![dict exists $end_instances $name]} { refuse "instance $name was removed" }
+    set now [dict get $end_instances $name]
+    if {[lindex $state 0] ne [lindex $now 0]} { refuse "instance $name changed from [lindex $state 0] to [lindex $now 0]" }
+    if {[lrange $state 1 2] ne [lrange $now 1 2]} { refuse "instance $name moved from [lrange $state 1 2] to [lrange $now 1 2]" }
+    if {[lindex $state 3] ne [lindex $now 3]} { refuse "instance $name turned from [lindex $state 3] to [lindex $now 3]" }
+    if {[lindex $state 4] ne [lindex $now 4]} { refuse "instance $name went from [lindex $state 4] to [lindex $now 4]" }
+}
+dict for {name state} $end_instances {
+    if {![dict exists $start_instances $name]} { refuse "instance $name was created" }
+}
+
+# Every net whose pins changed must be one that the script named
+set end_nets [net_states $block]
+dict for {name pins} $start_nets {
+    if {![dict exists $end_nets $name]} { refuse "net $name was removed" }
+    if {$pins ne [dict get $end_nets $name] && $name ni $touched_nets} { refuse "net $name changed outside eco_connect" }
+}
+dict for {name pins} $end_nets {
+    if {![dict exists $start_nets $name] && $name ni $touched_nets} { refuse "net $name was created outside eco_net" }
+}
+if {![llength $touched_nets]} { refuse "the script touched no net" }
+
+# Route the touched nets again. A net left with one pin keeps no wire.
+foreach name $touched_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental {*}[expr {$env(ECO_LEVEL) eq "top" ? "-allow_congestion" : ""}]
+
+if {$env(ECO_LEVEL) eq "top"} {
+    detailed_route -output_drc $env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+    detailed_route -output_drc $env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $env(MAX_ROUTING_LAYER) -verbose 1
+}
+set violations [detailed_route_num_drvs]
+
+# The router must have left every cell where it was, fill included
+if {[instance_states $block] ne $start_instances} {
+    puts "eco: failed: the route changed the placement"
+    exit 1
+}
+
+foreach name $held_nets { [$block findNet $name] setDoNotTouch 1 }
+foreach name $held_instances { [$block findInst $name] setDoNotTouch 1 }
+
+# Nets with pins on two or more cells or ports and no wire
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+
+# Report of the change
+set report [open $env(REPORTS_DIR)/eco.txt w]
+puts $report "change $env(ECO_SCRIPT) on $env(ECO_START)"
+foreach name [lsort $touched_nets] {
+    set net [$block findNet $name]
+    puts $report "net $name: [join [net_pins $net] { }]"
+}
+foreach name [lsort $touched_instances] {
+    puts $report "instance $name: [[[$block findInst $name] getMaster] getName]"
+}
+puts $report "router violations $violations"
+puts $report "unrouted nets [llength $unrouted]"
+foreach name [lrange $unrouted 0 19] { puts $report "  unrouted: $name" }
+close $report
+puts "eco: [llength $touched_nets] nets and [llength $touched_instances] instances touched,\
+    $violations router violations, [llength $unrouted] unrouted nets"
+
+if {$violations > 0 || [llength $unrouted] > 0} {
+    puts "eco: failed: the route is not clean, see $env(REPORTS_DIR)/eco.txt"
+    exit 1
+}
+
+# Final database, DEF, netlist and parasitics. Extraction drops the router's
+# patches, so the layout is written first.
+set name $env(RESULTS_DIR)/final
+write_db $name.odb
+write_def $name.def
+write_verilog $name.v
+
+extract_parasitics -ext_model_file $env(RCX_RULES)
+write_spef $name.spef
+read_corner_parasitics $name.spef
+write_metrics eco
