@@ -235,7 +235,7 @@ Offsets from 0x00000. Any other offset in the window answers SLVERR.
    * - 0x00
      - ``ID``
      - RO
-     - 0x58544301
+     - below
      - block identifier
    * - 0x04
      - ``CTRL``
@@ -296,6 +296,19 @@ Offsets from 0x00000. Any other offset in the window answers SLVERR.
 
 Writes honour ``wstrb`` by byte. ``STATUS`` reads 0xF just after ``rst_n``,
 because every partition starts its clear.
+
+``ID`` tells the layout revisions apart. A metal revision changes the value
+along with the wiring, so software can read which one it runs on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ``ID``
+   * - base layers
+     - 0x58544301
+   * - first metal revision
+     - 0x58544302
 
 Partition window
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,13 @@
+diff --git a/rtl/xtc_top_registers.sv b/rtl/xtc_top_registers.sv
+index db5e6e4..8ed7d69 100644
+--- a/rtl/xtc_top_registers.sv
++++ b/rtl/xtc_top_registers.sv
+@@ -27,7 +27,7 @@ module xtc_top_registers (
+   input  logic        err_excess_event
+ );
+ 
+-  localparam logic [31:0] BLOCK_ID = 32'h5854_4301;
++  localparam logic [31:0] BLOCK_ID = 32'h5854_4302;
+ 
+   localparam logic [3:0] OFFSET_ID = 4'h0;
+   localparam logic [3:0] OFFSET_CTRL = 4'h1;

@@ -1,0 +1,123 @@
+# Sign-off settings of the top that every variant of its layout shares
+patience = 4
+
+# axi_clk is clk divided by two outside the block, with aligned rising edges
+related_clocks = [["clk", "axi_clk"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_top.shift.sdc"]
+
+# Views from the library set that the build derives from the kit
+[platform]
+lef = ["build/lib/sg13g2_tech.lef", "build/lib/sg13g2_stdcell.lef"]
+gds = ["build/lib/sg13g2_stdcell.gds"]
+netlist = ["build/lib/sg13g2_stdcell.cdl"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+netlist = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl"
+lib = { slow = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/lib/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name = "xtc_part"
+lef = "build/xtc_part/views/xtc_part.lef"
+gds = "build/xtc_part/final.gds"
+lib = { slow = "build/xtc_part/views/xtc_part_slow.lib", typical = "build/xtc_part/views/xtc_part_typ.lib", fast = "build/xtc_part/views/xtc_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis; the RTL only declares the ports"
+
+# Both resets reach only their two-stage reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer in each domain"
+
+# Test ports. Chain 20 holds the axi_clk flops, so its ports count against
+# axi_clk; the other chains and the enables count against clk.
+[[timing.port]]
+name = "scan_in[20]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out[20]"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# In shift mode every port keeps its functional share of the 40 ns period
+[[timing.port]]
+name = "tone_in_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "tone_out_*"
+modes = ["shift"]
+output_ns = [0.0, 26.0]
+
+[[timing.port]]
+name = "err_in_*"
+modes = ["shift"]
+input_ns = [0.0, 26.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+# Address bits 1:0 select a byte in a 32-bit word; every register is a word
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a whole 32-bit word, so the byte offset of an address is ignored, as the interface states"
