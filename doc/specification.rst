@@ -357,10 +357,31 @@ the proportional share of 3/7 (about 878). The limit is the latency. A tone
 sampled at edge ``t`` can use the multipliers at edges ``t+6`` to ``t+35``
 at most, so the tones of one group, sampled at ``a`` to ``a+6``, share the
 36 edges from ``a+6`` to ``a+41``, which hold 108 lane products at 3 lanes.
-Two tones need 112 products, so no packing of the products onto the lanes
-vectors a second tone of a group at full rate. Four lanes (144 products), or
-a partition pipeline two cycles shorter, would allow a half. The share stands
-as a stated shortfall of the 3-lane build.
+Two tones need 112 products (8 rows of 7), so no packing of the products
+onto the lanes vectors a second tone of a group at full rate. Four lanes
+give 144 products in that window and 128 in the 32 cycles between a
+partition's groups, which is enough for two tones in every group.
+
+A shorter partition pipeline would not give two tones to every group at 3
+lanes, because the lanes themselves run short. At full rate a partition gets
+a group every 32 cycles, and three lanes give it 96 products in that time
+against the 112 of two tones. With a pipeline two cycles shorter, a group's
+window grows to 38 edges (114 products) and a single group has room for two
+tones. Two neighbouring groups that both take two tones need 224 products,
+though, and their windows cover 70 edges together (210 products). At most
+every other group could then vector a second tone, which is 3/8 of the tones
+(768 of 2,048).
+
+Within the 40-cycle latency a tone sampled at ``t`` has at most the edges
+``t+1`` to ``t+39`` for its products, whatever the pipeline. A group's window
+is then 45 edges (135 products) at most, and no group can take three tones
+(168 products). The whole share of 3/7 is 12/7 tones per group on average.
+With runs of at most two neighbouring groups taking two tones, the average
+is 5/3 at best, so the share needs runs of three. Such a run needs 336
+products, which three lanes give in 112 edges, and three groups span 64
+cycles plus one group's window. The window would have to be 48 edges at
+least, which no pipeline fits in the latency. The share therefore stands as
+a stated shortfall of the 3-lane build.
 
 Partition data path
 -------------------
