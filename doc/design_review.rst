@@ -479,6 +479,75 @@ them are in the run records (utilization for release 1.2).
      - the outline kept: the partition reached 63.3 to 63.7% with its own
        cells and no row came out
 
+Spare cells and metal-only changes after release 1.2
+----------------------------------------------------
+
+The plan to put spare cells into the base layers of both levels and to make
+metal-only changes through a scripted stage (specification, Spare cells and
+Metal-only changes) was read against the requirements, the released design's
+specification, flow and sign-off configuration, and the sign-off command's
+notes on ECOs and the frozen check. Five faults were found, all serious. The
+runs that settle them are in the run records (spare cells and release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - D1
+     - Eight clusters spread evenly cannot reach every partition register
+       within 200 um: ten registers lie at least 453 um from each other,
+       the best eight sites leave rows about 284 um away, and a spread in
+       proportion to logic gives the channels 0.7 of eight clusters where
+       they need four. Each cluster also needs about 25 um2 of ties.
+     - Sites by the floorplan's regions (each channel's own rows, the band,
+       the east column; the spine at the top), clusters without a flop,
+       spare flops apart and fewer, and as many sites as fit under each
+       target at the top of the band over seeds 1 to 4, ties included.
+     - the spare candidates over placer seeds 1 to 4 at both levels (10
+       clusters and 2 flops in the partition, 16 and 4 at the top), with
+       the reach from ``make spare-list``
+   * - D2
+     - A partition change moves neighbouring wires and clock trunks, so the
+       partition's port timing views and its abstract's antenna figures
+       change, and the top's levels check needs a whole partition run on
+       the same GDS and RTL.
+     - A partition change is a variant at both levels: views and abstract
+       from its database, its own whole run, and a top configuration of
+       the same change.
+     - none is called for; the partition's stage ran only on the refused
+       change (``make check-eco-refusal``), as the run records say
+   * - D3
+     - A spare flop with a tied clock fails the top's check of
+       unconstrained endpoints, one on a gated leaf is clocked wrongly, and
+       a used one off every chain breaks full scan.
+     - Each spare flop is a sink of the ungated ``clk`` net, balanced by
+       the tree builder, spliced into that net's chain with D tied.
+     - the layout and scan checks of both levels on the base with spares;
+       the scan shift runs count the spare flops in their chains
+   * - D4
+     - Detailed placement regroups every tie load and marks the new tie
+       nets dont_touch, so a dont_touch spare made before it stops the
+       step and one made after cannot join a tie net; a ninth load breaks
+       the fanout limit of 8.
+     - Spares made after the stitch without dont_touch; the tie step
+       groups their inputs; dont_touch on the spare gates right after it;
+       the ECO script lifts and restores it on exactly what it rewires.
+     - the base build through detailed placement at both levels, and
+       sign-off's electrical check
+   * - D5
+     - With only ``files.synth`` changed, the rtl check compares the
+       change's netlist with the released RTL, the locked bench reads
+       ``ID`` in its resets test, and an ``--only`` run gives PARTIAL at
+       best; ``[frozen]`` cannot start from the router's database.
+     - Each change has its own design description naming the patched RTL
+       and bench, starts ``[frozen]`` from the release's final DEF and runs
+       whole; the ``ID`` change is released as the first metal revision.
+     - the first metal revision's own whole sign-off in the release run
+
 Mutant survivors
 ----------------
 

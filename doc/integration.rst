@@ -14,7 +14,8 @@ Hand-off files
 
 ``make handoff`` writes both levels into ``build/handoff/xtc_part/`` and
 ``build/handoff/xtc_top/`` from the routed databases of the same build that
-``make signoff`` judges. It reads each level's layout as it stands and rebuilds
+``make signoff`` judges. The top handed off is the release's last metal
+revision (see Metal-only changes), built on the base layers. It reads each level's layout as it stands and rebuilds
 no stage of it, so a stale or missing layout stops it rather than being
 replaced. ``make signoff`` runs it after both whole sign-off runs, followed by
 ``make check-handoff``. Nothing in ``build/handoff`` is committed.
@@ -77,6 +78,11 @@ In the table, ``L`` is ``xtc_part`` or ``xtc_top``, and the corners are
      - the routed database, for an ECO
      - all
      - ``make final-part``, ``make final-top`` (copied by ``make handoff``)
+   * - ``doc/spares.csv``
+     - every spare cell of both levels: level, instance, cell, place, site,
+       and the metal revisions that use it
+     - all
+     - ``make spare-list`` (committed)
    * - ``xtc_top.pins.csv``
      - every top pin in order along its edge, with layer, centre and width
        (committed as ``doc/pin_order.csv``)
@@ -88,6 +94,50 @@ The partition's timing models are written from its functional SDC without the
 driver of the clock port into every arc. The top's models are made the same
 way from the top's functional SDC. In both, ``scan_en`` is left free, as it is
 in the flow, so the models keep its hold arcs.
+
+Metal-only changes
+------------------
+
+Both levels carry spare gate clusters and spare scan flops in their base
+layers (specification, Spare cells). ``doc/spares.csv`` lists each with its
+place, so that a change can be planned without the databases. The top's 16
+clusters lie on a grid over the spine, and the partition's 10 in its macro
+channels, its pin-edge band and its east column. A spare gate has every
+input on a shared tie-low net and no output net, and is dont_touch. A spare
+flop is clocked by the ungated ``clk`` net and sits on a scan chain with D
+tied low and its reset tied off.
+
+A change is made in four steps:
+
+#. Write the RTL change as a patch against ``rtl/`` and any testbench change
+   as a patch against ``tb/``, in ``eco/NAME/rtl.patch`` and
+   ``eco/NAME/tb.patch``, with paths from the repository's root.
+#. Write ``eco/NAME/top.tcl`` (or ``part.tcl``), which rewires spares and
+   ties on the routed database through ``eco_connect``, ``eco_spare`` and
+   ``eco_net``, so that every net it touches is named. ``eco/id_rev2`` is
+   the example.
+#. ``make eco-top ECO=NAME`` applies the patches to copies, synthesizes the
+   patched RTL, runs the script on the released database, reroutes only the
+   named nets and writes the variant under ``build/eco/NAME/xtc_top/``. It
+   refuses any change that creates, removes, moves or resizes a cell
+   (``make check-eco-refusal`` shows it refusing one at each level).
+#. Give the change a sign-off configuration like
+   ``signoff/xtc_top_id_rev2.toml``: the same limits, a design description
+   naming the patched copies, the patched RTL's netlist as the synthesized
+   one, and ``[frozen]`` from the release's final DEF keeping the base
+   layers, ports, pins, pin order and outline. Run it whole, then flat
+   timing of the variant (``make flat-timing-eco-NAME``), and add the name
+   to ``RELEASE_ECOS`` so that ``make signoff`` and ``make handoff`` take it.
+
+A partition change is a variant at both levels: the partition's views and
+its abstract's antenna figures come again from the variant, the partition's
+configuration runs whole, and a top configuration of the same change names
+the new partition RTL, views and GDS. ``make eco-part`` writes the
+partition variant's database and GDS, and ``make eco-top`` merges that GDS
+where the change has a ``part.tcl``; the views and the two configurations
+are still to be written for the first such change. In this release the
+partition's stage has run only on the refused change. Every metal revision
+changes the low byte of ``ID`` (interface description, registers).
 
 Placing the block
 -----------------

@@ -1005,6 +1005,116 @@ With the candidates taken, the partition's routed cells are 411,152 to
 die. The top's band reaches under 64% on one seed; the release's seed gives
 65.3%.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found
+after the base layers are frozen can be made in metal. A gate cluster holds
+what a small fix needs: an inverter, two NAND2, two NOR2, an AOI21, an
+OAI21, a MUX2, an XOR2, a buf_4 and a delay cell (dlygate4sd3, because hold
+at the fast corner is the thinnest margin). That is 116 um2 of cells, and
+its 22 inputs take about 25 um2 of tie cells. Spare flops (sdfrbp_1, 69
+um2) stand apart from the clusters and are fewer.
+
+The sites come from the floorplan's regions. The partition has two
+clusters in each macro channel's own rows (the channels' read-data
+registers lie along 763 um, and no other row is within 200 um of a
+channel's west end), two in the band along the pin edge and four in the east
+column, each set spread evenly along its region, and one flop in each
+channel. The top has 16 clusters on a grid of 8 by 2 over the spine and 4
+flops along its centre line.
+
+Spares and their ties count in utilization like any other routed cell.
+Each level takes as many sites as fit under its target at the top of its
+band over placer seeds 1 to 4, all routed (run records, spare cells for
+release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - candidate
+     - routed cells over seeds 1 to 4
+     - taken
+   * - partition: 9 clusters (3 in the east column), 2 flops
+     - 411,713 to 415,196 um2 (63.35 to 63.89%)
+     - no, 10 fit
+   * - partition: 10 clusters, 2 flops
+     - 411,413 to 412,749 um2 (63.30 to 63.51%)
+     - yes
+   * - partition: 11 clusters (3 in the band), 2 flops
+     - 416,274 um2 (64.05%) on seed 4
+     - no
+   * - top: 20 clusters (10 by 2), 4 flops
+     - global route overflowed on seed 1 (13 edges in the north channel's
+       mouth); 598,364 to 607,483 um2 on seeds 2 to 4
+     - no
+   * - top: 16 clusters (8 by 2), 4 flops
+     - 598,531 to 605,540 um2 (64.66 to 65.42%)
+     - yes
+   * - top: 12 clusters (6 by 2), 4 flops
+     - 596,992 to 598,033 um2 (64.50 to 64.61%)
+     - no, 16 fit
+
+The scatter between seeds is larger than the spares themselves (1,299 um2
+of spare cells in the partition and 2,134 um2 at the top), so a candidate is
+judged only on its band. The reach that results is the straight-line
+distance from a logic cell to the nearest cluster. In the partition it is
+304 um at most, at the input buffers in the pin edge's west corner, and
+2,878 cells lie beyond 200 um. At the top every spine cell lies within 188
+um of a cluster. The 161 cells in the two channel mouths (port buffers and
+the clock roots at the north and south edges) lie up to 1,353 um away, so a
+fix there needs longer wires. ``make spare-list`` writes every spare with
+its place and the changes that use it (``doc/spares.csv``).
+
+Spares are made after the scan stitch and before detailed placement. Their
+inputs join the design's tie nets without dont_touch, so that the tie step
+of detailed placement shares them out within the fanout limit of 8 as it
+does every other constant input. The spare gates are set dont_touch right
+after that step. Each spare flop is an ordinary sink of the ungated ``clk``
+net, which the tree builder balances like any other register, and it is
+spliced into the chain after the nearest flop on that net, with D tied low
+and its reset tied off. A change that uses it moves only D and the reset in
+metal, and it stays on its chain.
+
+Metal-only changes
+------------------
+
+A metal-only change (an ECO) starts from the level's routed database of the
+release, rebuilt from the committed files, and is kept under ``eco/NAME/``:
+the RTL change as a patch, any testbench change as a patch, and a script
+that rewires spares and ties. ``make eco-top ECO=NAME`` (or ``eco-part``)
+applies the patches to copies of ``rtl/`` and ``tb/``, which stay as
+released, synthesizes the patched RTL again, runs the script on the routed
+database, reroutes only the nets that the script names and writes the
+database, DEF, netlist, parasitics and GDS of the variant under
+``build/eco/NAME/``. The script lifts dont_touch on exactly the cells and
+tie nets that it rewires, and sets it again after the route. The stage
+refuses a change that creates, removes, moves or resizes any cell, or that
+changes a net that the script did not name.
+
+Each change has its own sign-off configuration with the same limits. Its
+design description names the patched copies of the RTL and the testbench,
+its synthesized netlist is the patched RTL's, and its ``[frozen]`` table
+starts from the release's final DEF and keeps the base layers, ports, pins,
+pin order and outline. It is run whole, and ``make signoff`` runs every
+change of the release after the base.
+
+A change in the partition is a variant at both levels. The router moves
+neighbouring wires and clock trunks, so the partition's timing views and
+its abstract's antenna figures are written again from the variant's
+database (a pin that gains a gate loses its zero gate area), the
+partition's own configuration runs whole, and a top configuration of the
+same change names the patched partition RTL, the new views and GDS, and
+runs whole with flat timing. No partition change is called for in release
+1.3.
+
+The first metal revision changes the top's ``ID`` from 0x58544301 to
+0x58544302 (``eco/id_rev2``), as every later revision will change its low
+byte. On a read of offset 0 the read data flops of bits 0 and 1 take a 0
+and a 1 through four spare gates of the two clusters nearest to them, and
+every other read is left as it was. Its layout is the released top.
+
 Power and layers
 ----------------
 

@@ -98,3 +98,24 @@ util12-hm-s3-top,2026-12-25,xtc_top,routed (seed 3; fin with the top's hold marg
 util12-hm-s4-top,2026-12-25,xtc_top,routed (seed 4; fin with the top's hold margin after routing 0.12 ns),0.115,0.000,0.124,0 edges,0,600630,26426,64.89,0e3da82+
 release-1.2-part,2026-12-25,xtc_part,sign-off (release 1.2; SIGNOFF PASS),0.132,0.000,0.109,0 edges,0,413718,29078,63.66,97bc85d
 release-1.2-top,2026-12-25,xtc_top,sign-off (release 1.2; SIGNOFF PASS),0.130,0.000,0.124,0 edges,0,604720,26539,65.33,97bc85d
+spares13-p10-s1-part,2026-12-25,xtc_part,routed (seed 1; 10 spare clusters and 2 spare flops),0.048,0.000,0.072,0 edges,0,412749,29049,63.51,b6fae8c+
+spares13-p10-s2-part,2026-12-25,xtc_part,routed (seed 2; 10 spare clusters and 2 spare flops),0.042,0.000,0.099,0 edges,0,411965,-,63.39,b6fae8c+
+spares13-p10-s3-part,2026-12-25,xtc_part,routed (seed 3; 10 spare clusters and 2 spare flops),0.102,0.000,0.110,0 edges,0,411651,-,63.34,b6fae8c+
+spares13-p10-s4-part,2026-12-25,xtc_part,routed (seed 4; 10 spare clusters and 2 spare flops),0.073,0.000,0.095,0 edges,0,411413,-,63.30,b6fae8c+
+spares13-p11-s4-part,2026-12-25,xtc_part,routed (seed 4; 11 spare clusters and 2 spare flops),0.110,0.000,0.079,0 edges,0,416274,-,64.05,b6fae8c+
+spares13-p9-s1-part,2026-12-25,xtc_part,routed (seed 1; 9 spare clusters and 2 spare flops),0.098,0.000,0.111,0 edges,0,415156,-,63.88,b6fae8c+
+spares13-p9-s2-part,2026-12-25,xtc_part,routed (seed 2; 9 spare clusters and 2 spare flops),0.110,0.000,0.090,0 edges,0,412758,-,63.51,b6fae8c+
+spares13-p9-s3-part,2026-12-25,xtc_part,routed (seed 3; 9 spare clusters and 2 spare flops),0.102,0.000,0.094,0 edges,0,411713,-,63.35,b6fae8c+
+spares13-p9-s4-part,2026-12-25,xtc_part,routed (seed 4; 9 spare clusters and 2 spare flops),0.088,0.000,0.104,0 edges,0,415196,-,63.89,b6fae8c+
+spares13-t12-s1-top,2026-12-25,xtc_top,routed (seed 1; 12 spare clusters 6 by 2 and 4 spare flops),0.139,0.000,0.154,0 edges,0,596992,26196,64.50,b6fae8c+
+spares13-t12-s2-top,2026-12-25,xtc_top,routed (seed 2; 12 spare clusters 6 by 2 and 4 spare flops),0.100,0.000,0.129,0 edges,0,597516,26204,64.55,b6fae8c+
+spares13-t12-s3-top,2026-12-25,xtc_top,routed (seed 3; 12 spare clusters 6 by 2 and 4 spare flops),0.113,0.000,0.127,0 edges,0,597306,26261,64.53,b6fae8c+
+spares13-t12-s4-top,2026-12-25,xtc_top,routed (seed 4; 12 spare clusters 6 by 2 and 4 spare flops),0.126,0.000,0.135,0 edges,0,598033,26093,64.61,b6fae8c+
+spares13-t16-s1-top,2026-12-25,xtc_top,routed (seed 1; 16 spare clusters 8 by 2 and 4 spare flops),0.112,0.000,0.132,0 edges,0,603832,26480,65.24,b6fae8c+
+spares13-t16-s2-top,2026-12-25,xtc_top,routed (seed 2; 16 spare clusters 8 by 2 and 4 spare flops),0.099,0.000,0.151,0 edges,0,605540,27190,65.42,b6fae8c+
+spares13-t16-s3-top,2026-12-25,xtc_top,routed (seed 3; 16 spare clusters 8 by 2 and 4 spare flops),0.179,0.000,0.155,0 edges,0,602401,26128,65.08,b6fae8c+
+spares13-t16-s4-top,2026-12-25,xtc_top,routed (seed 4; 16 spare clusters 8 by 2 and 4 spare flops),0.122,0.000,0.120,0 edges,0,598531,25842,64.66,b6fae8c+
+spares13-t20-s1-top,2026-12-25,xtc_top,global route (seed 1; 20 spare clusters 10 by 2 and 4 spare flops; overflow in the north channel's mouth),-,-,-,13 edges,-,-,-,-,b6fae8c+
+spares13-t20-s2-top,2026-12-25,xtc_top,routed (seed 2; 20 spare clusters 10 by 2 and 4 spare flops),0.162,0.000,0.145,0 edges,0,599269,25998,64.74,b6fae8c+
+spares13-t20-s3-top,2026-12-25,xtc_top,routed (seed 3; 20 spare clusters 10 by 2 and 4 spare flops),0.118,0.000,0.143,0 edges,0,607483,26553,65.63,b6fae8c+
+spares13-t20-s4-top,2026-12-25,xtc_top,routed (seed 4; 20 spare clusters 10 by 2 and 4 spare flops),0.096,0.000,0.124,0 edges,0,598364,26171,64.64,b6fae8c+
