@@ -119,3 +119,6 @@ spares13-t20-s1-top,2026-12-25,xtc_top,global route (seed 1; 20 spare clusters 1
 spares13-t20-s2-top,2026-12-25,xtc_top,routed (seed 2; 20 spare clusters 10 by 2 and 4 spare flops),0.162,0.000,0.145,0 edges,0,599269,25998,64.74,b6fae8c+
 spares13-t20-s3-top,2026-12-25,xtc_top,routed (seed 3; 20 spare clusters 10 by 2 and 4 spare flops),0.118,0.000,0.143,0 edges,0,607483,26553,65.63,b6fae8c+
 spares13-t20-s4-top,2026-12-25,xtc_top,routed (seed 4; 20 spare clusters 10 by 2 and 4 spare flops),0.096,0.000,0.124,0 edges,0,598364,26171,64.64,b6fae8c+
+release-1.3-part,2026-12-26,xtc_part,sign-off (release 1.3 with spares; SIGNOFF PASS),0.083,0.000,0.076,0 edges,0,412749,29049,63.51,33ce2f1
+release-1.3-top,2026-12-26,xtc_top,sign-off (release 1.3 base layers with spares; SIGNOFF PASS),0.148,0.000,0.147,0 edges,0,603832,26480,65.24,33ce2f1
+release-1.3-top-id_rev2,2026-12-26,xtc_top,sign-off (release 1.3 first metal revision; SIGNOFF PASS with frozen),0.148,0.000,0.146,0 edges,0,603832,26480,65.24,33ce2f1

@@ -2,32 +2,49 @@ name,figure,value
 xtc_part,bench_cycles,24035
 xtc_part,bench_latency_cycles,40
 xtc_part,bench_symbol_cycles,4095
-xtc_part,cell_area_um2,413718
+xtc_part,cell_area_um2,412749
 xtc_part,core_area_um2,1.46123e+06
 xtc_part,die_area_um2,1.47378e+06
 xtc_part,excepted_endpoints,0
 xtc_part,exceptions,2
-xtc_part,hold_slack_ns,0.109414
+xtc_part,hold_slack_ns,0.07564
 xtc_part,period_ns,8
-xtc_part,power_mw,22.665
-xtc_part,setup_slack_ns,0.132112
+xtc_part,power_mw,22.6883
+xtc_part,setup_slack_ns,0.082509
 xtc_part,synth_cells,22970
-xtc_part,timed_endpoints,12476
-xtc_part,wire_length_um,1.75201e+06
+xtc_part,timed_endpoints,12480
+xtc_part,wire_length_um,1.76025e+06
 xtc_top,bench_cycles,24035
 xtc_top,bench_latency_cycles,40
 xtc_top,bench_symbol_cycles,4095
-xtc_top,cell_area_um2,604720
+xtc_top,cell_area_um2,603832
 xtc_top,core_area_um2,6.91922e+06
 xtc_top,die_area_um2,6.99906e+06
 xtc_top,excepted_endpoints,1014
 xtc_top,exceptions,12
-xtc_top,hold_slack_ns,0.123903
+xtc_top,hold_slack_ns,0.146601
 xtc_top,latency_spread_cycles,0
 xtc_top,max_delays_ns,64
 xtc_top,period_ns,8
-xtc_top,power_mw,120.108
-xtc_top,setup_slack_ns,0.130414
+xtc_top,power_mw,120.298
+xtc_top,setup_slack_ns,0.148369
 xtc_top,synth_cells,15943
-xtc_top,timed_endpoints,30112
-xtc_top,wire_length_um,3.5528e+06
+xtc_top,timed_endpoints,30120
+xtc_top,wire_length_um,3.59217e+06
+xtc_top_id_rev2,bench_cycles,24035
+xtc_top_id_rev2,bench_latency_cycles,40
+xtc_top_id_rev2,bench_symbol_cycles,4095
+xtc_top_id_rev2,cell_area_um2,603832
+xtc_top_id_rev2,core_area_um2,6.91922e+06
+xtc_top_id_rev2,die_area_um2,6.99906e+06
+xtc_top_id_rev2,excepted_endpoints,1014
+xtc_top_id_rev2,exceptions,12
+xtc_top_id_rev2,hold_slack_ns,0.145636
+xtc_top_id_rev2,latency_spread_cycles,0
+xtc_top_id_rev2,max_delays_ns,64
+xtc_top_id_rev2,period_ns,8
+xtc_top_id_rev2,power_mw,120.3
+xtc_top_id_rev2,setup_slack_ns,0.148365
+xtc_top_id_rev2,synth_cells,15945
+xtc_top_id_rev2,timed_endpoints,30120
+xtc_top_id_rev2,wire_length_um,3.59485e+06
