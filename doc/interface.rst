@@ -235,8 +235,8 @@ Offsets from 0x00000. Any other offset in the window answers SLVERR.
    * - 0x00
      - ``ID``
      - RO
-     - below
-     - block identifier
+     - 0x585443\ *nn*, see below
+     - block identifier; the low byte is the layout revision
    * - 0x04
      - ``CTRL``
      - RW
@@ -297,8 +297,8 @@ Offsets from 0x00000. Any other offset in the window answers SLVERR.
 Writes honour ``wstrb`` by byte. ``STATUS`` reads 0xF just after ``rst_n``,
 because every partition starts its clear.
 
-``ID`` tells the layout revisions apart. A metal revision changes the value
-along with the wiring, so software can read which one it runs on.
+``ID`` tells the layout revisions apart. Every metal revision changes its
+low byte along with the wiring, so software can read which one it runs on.
 
 .. list-table::
    :header-rows: 1
