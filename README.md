@@ -147,9 +147,10 @@ lanes side by side, each with its own log in `build/ci/`: the function lane
 (bench, LANES runs, directed runs, reset check, bench and mutant runs of
 sign-off) on 7 cores (`CI_FUNCTION_CORES`) and the layout lane on 8 threads
 (`CI_LAYOUT_THREADS`), 15 cores in all. From a clean clone with an empty
-HOME the check passed at 066bdb2 (release 1.3's code with its documents) in
-1,445 s (24 minutes), at lowered priority while the release run shared the
-machine. At release 1.2 it took 1,353 s at 363b371 on an idle machine.
+HOME on an otherwise idle machine the check passed at b3b887a (release
+1.3's code with its sign-off record and this README's figures) in 1,289 s
+(21 minutes). At 066bdb2 it had passed in 1,445 s at lowered priority while
+the release run shared the machine.
 
 ## Building
 
