@@ -1,0 +1,1 @@
+id_rev2
