@@ -8,12 +8,19 @@ PART := $(BUILD)/xtc_part
 include tools/tools.mk
 include flow/config.mk
 
-# Metal revisions of this release, in order, each a change under eco/. The
-# top as released is the last one's layout, built on the base layers.
-RELEASE_ECOS := id_rev2
-RELEASE_TOP_ECO = $(lastword $(RELEASE_ECOS))
+# Metal revisions of this release, in order, each a change under eco/ that
+# follows the one before. Each level as released is the last layout of that
+# level, built on the base layers.
+RELEASE_ECOS := id_rev2 id_rev3
+release_last_with = $(lastword $(foreach eco,$(RELEASE_ECOS),$(if $(wildcard eco/$(eco)/$(1).tcl),$(eco))))
+RELEASE_TOP_ECO = $(call release_last_with,top)
+RELEASE_PART_ECO = $(call release_last_with,part)
 RELEASED_TOP = $(if $(RELEASE_TOP_ECO),$(BUILD)/eco/$(RELEASE_TOP_ECO)/xtc_top,$(TOP))
 RELEASED_TOP_HASH = $(if $(RELEASE_TOP_ECO),$(RELEASED_TOP)/eco.hash,$(TOP)/final.hash)
+RELEASED_TOP_SIGNOFF = $(BUILD)/signoff/xtc_top$(if $(RELEASE_TOP_ECO),_$(RELEASE_TOP_ECO))
+RELEASED_PART = $(if $(RELEASE_PART_ECO),$(BUILD)/eco/$(RELEASE_PART_ECO)/xtc_part,$(PART))
+RELEASED_PART_SIGNOFF = $(BUILD)/signoff/xtc_part$(if $(RELEASE_PART_ECO),_$(RELEASE_PART_ECO))
+RELEASED_VIEWS = $(RELEASED_PART)/views
 
 .PHONY: all lib check-withdrawn synth-part floorplan-part place-part cts-part grt-part route-part final-part check-layout-part scan-sim-part equivalence-part equivalence-top picture-part FORCE
 
@@ -126,19 +133,20 @@ check-layout-part:
 # Scan shift through every chain of the final netlist, with cell models from
 # Liberty and the clock gate's own model. This and the equivalence check take
 # the netlist as it stands, and build nothing.
-SCAN_SIM := $(PART)/scan_sim
+SCAN_PART_DIR ?= $(PART)
+SCAN_SIM := $(SCAN_PART_DIR)/scan_sim
 
 scan-sim-part:
-	test -f $(PART)/final.v
+	test -f $(SCAN_PART_DIR)/final.v
 	rm -rf $(SCAN_SIM) && mkdir -p $(SCAN_SIM)
 	yosys -q -p "read_liberty -ignore_miss_func $(word 1,$(LIB_TYP)); write_verilog -noattr $(SCAN_SIM)/cells.v" \
 		> $(SCAN_SIM)/cells.log 2>&1
 	yosys -q -p "read_liberty -lib $(word 2,$(LIB_TYP)); write_verilog -blackboxes $(SCAN_SIM)/macro.v" \
 		>> $(SCAN_SIM)/cells.log 2>&1
 	$(call SIMULATE_NETLIST,$(SCAN_SIM)/obj,scan_sim_tb,+define+SCAN_CHAINS=$(SCAN_CHAINS) +define+SCAN_TOP=xtc_part \
-		scripts/scan_sim_gate.v $(SCAN_SIM)/cells.v $(SCAN_SIM)/macro.v $(PART)/final.v scripts/scan_sim_tb.sv) \
+		scripts/scan_sim_gate.v $(SCAN_SIM)/cells.v $(SCAN_SIM)/macro.v $(SCAN_PART_DIR)/final.v scripts/scan_sim_tb.sv) \
 		> $(SCAN_SIM)/build.log 2>&1 || (tail -20 $(SCAN_SIM)/build.log; exit 1)
-	scripts/scan_lengths.sh $(PART)/reports/scan_chains.txt $(PART)/final.v $(SCAN_CHAINS) > $(SCAN_SIM)/lengths.txt
+	scripts/scan_lengths.sh $(PART)/reports/scan_chains.txt $(SCAN_PART_DIR)/final.v $(SCAN_CHAINS) > $(SCAN_SIM)/lengths.txt
 	$(SCAN_SIM)/obj/Vscan_sim_tb $$(cat $(SCAN_SIM)/lengths.txt) > $(SCAN_SIM)/run.log 2>&1; status=$$?; \
 		grep "scan_sim:" $(SCAN_SIM)/run.log; exit $$status
 

@@ -106,6 +106,27 @@ proc eco_connect {inst_name pin net_name} {
     [eco_pin $inst_name $pin] connect [eco_net $net_name]
 }
 
+# A spare that leaves the function: every input back on a tie net, and
+# its output unloaded
+proc eco_release {inst_name tie_net} {
+    set net [[ord::get_db_block] findNet $tie_net]
+    if {$net eq "NULL"} { error "eco: no net $tie_net" }
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { error "eco: $tie_net is not driven by a tie cell" }
+    foreach iterm [[eco_instance $inst_name] getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            eco_connect $inst_name $pin $tie_net
+        } elseif {[$iterm isOutputSignal]} {
+            eco_disconnect $inst_name $pin
+        }
+    }
+}
+
 # The unused spare of a kind (inv, nand2, aoi21 ...) nearest to an instance.
 # A spare is unused while its output has no net.
 proc eco_spare {kind near} {
@@ -137,6 +158,15 @@ proc eco_spare {kind near} {
 global_route -start_incremental
 source $env(ECO_SCRIPT)
 
+# A net that the change left without pins goes
+foreach name $touched_nets {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        puts "eco: net $name left without pins, removed"
+    }
+}
+
 set end_instances [instance_states $block]
 dict for {name state} $start_instances {
     if {![dict exists $end_instances $name]} { refuse "instance $name was removed" }
@@ -153,7 +183,10 @@ dict for {name state} $end_instances {
 # Every net whose pins changed must be one that the script named
 set end_nets [net_states $block]
 dict for {name pins} $start_nets {
-    if {![dict exists $end_nets $name]} { refuse "net $name was removed" }
+    if {![dict exists $end_nets $name]} {
+        if {$name in $touched_nets} continue
+        refuse "net $name was removed"
+    }
     if {$pins ne [dict get $end_nets $name] && $name ni $touched_nets} { refuse "net $name changed outside eco_connect" }
 }
 dict for {name pins} $end_nets {
@@ -163,6 +196,7 @@ if {![llength $touched_nets]} { refuse "the script touched no net" }
 
 # Route the touched nets again. A net left with one pin keeps no wire.
 foreach name $touched_nets {
+    if {[$block findNet $name] eq "NULL"} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -182,7 +216,9 @@ if {[instance_states $block] ne $start_instances} {
     exit 1
 }
 
-foreach name $held_nets { [$block findNet $name] setDoNotTouch 1 }
+foreach name $held_nets {
+    if {[$block findNet $name] ne "NULL"} { [$block findNet $name] setDoNotTouch 1 }
+}
 foreach name $held_instances { [$block findInst $name] setDoNotTouch 1 }
 
 # Nets with pins on two or more cells or ports and no wire
@@ -198,7 +234,11 @@ set report [open $env(REPORTS_DIR)/eco.txt w]
 puts $report "change $env(ECO_SCRIPT) on $env(ECO_START)"
 foreach name [lsort $touched_nets] {
     set net [$block findNet $name]
-    puts $report "net $name: [join [net_pins $net] { }]"
+    if {$net eq "NULL"} {
+        puts $report "net $name: removed"
+    } else {
+        puts $report "net $name: [join [net_pins $net] { }]"
+    }
 }
 foreach name [lsort $touched_instances] {
     puts $report "instance $name: [[[$block findInst $name] getMaster] getName]"

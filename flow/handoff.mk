@@ -10,6 +10,7 @@ HANDOFF_LEVELS := xtc_part xtc_top
 HANDOFF_TIMING_TOLERANCE := 0.010
 
 PIN_ORDER_DOC := doc/pin_order.csv
+RELEASED_VIEW_LIBS = $(foreach corner,$(PART_VIEW_CORNERS),$(RELEASED_VIEWS)/xtc_part_$(corner).lib)
 
 .PHONY: handoff check-handoff pin-order-doc $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 
@@ -18,7 +19,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) $(HANDOFF)/xtc_top/
 # The hand-off reads each level's routed database as it stands and builds no
 # stage of the layout, so that it ships what sign-off judged. A stamp of the
 # sources reruns the views when they change.
-handoff_source_dir = $(if $(filter xtc_part,$(1)),$(PART),$(RELEASED_TOP))
+handoff_source_dir = $(if $(filter xtc_part,$(1)),$(RELEASED_PART),$(RELEASED_TOP))
 
 $(HANDOFF)/%/sources.hash: FORCE
 	@mkdir -p $(@D)
@@ -26,7 +27,7 @@ $(HANDOFF)/%/sources.hash: FORCE
 		test -s $(call handoff_source_dir,$*)/$$file || { echo "handoff: no $(call handoff_source_dir,$*)/$$file"; exit 1; }; \
 	done
 	@scripts/stamp.sh $@ $(addprefix $(call handoff_source_dir,$*)/,final.odb final.v final.gds final.spef \
-		final_slow.spef final_fast.spef) $(if $(filter xtc_top,$*),$(VIEWS)/xtc_part.lef $(PART_VIEW_LIBS))
+		final_slow.spef final_fast.spef) $(if $(filter xtc_top,$*),$(RELEASED_VIEWS)/xtc_part.lef $(RELEASED_VIEW_LIBS))
 
 # Files the flow has written already: GDS (the top's merged with its
 # partitions), netlist, parasitics at each corner, the database, and the
@@ -37,8 +38,8 @@ handoff_copies = $(call handoff_source_dir,$(1))/final.gds:$(1).gds \
 	$(call handoff_source_dir,$(1))/final_slow.spef:$(1)_slow.spef \
 	$(call handoff_source_dir,$(1))/final.spef:$(1)_typ.spef \
 	$(call handoff_source_dir,$(1))/final_fast.spef:$(1)_fast.spef \
-	$(if $(filter xtc_part,$(1)),$(VIEWS)/xtc_part.lef:xtc_part.lef \
-		$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/xtc_part_$(corner).lib:xtc_part_$(corner).lib))
+	$(if $(filter xtc_part,$(1)),$(RELEASED_VIEWS)/xtc_part.lef:xtc_part.lef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(RELEASED_VIEWS)/xtc_part_$(corner).lib:xtc_part_$(corner).lib))
 
 $(HANDOFF)/%/copied: $(HANDOFF)/%/sources.hash
 	@for pair in $(call handoff_copies,$*); do \
@@ -51,21 +52,21 @@ $(HANDOFF)/%/copied: $(HANDOFF)/%/sources.hash
 # merged GDS and layout from the partition handed off
 handoff-xtc_part: $(HANDOFF)/xtc_part/copied $(HANDOFF)/xtc_part/xtc_part_pg.v \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xtc_part/xtc_part.$(mode).sdc)
-	@grep -q "$$(sha256sum < $(PART)/final.odb | cut -d' ' -f1)" $(VIEWS)/views.hash \
-		|| { echo "handoff: the partition's views were not written from $(PART)/final.odb, run make views-part"; exit 1; }
+	@grep -q "$$(sha256sum < $(RELEASED_PART)/final.odb | cut -d' ' -f1)" $(RELEASED_VIEWS)/views.hash \
+		|| { echo "handoff: the partition's views were not written from $(RELEASED_PART)/final.odb"; exit 1; }
 
 handoff-xtc_top: $(HANDOFF)/xtc_top/copied $(HANDOFF)/xtc_top/xtc_top_pg.v $(HANDOFF)/xtc_top/xtc_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/xtc_top/xtc_top_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/xtc_top/xtc_top.$(mode).sdc)
-	@grep -q "$$(sha256sum < $(PART)/final.gds | cut -d' ' -f1)" $(RELEASED_TOP)/gds.hash \
-		|| { echo "handoff: the top's GDS was not merged with $(PART)/final.gds, run make gds-top"; exit 1; }
-	@grep -q "$$(sha256sum < $(VIEWS)/xtc_part.lef | cut -d' ' -f1)" $(RELEASED_TOP_HASH) \
+	@grep -q "$$(sha256sum < $(RELEASED_PART)/final.gds | cut -d' ' -f1)" $(RELEASED_TOP)/gds.hash \
+		|| { echo "handoff: the top's GDS was not merged with $(RELEASED_PART)/final.gds"; exit 1; }
+	@grep -q "$$(sha256sum < $(RELEASED_VIEWS)/xtc_part.lef | cut -d' ' -f1)" $(RELEASED_TOP_HASH) \
 		|| { echo "handoff: the top was not laid out on the present partition views"; exit 1; }
 
 # Netlist with supply pins, and each mode's SDC as sign-off reads it. The
 # top's sessions read the partition's views, as its stages do.
-handoff_libraries = $(if $(filter xtc_top,$(1)),SLOW_LIB_FILES="$(LIB_SLOW) $(VIEWS)/xtc_part_slow.lib" \
-	TYP_LIB_FILES="$(LIB_TYP) $(VIEWS)/xtc_part_typ.lib" FAST_LIB_FILES="$(LIB_FAST) $(VIEWS)/xtc_part_fast.lib")
+handoff_libraries = $(if $(filter xtc_top,$(1)),SLOW_LIB_FILES="$(LIB_SLOW) $(RELEASED_VIEWS)/xtc_part_slow.lib" \
+	TYP_LIB_FILES="$(LIB_TYP) $(RELEASED_VIEWS)/xtc_part_typ.lib" FAST_LIB_FILES="$(LIB_FAST) $(RELEASED_VIEWS)/xtc_part_fast.lib")
 handoff_session = DESIGN_NAME=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_SOURCE=$(call handoff_source_dir,$(1))/final.odb \
 	HANDOFF_SPEFS="$(foreach corner,slow typ fast,$(corner) $(call handoff_source_dir,$(1))/final$(if $(filter typ,$(corner)),,_$(corner)).spef)" \
 	$(call handoff_libraries,$(1))
@@ -144,7 +145,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call check_pins,$(level))))
 
 # Both sides read the SDC that the views were written from: the partition's
 # from make views-part, the top's from the hand-off
-check_views_sdc = $(if $(filter xtc_part,$(1)),$(VIEWS)/xtc_part.views.sdc,$(HANDOFF)/xtc_top/xtc_top.views.sdc)
+check_views_sdc = $(if $(filter xtc_part,$(1)),$(RELEASED_VIEWS)/xtc_part.views.sdc,$(HANDOFF)/xtc_top/xtc_top.views.sdc)
 
 define check_timing
 check-timing-$(1)-$(2):

@@ -16,30 +16,36 @@ PART_VIEW_LIBS := $(foreach corner,$(PART_VIEW_CORNERS),$(VIEWS)/xtc_part_$(corn
 
 views-part: $(VIEWS)/xtc_part.lef $(VIEWS)/xtc_part.v $(PART_VIEW_LIBS)
 
-$(VIEWS)/views.hash: FORCE
-	@mkdir -p $(@D)
-	@scripts/stamp.sh $@ $(PART_VIEW_SOURCE) flow/abstract.tcl flow/load.tcl $(PART_SDC) flow/config.mk \
-		-- $(FLOW_SETTINGS) $(PART_VIEW_CORNERS) $(EXTRACTION_RULES)
+# views folder, routed or placed database, what must be made first. A metal
+# revision's partition gets its views the same way, from its own database.
+define part_views
+$(1)/views.hash: FORCE $(3)
+	@mkdir -p $$(@D)
+	@scripts/stamp.sh $$@ $(2) flow/abstract.tcl flow/load.tcl $$(PART_SDC) flow/config.mk \
+		-- $$(FLOW_SETTINGS) $$(PART_VIEW_CORNERS) $$(EXTRACTION_RULES)
 
-$(VIEWS)/xtc_part.views.sdc: $(PART_SDC) $(VIEWS)/views.hash
-	grep -v '^ *set_driving_cell' $< > $@
+$(1)/xtc_part.views.sdc: $(PART_SDC) $(1)/views.hash
+	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(VIEWS)/%: export DESIGN_NAME := xtc_part
-$(VIEWS)/%: export RESULTS_DIR := $(VIEWS)
-$(VIEWS)/%: export VIEW_SOURCE := $(PART_VIEW_SOURCE)
-$(VIEWS)/%: export SDC_FILE := $(VIEWS)/xtc_part.views.sdc
+$(1)/%: export DESIGN_NAME := xtc_part
+$(1)/%: export RESULTS_DIR := $(1)
+$(1)/%: export VIEW_SOURCE := $(2)
+$(1)/%: export SDC_FILE := $(1)/xtc_part.views.sdc
 
-$(VIEWS)/xtc_part.lef $(VIEWS)/xtc_part.v &: $(VIEWS)/views.hash $(VIEWS)/xtc_part.views.sdc
-	mkdir -p $(VIEWS)/logs
-	VIEW_CORNER=slow VIEW_OUTPUTS="lef netlist" $(call PNR,flow/abstract.tcl,$(VIEWS)/logs/abstract.log) \
-		> /dev/null 2>&1 || (tail -30 $(VIEWS)/logs/abstract.log; exit 1)
-	test -f $(VIEWS)/xtc_part.lef && test -f $(VIEWS)/xtc_part.v
+$(1)/xtc_part.lef $(1)/xtc_part.v &: $(1)/views.hash $(1)/xtc_part.views.sdc
+	mkdir -p $(1)/logs
+	VIEW_CORNER=slow VIEW_OUTPUTS="lef netlist" $$(call PNR,flow/abstract.tcl,$(1)/logs/abstract.log) \
+		> /dev/null 2>&1 || (tail -30 $(1)/logs/abstract.log; exit 1)
+	test -f $(1)/xtc_part.lef && test -f $(1)/xtc_part.v
 
-$(VIEWS)/xtc_part_%.lib: $(VIEWS)/views.hash $(VIEWS)/xtc_part.views.sdc
-	mkdir -p $(VIEWS)/logs
-	VIEW_CORNER=$* VIEW_OUTPUTS=liberty $(call PNR,flow/abstract.tcl,$(VIEWS)/logs/liberty_$*.log) \
-		> /dev/null 2>&1 || (tail -30 $(VIEWS)/logs/liberty_$*.log; exit 1)
-	test -f $@
+$(1)/xtc_part_%.lib: $(1)/views.hash $(1)/xtc_part.views.sdc
+	mkdir -p $(1)/logs
+	VIEW_CORNER=$$* VIEW_OUTPUTS=liberty $$(call PNR,flow/abstract.tcl,$(1)/logs/liberty_$$*.log) \
+		> /dev/null 2>&1 || (tail -30 $(1)/logs/liberty_$$*.log; exit 1)
+	test -f $$@
+endef
+
+$(eval $(call part_views,$(VIEWS),$$(PART_VIEW_SOURCE)))
 
 # Top synthesis with the partition as a black box, whose ports come from its
 # own source. Until the top's file list is written, the top's sources, the
@@ -187,12 +193,15 @@ $(TOP)/reports/check_layout_%.txt: FORCE
 		status=$$?; grep -h '^check-layout-top:' $(TOP)/logs/check_layout_$*.log | tee $@; \
 		grep -h '^Error' $(TOP)/logs/check_layout_$*.log; exit $$status
 
-# Flat timing of the whole block in each mode at the slow and fast corners.
-# Each level's netlist and parasitics come from its sign-off run where that
-# run judged the present layout, and from the flow's extraction otherwise.
-# A metal revision is timed the same way from its own folder and sign-off run.
+# Flat timing of the whole block in each mode at the slow and fast corners,
+# each level's netlist and parasitics from its sign-off run. A metal revision
+# is timed from its own folders and sign-off runs at both levels. The landing
+# check, which has no sign-off runs, sets FLAT_PARASITICS=flow.
 FLAT_TOP_DIR ?= $(TOP)
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/xtc_top
+FLAT_PART_DIR ?= $(PART)
+FLAT_PART_SIGNOFF ?= $(BUILD)/signoff/xtc_part
+FLAT_PARASITICS ?= signoff
 FLAT := $(FLAT_TOP_DIR)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 flat_signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
@@ -209,7 +218,7 @@ $(FLAT)/%.txt: FORCE
 		FLAT_LIBS="$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(LIB_SLOW),$(LIB_FAST))" \
 		FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
 		FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
-		FLAT_PART_DIR=$(PART) FLAT_PART_SIGNOFF=$(BUILD)/signoff/xtc_part \
+		FLAT_PART_DIR=$(FLAT_PART_DIR) FLAT_PART_SIGNOFF=$(FLAT_PART_SIGNOFF) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 		$(call PNR,flow/top_flat_timing.tcl,$(FLAT)/$*.log) > /dev/null 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
 	@grep -h '^flat_timing: .* from ' $(FLAT)/$*.log
 	@test -s $@
@@ -218,12 +227,13 @@ $(FLAT)/%.txt: FORCE
 # partitions are empty boxes here, so only chains 16 to 20 are shifted. The
 # flops' outputs get a delay of 1 ps: with none, a flop behind a deeper
 # branch of the tree samples its neighbour's new value in the same edge.
-TOP_SCAN_SIM := $(TOP)/scan_sim
+SCAN_TOP_DIR ?= $(TOP)
+TOP_SCAN_SIM := $(SCAN_TOP_DIR)/scan_sim
 TOP_SCAN_FIRST := 16
 TOP_SCAN_LAST := 20
 
 scan-sim-top:
-	test -f $(TOP)/final.v
+	test -f $(SCAN_TOP_DIR)/final.v
 	rm -rf $(TOP_SCAN_SIM) && mkdir -p $(TOP_SCAN_SIM)
 	yosys -q -p "read_liberty -ignore_miss_func $(word 1,$(LIB_TYP)); write_verilog -noattr $(TOP_SCAN_SIM)/cells.v" \
 		> $(TOP_SCAN_SIM)/cells.log 2>&1
@@ -232,7 +242,7 @@ scan-sim-top:
 		>> $(TOP_SCAN_SIM)/cells.log 2>&1
 	$(call SIMULATE_NETLIST,$(TOP_SCAN_SIM)/obj,top_scan_sim_tb,+define+SCAN_FIRST=$(TOP_SCAN_FIRST) \
 		+define+SCAN_LAST=$(TOP_SCAN_LAST) scripts/scan_sim_gate.v $(TOP_SCAN_SIM)/cells.v $(TOP_SCAN_SIM)/partition.v \
-		$(TOP)/final.v scripts/top_scan_sim_tb.sv) > $(TOP_SCAN_SIM)/build.log 2>&1 || (tail -20 $(TOP_SCAN_SIM)/build.log; exit 1)
+		$(SCAN_TOP_DIR)/final.v scripts/top_scan_sim_tb.sv) > $(TOP_SCAN_SIM)/build.log 2>&1 || (tail -20 $(TOP_SCAN_SIM)/build.log; exit 1)
 	sed -n 's/^chain \([0-9]*\): [a-z_]*, \([0-9]*\) flops.*/+chain\1=\2/p' $(TOP)/reports/scan_chains.txt \
 		| tr '\n' ' ' > $(TOP_SCAN_SIM)/lengths.txt
 	test $$(wc -w < $(TOP_SCAN_SIM)/lengths.txt) -eq $$(($(TOP_SCAN_LAST) - $(TOP_SCAN_FIRST) + 1))
@@ -244,7 +254,7 @@ TOP_ROUTED_PICTURE ?= runs/xtc_top_routed.png
 
 picture-top-routed: $(TOP_ROUTED_PICTURE)
 
-$(TOP_ROUTED_PICTURE): export ADDITIONAL_LEFS := $(MACRO_LEF) $(VIEWS)/xtc_part.lef
+$(TOP_ROUTED_PICTURE): export ADDITIONAL_LEFS := $(MACRO_LEF) $(RELEASED_VIEWS)/xtc_part.lef
 
 $(TOP_ROUTED_PICTURE): $(RELEASED_TOP)/final.odb flow/top_picture.tcl
 	PICTURE_DEF=$(RELEASED_TOP)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
