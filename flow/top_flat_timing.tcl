@@ -3,27 +3,33 @@
 set mode $env(FLAT_MODE)
 set corner $env(FLAT_CORNER)
 set report_path $env(FLAT_REPORT)
+set parasitics [expr {[info exists env(FLAT_PARASITICS)] ? $env(FLAT_PARASITICS) : "signoff"}]
 
-# Each level's netlist and parasitics come from its sign-off run when that run
-# judged the level's present layout, and from the flow's own extraction
-# otherwise, in the copy scaled for the corner as sign-off scales it
+# Each level's netlist and parasitics come from its sign-off run, which must
+# have judged the level's present layout, so that every layout is timed on
+# the same extraction. A landing check without sign-off runs reads the flow's
+# own extraction for both levels instead (FLAT_PARASITICS=flow).
 proc level_files {level_dir signoff_dir signoff_corner} {
     set def $level_dir/final.def
-    set netlist $level_dir/final.v
-    set spef $level_dir/final_$::corner.spef
-    set source flow
-    set report $signoff_dir/report.json
-    if {[file exists $report] && [file exists $signoff_dir/parasitics/$signoff_corner.spef]
-        && [file exists $signoff_dir/layout/final.v]} {
+    if {$::parasitics eq "flow"} {
+        set netlist $level_dir/final.v
+        set spef $level_dir/final_$::corner.spef
+        set source flow
+    } else {
+        set report $signoff_dir/report.json
+        set netlist $signoff_dir/layout/final.v
+        set spef $signoff_dir/parasitics/$signoff_corner.spef
+        foreach file [list $report $netlist $spef] {
+            if {![file exists $file]} { error "top_flat_timing.tcl: no sign-off $file for $level_dir" }
+        }
         set stream [open $report]
         set text [read $stream]
         close $stream
         set present [lindex [exec sha256sum $def] 0]
-        if {[regexp "\"[string map {. \\.} $def]\": *\"$present\"" $text]} {
-            set netlist $signoff_dir/layout/final.v
-            set spef $signoff_dir/parasitics/$signoff_corner.spef
-            set source sign-off
+        if {![regexp "final\\.def\": *\"$present\"" $text]} {
+            error "top_flat_timing.tcl: $signoff_dir did not judge the present $def"
         }
+        set source sign-off
     }
     foreach file [list $netlist $spef] {
         if {![file exists $file]} { error "top_flat_timing.tcl: missing $file" }
