@@ -1,68 +1,8 @@
 # Sign-off of the partition, hardened once and placed four times
-include = "signoff/xtc_part.limits.toml"
+include = ["signoff/xtc_part.limits.toml", "signoff/xtc_part.shared.toml"]
 design = "designs/xtc_part.json"
-patience = 3
 
 [files]
 synth = "build/xtc_part/1_synth.v"
 def = "build/xtc_part/final.def"
 gds = "build/xtc_part/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xtc_part.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xtc_part.shift.sdc"]
-
-# Views from the library set that the build derives from the kit
-[platform]
-lef = ["build/lib/sg13g2_tech.lef", "build/lib/sg13g2_stdcell.lef"]
-gds = ["build/lib/sg13g2_stdcell.gds"]
-netlist = ["build/lib/sg13g2_stdcell.cdl"]
-
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = "build/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = "build/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = "build/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-lef = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
-gds = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
-netlist = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl"
-lib = { slow = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-model = ["build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/lib/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-# Every port is registered on both sides of the boundary, so the cycle is
-# split evenly between the top and the partition
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in after synthesis; the RTL only declares the ports"
-
-# A register-bus word carries at most the two 9-bit fields of a coefficient
-# (bits 24:16 and 8:0); the partition's own registers are narrower still
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "bits 15:9 and 31:25 of a written word are sign extension or unused in every partition register"

@@ -41,11 +41,6 @@ netlist = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.cdl"
 lib = { slow = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/lib/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
-[[macro]]
-name = "xtc_part"
-lef = "build/xtc_part/views/xtc_part.lef"
-gds = "build/xtc_part/final.gds"
-lib = { slow = "build/xtc_part/views/xtc_part_slow.lib", typical = "build/xtc_part/views/xtc_part_typ.lib", fast = "build/xtc_part/views/xtc_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
