@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of each level from its DEF, and the ECOs that use them."""
+"""Spare cells of each level from its DEF, and the revisions that use and release them."""
 
 import argparse
 import csv
@@ -10,7 +10,7 @@ import sys
 
 HEADER = ("# Spare cells of both levels, written by scripts/spare_list.py through "
           "'make spare-list'; do not edit by hand.")
-COLUMNS = ["level", "instance", "cell", "x_um", "y_um", "site", "used_by"]
+COLUMNS = ["level", "instance", "cell", "x_um", "y_um", "site", "used_by", "released_by"]
 CLUSTER_NAME = re.compile(r"spare_(\d+)_\w+$")
 FLOP_NAME = re.compile(r"spare_flop_(\d+)$")
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap|antenna)")
@@ -187,7 +187,7 @@ def spare_site(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("defs", nargs="+", metavar="DEF|NAME=DEF",
-                        help="base DEF of each level, then NAME=DEF for each ECO")
+                        help="base DEF of each level, then NAME=DEF for each revision in order")
     parser.add_argument("--lef", help="cell LEF for the spare area")
     parser.add_argument("--output", required=True)
     parser.add_argument("--radius", type=float, default=200.0,
@@ -219,20 +219,34 @@ def main():
                 fail(f"{path}: spare {name} is not placed")
             spare_site(name)
 
-    # ECOs that move a spare's pin onto another net
+    # Revisions in order. A spare is in use while any of its pins is on
+    # another net than in the base DEF; a revision that changes no DEF of a
+    # level leaves that level's spares as the one before left them.
     used_by = {(design, name): [] for design in spares for name in spares[design]}
+    released_by = {(design, name): [] for design in spares for name in spares[design]}
+    in_use = {(design, name): False for design in spares for name in spares[design]}
     for eco, path in ecos:
         design, _, components, pins = read_def(path)
         if design not in bases:
-            fail(f"{path}: ECO {eco} is of {design}, which has no base DEF")
+            fail(f"{path}: revision {eco} is of {design}, which has no base DEF")
         base_pins = bases[design][3]
         for name in components:
             if name.startswith("spare_") and name not in spares[design]:
-                fail(f"{path}: spare {name} of ECO {eco} is not in the base DEF of {design}")
-        for (instance, pin), net in pins.items():
-            if instance in spares[design] and net != base_pins.get((instance, pin)):
-                if eco not in used_by[(design, instance)]:
-                    used_by[(design, instance)].append(eco)
+                fail(f"{path}: spare {name} of revision {eco} is not in the base DEF of {design}")
+        for name in spares[design]:
+            if name not in components:
+                fail(f"{path}: spare {name} of {design} is missing in revision {eco}")
+        now = {name: False for name in spares[design]}
+        for key in set(pins) | {key for key in base_pins if key[0] in spares[design]}:
+            instance = key[0]
+            if instance in now and pins.get(key) != base_pins.get(key):
+                now[instance] = True
+        for name, using in now.items():
+            if using and not in_use[(design, name)]:
+                used_by[(design, name)].append(eco)
+            elif in_use[(design, name)] and not using:
+                released_by[(design, name)].append(eco)
+            in_use[(design, name)] = using
 
     sizes = read_sizes(arguments.lef) if arguments.lef else None
 
@@ -255,7 +269,7 @@ def main():
                     fail(f"{arguments.lef}: no SIZE of {cell} (spare {name})")
                 area += sizes[cell]
             rows.append([design, name, cell, f"{x:.{decimals}f}", f"{y:.{decimals}f}", site,
-                         ";".join(used_by[(design, name)])])
+                         ";".join(used_by[(design, name)]), ";".join(released_by[(design, name)])])
 
         if not clusters:
             fail(f"{path}: {design} holds spare flops but no spare gate cluster")
@@ -277,9 +291,10 @@ def main():
         area_text = f"area {area:.2f} um2" if sizes is not None else "area not read (no LEF)"
         reach_text = (f"reach {reach[0]:.1f} um ({reach[1]} to cluster {reach[2]}), "
                       f"{beyond} logic cells beyond {arguments.radius:g} um" if reach[1] else "reach 0 um")
-        used = sum(1 for name in spares[design] if used_by[(design, name)])
+        used = sum(1 for name in spares[design] if in_use[(design, name)])
+        released = sum(1 for name in spares[design] if released_by[(design, name)])
         print(f"spare_list: {design}: gate clusters {len(clusters)}, flops {flops}, {area_text}, "
-              f"{reach_text}, used by ECOs {used}")
+              f"{reach_text}, in use after the last revision {used}, released by a revision {released}")
 
     temporary = arguments.output + ".new"
     with open(temporary, "w", newline="") as handle:

@@ -1,11 +1,11 @@
-# Spare cells of both levels and the ECOs that use them
+# Spare cells of both levels and the revisions that use and release them
 .PHONY: spare-list
 
 ECOS ?= $(RELEASE_ECOS)
 SPARE_LIST := doc/spares.csv
 SPARE_LEVELS := xtc_part xtc_top
 
-# An ECO may change one level only, so each ECO brings the DEFs it has
+# A revision brings the DEF of each level that it changes
 spare_eco_defs = $(strip $(foreach level,$(SPARE_LEVELS),$(wildcard $(BUILD)/eco/$(1)/$(level)/final.def)))
 
 spare-list:
