@@ -16,23 +16,50 @@ signoff-part:
 signoff-top:
 	signoff run signoff/xtc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-# A metal revision's top, under its own configuration
+# A metal revision's levels, each under its own configuration
+signoff-eco-part:
+	@test -n "$(ECO)" || { echo "signoff-eco-part: ECO=NAME is missing"; exit 1; }
+	signoff run signoff/xtc_part_$(ECO).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
 signoff-eco-top:
 	@test -n "$(ECO)" || { echo "signoff-eco-top: ECO=NAME is missing"; exit 1; }
 	signoff run signoff/xtc_top_$(ECO).toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-# The release's metal revisions, each built, signed off and timed flat
-# after the base
-RELEASE_ECO_STEPS := $(foreach eco,$(RELEASE_ECOS),eco-top-$(eco) signoff-eco-top-$(eco) flat-timing-eco-$(eco))
+eco-part-%:
+	$(MAKE) --no-print-directory eco-part ECO=$*
 
 eco-top-%:
 	$(MAKE) --no-print-directory eco-top ECO=$*
 
+signoff-eco-part-%:
+	$(MAKE) --no-print-directory signoff-eco-part ECO=$*
+
 signoff-eco-top-%:
 	$(MAKE) --no-print-directory signoff-eco-top ECO=$*
 
+# A revision is timed flat and simulated with the partition that its top
+# holds, from that partition's own sign-off run
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(ECO_TOP) FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/xtc_top_$(ECO) \
+		FLAT_PART_DIR=$(ECO_PART_DIR) FLAT_PART_SIGNOFF=$(SIGNOFF_OUT)/xtc_part$(if $(ECO_PART_CHANGE),_$(ECO_PART_CHANGE))
+
 flat-timing-eco-%:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(BUILD)/eco/$*/xtc_top FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/xtc_top_$*
+	$(MAKE) --no-print-directory flat-timing-eco ECO=$*
+
+bench-netlist-eco-%:
+	$(MAKE) --no-print-directory bench-netlist-eco ECO=$*
+
+scan-sim-eco-part-%:
+	$(MAKE) --no-print-directory scan-sim-eco-part ECO=$*
+
+scan-sim-eco-top-%:
+	$(MAKE) --no-print-directory scan-sim-eco-top ECO=$*
+
+equivalence-eco-part-%:
+	$(MAKE) --no-print-directory equivalence-eco-part ECO=$*
+
+equivalence-eco-top-%:
+	$(MAKE) --no-print-directory equivalence-eco-top ECO=$*
 
 # Function checks that need only the sources, each in its own folder
 CI_CHECKS ?= lock,design,bench,mutants
@@ -79,7 +106,7 @@ ci: lib
 	@echo "=== function lane ($(CI_FUNCTION_CORES) cores) and layout lane ($(CI_LAYOUT_THREADS) threads) side by side, started $$(date -u +%H:%M:%S)"
 	@$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_FUNCTION_STEPS)" \
 		THREADS=$(CI_FUNCTION_CORES) SIGNOFF_CORES=$(CI_FUNCTION_CORES) > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_LAYOUT_STEPS)" \
+	$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_LAYOUT_STEPS)" FLAT_PARASITICS=flow \
 		THREADS=$(CI_LAYOUT_THREADS) SIGNOFF_CORES=$(CI_LAYOUT_THREADS) > $(CI_LOGS)/layout.log 2>&1 & layout=$$!; \
 	wait $$function; function_status=$$?; \
 	wait $$layout; layout_status=$$?; \
@@ -89,20 +116,75 @@ ci: lib
 	test $$function_status -eq 0 && test $$layout_status -eq 0
 	@echo "=== all landing checks passed"
 
-# Release: every level rebuilt to GDS, the project's checks, then the whole
-# sign-off runs, partition first so that the top's check of levels finds it
-SIGNOFF_STEPS ?= lib test test-lanes test-store test-reset xcheck final-part check-layout-part scan-sim-part equivalence-part signoff-part \
-	views-part gds-top check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top flat-timing bench-netlist check-withdrawn signoff-top \
-	check-eco-refusal $(RELEASE_ECO_STEPS) spare-list handoff check-handoff picture-top-routed
+# Release: every level rebuilt to GDS, the project's checks, and the whole
+# sign-off runs of the base, the first revision and the second. Each step
+# runs as soon as the steps it needs have passed, within RELEASE_JOBS steps
+# at once; layout steps go one at a time, and sign-off runs and the function
+# checks beside them. Each step writes its own log, and a step whose
+# prerequisite failed is not run and counts as failed.
+RELEASE_LOGS := $(BUILD)/release
+RELEASE_JOBS ?= 6
+RELEASE_FUNCTION_STEPS := test test-lanes test-store test-reset xcheck
+RELEASE_LAYOUT_STEPS := final-part check-layout-part views-part \
+	$(foreach eco,$(RELEASE_ECOS),$(if $(wildcard eco/$(eco)/part.tcl),eco-part-$(eco))) \
+	gds-top $(foreach eco,$(RELEASE_ECOS),eco-top-$(eco)) \
+	scan-sim-part equivalence-part check-layout-top tm2-spacing-top gds-rules-top ir-top scan-sim-top equivalence-top \
+	bench-netlist check-withdrawn check-eco-refusal \
+	$(foreach eco,$(RELEASE_ECOS),$(if $(wildcard eco/$(eco)/part.tcl),scan-sim-eco-part-$(eco) equivalence-eco-part-$(eco)) \
+		scan-sim-eco-top-$(eco) equivalence-eco-top-$(eco) bench-netlist-eco-$(eco)) \
+	spare-list handoff check-handoff picture-top-routed
 
-# Every step runs even after one fails, so that one release run shows every
-# miss; a step that needs a failed one fails in turn, and the run fails at
-# the end if any step did
+# Sign-off runs and what reads them: the partition's run before every top
+# that holds it, and flat timing and the hold gaps after both levels' runs
+release_part_signoff = signoff-$(if $(call eco_last_with,part,$(call eco_chain,$(1))),eco-part-$(call eco_last_with,part,$(call eco_chain,$(1))),part)
+RELEASE_SIGNOFF_STEPS := signoff-part signoff-top flat-timing \
+	$(foreach eco,$(RELEASE_ECOS),$(if $(wildcard eco/$(eco)/part.tcl),signoff-eco-part-$(eco)) signoff-eco-top-$(eco) flat-timing-eco-$(eco)) \
+	hold-gaps
+
+release-needs-signoff-part := final-part
+release-needs-signoff-top := gds-top signoff-part
+release-needs-flat-timing := signoff-part signoff-top
+$(foreach eco,$(RELEASE_ECOS),\
+	$(eval release-needs-signoff-eco-part-$(eco) := eco-part-$(eco))\
+	$(eval release-needs-signoff-eco-top-$(eco) := eco-top-$(eco) $(call release_part_signoff,$(eco)))\
+	$(eval release-needs-flat-timing-eco-$(eco) := signoff-eco-top-$(eco) $(call release_part_signoff,$(eco))))
+release-needs-hold-gaps := $(RELEASE_SIGNOFF_STEPS:hold-gaps=)
+release-needs-spare-list := $(foreach eco,$(RELEASE_ECOS),eco-top-$(eco))
+
+SIGNOFF_STEPS := lib $(RELEASE_FUNCTION_STEPS) $(RELEASE_LAYOUT_STEPS) $(RELEASE_SIGNOFF_STEPS)
+
+# The steps of a lane before a given one
+release_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call release_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
+
+# step, the step before it in its lane
+define release_step
+$(RELEASE_LOGS)/$(1).passed: $(RELEASE_LOGS)/lib.passed $(foreach step,$(2) $(release-needs-$(1)),$(RELEASE_LOGS)/$(step).passed)
+	@echo "=== $(1) started $$$$(date -u +%H:%M:%S)"
+	@$(MAKE) --no-print-directory $(1) > $(RELEASE_LOGS)/$(1).log 2>&1; status=$$$$?; \
+		echo "=== $(1) ended $$$$(date -u +%H:%M:%S), exit $$$$status"; exit $$$$status
+	@touch $$@
+endef
+
+$(RELEASE_LOGS)/lib.passed:
+	@mkdir -p $(RELEASE_LOGS)
+	@echo "=== lib started $$(date -u +%H:%M:%S)"
+	@$(MAKE) --no-print-directory lib > $(RELEASE_LOGS)/lib.log 2>&1
+	@touch $@
+
+$(foreach lane,RELEASE_FUNCTION_STEPS RELEASE_LAYOUT_STEPS,\
+	$(foreach step,$($(lane)),$(eval $(call release_step,$(step),$(lastword $(call release_before,$(step),$($(lane))))))))
+$(foreach step,$(RELEASE_SIGNOFF_STEPS),$(eval $(call release_step,$(step),)))
+
+
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi; \
-	echo "=== every step passed; each sign-off verdict stands above (an OPEN verdict also passes this step)"
+	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	@echo "=== release steps started $$(date -u +%H:%M:%S), $(RELEASE_JOBS) at once, layout at $(THREADS) threads, sign-off at $(SIGNOFF_CORES) jobs"
+	@$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) $(foreach step,$(SIGNOFF_STEPS),$(RELEASE_LOGS)/$(step).passed); \
+		status=$$?; \
+		for step in $(SIGNOFF_STEPS); do \
+			echo "=== $$step"; \
+			if [ -f $(RELEASE_LOGS)/$$step.log ]; then cat $(RELEASE_LOGS)/$$step.log; else echo "not run: a step that it needs failed"; fi; \
+		done; \
+		failed=""; for step in $(SIGNOFF_STEPS); do test -f $(RELEASE_LOGS)/$$step.passed || failed="$$failed $$step"; done; \
+		if [ -n "$$failed" ]; then echo "=== failed:$$failed"; exit 1; fi; \
+		echo "=== every step passed; each sign-off verdict stands above (an OPEN verdict also passes this step)"
