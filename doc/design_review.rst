@@ -548,6 +548,66 @@ runs that settle them are in the run records (spare cells and release 1.3).
        whole; the ``ID`` change is released as the first metal revision.
      - the first metal revision's own whole sign-off in the release run
 
+Second metal revision after release 1.3
+---------------------------------------
+
+The plan for the second metal revision, which adds ``PSTATUS`` bit 5 (error
+beats dropped) in the partition and sets ``ID`` to 0x58544303 (specification,
+Metal-only changes), was read against the interface description, the
+specification, the ECO stage and the sign-off configurations of release
+1.3. Three faults were found. The runs that cover them are in the run record
+release-1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A bit that clears when ``PSTATUS`` is read loses drops. A poll of
+       the register's live bits between a drop and software's check clears
+       it, and so does a read whose response is lost to ``axi_rst_n``. A
+       clear that wins over a drop in the same cycle loses that drop too.
+     - high
+     - A read of ``PSTATUS`` has no side effect. The bit is cleared by any
+       write to ``ERR_STALE`` or ``ERR_OVERFLOW``, and a drop in the
+       clearing cycle is kept, as the counters keep theirs.
+     - the patched bench's cases of a drop between two polls and of a drop
+       in the clearing cycle, at RTL (the bench check of both sign-off
+       configurations of the revision) and on the revision's routed
+       netlists (``make bench-netlist-eco-id_rev3``)
+   * - E2
+     - The partition's ``[[macro]]`` entry sits in the top's shared
+       settings, and sign-off adds up ``[[macro]]`` tables rather than
+       overriding one, so a revision's top cannot name the variant alone.
+       Flat timing and the netlist bench read ``build/xtc_part``. The
+       revised top would then be signed off, timed and simulated with the
+       base partition.
+     - high
+     - The partition's entry is in each top configuration, naming the
+       variant's views, GDS and sign-off report, and the partition's
+       configuration is split into shared settings and its own files. The
+       partition is signed off first. Flat timing and the netlist bench take
+       the partition's folder and sign-off run as settings.
+     - the second revision's top sign-off, whose check of levels finds the
+       variant's run, and its flat timing and netlist bench reading the
+       variant
+   * - E3
+     - Every change started from the base build's databases and patched the
+       released RTL. The second revision's RTL patch then does not apply,
+       since its context is the first revision's ``ID``, and its top would
+       lose the first revision's wiring of bit 1.
+     - medium
+     - A change names the one it follows. Its patches are applied after
+       those of the chain, each level starts from the followed change's
+       database (the base build's if no change touched that level), and
+       ``make eco-top`` depends on the followed change's top.
+     - the second revision built from a clean checkout
+
 Mutant survivors
 ----------------
 

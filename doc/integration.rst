@@ -14,11 +14,15 @@ Hand-off files
 
 ``make handoff`` writes both levels into ``build/handoff/xtc_part/`` and
 ``build/handoff/xtc_top/`` from the routed databases of the same build that
-``make signoff`` judges. The top handed off is the release's last metal
-revision (see Metal-only changes), built on the base layers. It reads each level's layout as it stands and rebuilds
-no stage of it, so a stale or missing layout stops it rather than being
-replaced. ``make signoff`` runs it after both whole sign-off runs, followed by
-``make check-handoff``. Nothing in ``build/handoff`` is committed.
+``make signoff`` judges. Both levels are handed off as the release's last
+metal revision (see Metal-only changes), built on the base layers. Where a
+revision changed a level, that level's layout, netlist, parasitics and
+partition views come from the revision's folder under ``build/eco/`` instead
+of the targets named in the table. ``make handoff`` reads each level's layout
+as it stands and rebuilds no stage of it, so a stale or missing layout stops
+it rather than being replaced. ``make signoff`` runs it after the whole
+sign-off runs, followed by ``make check-handoff``. Nothing in
+``build/handoff`` is committed.
 
 In the table, ``L`` is ``xtc_part`` or ``xtc_top``, and the corners are
 ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V,
@@ -107,37 +111,97 @@ input on a shared tie-low net and no output net, and is dont_touch. A spare
 flop is clocked by the ungated ``clk`` net and sits on a scan chain with D
 tied low and its reset tied off.
 
-A change is made in four steps:
+A change is a folder ``eco/NAME/``. A change can follow an earlier one of
+the same release, and each level of it then starts where that change left
+the level, so the revisions form one chain and each of them holds every
+change before it. ``eco/id_rev2`` changes the top only, and ``eco/id_rev3``
+follows it and changes both levels.
 
-#. Write the RTL change as a patch against ``rtl/`` and any testbench change
-   as a patch against ``tb/``, in ``eco/NAME/rtl.patch`` and
-   ``eco/NAME/tb.patch``, with paths from the repository's root.
-#. Write ``eco/NAME/top.tcl`` (or ``part.tcl``), which rewires spares and
-   ties on the routed database through ``eco_connect``, ``eco_spare`` and
-   ``eco_net``, so that every net it touches is named. ``eco/id_rev2`` is
-   the example.
-#. ``make eco-top ECO=NAME`` applies the patches to copies, synthesizes the
-   patched RTL, runs the script on the released database, reroutes only the
-   named nets and writes the variant under ``build/eco/NAME/xtc_top/``. It
-   refuses any change that creates, removes, moves or resizes a cell
-   (``make check-eco-refusal`` shows it refusing one at each level).
-#. Give the change a sign-off configuration like
-   ``signoff/xtc_top_id_rev2.toml``: the same limits, a design description
-   naming the patched copies, the patched RTL's netlist as the synthesized
-   one, and ``[frozen]`` from the release's final DEF keeping the base
-   layers, ports, pins, pin order and outline. Run it whole, then flat
-   timing of the variant (``make flat-timing-eco-NAME``), and add the name
-   to ``RELEASE_ECOS`` so that ``make signoff`` and ``make handoff`` take it.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-A partition change is a variant at both levels: the partition's views and
-its abstract's antenna figures come again from the variant, the partition's
-configuration runs whole, and a top configuration of the same change names
-the new partition RTL, views and GDS. ``make eco-part`` writes the
-partition variant's database and GDS, and ``make eco-top`` merges that GDS
-where the change has a ``part.tcl``; the views and the two configurations
-are still to be written for the first such change. In this release the
-partition's stage has run only on the refused change. Every metal revision
-changes the low byte of ``ID`` (interface description, registers).
+   * - file or target
+     - contents or effect
+   * - ``eco/NAME/follows``
+     - the name of the change it follows, on one line (absent for the
+       first)
+   * - ``eco/NAME/rtl.patch``, ``tb.patch``
+     - unified diffs from the project's root, applied after the patches of
+       the changes it follows, to copies under ``build/eco/NAME/``
+   * - ``eco/NAME/part.tcl``, ``top.tcl``
+     - the layout edits of each level it changes, through the stage's procs
+       (``eco_spare``, ``eco_connect``, ``eco_disconnect``, ``eco_release`` and
+       so on), so that every net touched is named
+   * - ``eco/NAME/xtc_part.json``, ``xtc_top.json``
+     - design descriptions naming the patched copies of the RTL and bench
+   * - ``signoff/xtc_part_NAME.toml``, ``signoff/xtc_top_NAME.toml``
+     - the change's sign-off configuration at each level (below)
+   * - ``make eco-part ECO=NAME``
+     - starts from the partition's database of the change it follows, or
+       the base build's if no earlier change touched the partition, and
+       writes ``build/eco/NAME/xtc_part/``: ``final.odb``, ``final.def``,
+       ``final.v``, ``final.spef`` and its corner copies, ``final.gds``, and
+       ``views/`` (``xtc_part.lef`` with its antenna figures read again from
+       the variant, ``xtc_part.v`` and the three timing models, one session a
+       corner)
+   * - ``make eco-top ECO=NAME``
+     - builds the followed change's top first and starts from its routed
+       database, then reads the partition's views and merges its GDS: the
+       change's own partition variant, else that of the change it follows,
+       else the base build's
+   * - ``make signoff-eco-part ECO=NAME``, ``make signoff-eco-top ECO=NAME``
+     - the change's whole sign-off runs, partition first
+   * - ``make flat-timing-eco-NAME``, ``make bench-netlist-eco-NAME``,
+       ``make scan-sim-eco-part-NAME`` and ``-top-NAME``, ``make equivalence-eco-part-NAME`` and ``-top-NAME``
+     - flat timing, the bench on the routed netlists, scan shift and
+       equivalence of the revision at both levels
+
+The layout script rewires only spares and ties. ``make eco-part`` and
+``make eco-top`` apply the chain's patches to the copies, synthesize the
+patched RTL, run the script, reroute only the named nets and write the
+variant. The stage refuses any change that creates, removes, moves or
+resizes a cell, and ``make check-eco-refusal`` shows it refusing one at each
+level.
+
+A partition change is a variant at both levels. ``make eco-part`` runs
+first, and ``make eco-top`` for the same change then reads the partition
+variant's views and merges its GDS. Both levels are signed off whole with
+their own configurations:
+
+* ``signoff/xtc_part_NAME.toml`` includes ``signoff/xtc_part.limits.toml``
+  and ``signoff/xtc_part.shared.toml``, names the patched RTL and bench
+  through the change's design description, and has a ``[frozen]`` table
+  against the partition's final DEF of the base build keeping
+  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
+* ``signoff/xtc_top_NAME.toml`` includes the top's limits and shared
+  settings, has its own ``[[macro]]`` entry for ``xtc_part`` naming the
+  variant's views, GDS and sign-off report, and has a ``[frozen]`` table
+  against the top's final DEF of the base build.
+
+Sign-off adds up the ``[[macro]]`` tables that a configuration includes and
+never lets one override another. The partition's entry is therefore written
+in each top configuration and kept out of the top's shared settings, and
+the partition's configuration is split into shared settings and its own
+files in the same way as the top's. ``make signoff-eco-part ECO=NAME`` runs
+before ``make signoff-eco-top ECO=NAME``, so that the top's check of levels
+finds the variant's run.
+
+Flat timing and the bench on the routed netlists take the partition's
+folder and sign-off run as settings (``FLAT_PART_DIR`` and
+``FLAT_PART_SIGNOFF``, ``NETLIST_PART``), and the targets of a revision set
+them to its own partition, so a revision is never timed or simulated with
+the base partition. How flat timing reads each level is in the
+specification (Partition boundary).
+
+A change enters the release through ``RELEASE_ECOS``, in the order of the
+chain. In this release ``make signoff`` signs off the base (partition and
+top), the first metal revision (top) and the second (partition, then top),
+and runs that do not depend on each other go side by side within the
+machine's cores. The released layouts at both levels are the last
+revision's, and the hand-off files and the routed picture come from them.
+Every metal revision changes the low byte of ``ID`` (interface description,
+Top registers).
 
 Placing the block
 -----------------

@@ -309,6 +309,8 @@ low byte along with the wiring, so software can read which one it runs on.
      - 0x58544301
    * - first metal revision
      - 0x58544302
+   * - second metal revision
+     - 0x58544303
 
 Partition window
 ~~~~~~~~~~~~~~~~
@@ -335,7 +337,8 @@ Offsets from 0x40000 + 0x10000 x partition. Any other offset answers SLVERR.
      - ``PSTATUS``
      - RO
      - bit 0 clear running, bits 2:1 queued error beats, bit 3 update
-       running, bit 4 window open
+       running, bit 4 window open, bit 5 error beats dropped (second metal
+       revision)
    * - 0xC004
      - ``ERR_STALE``
      - RC
@@ -369,6 +372,20 @@ memory holds.
 Counters (RC) are 16 bits and stop at 0xFFFF. Any write clears the counter. A
 read returns the count as of the cycle the target serves it. An event in the
 same cycle as a clearing write is kept, so the counter reads 1 afterwards.
+``rst_n`` clears every counter and ``CLEAR`` leaves them as they are.
+
+``PSTATUS`` bit 5 tells software whether there is anything to collect from
+the two error counters. Every error beat counted in ``ERR_STALE`` or
+``ERR_OVERFLOW`` sets it, also when the counter has stopped at 0xFFFF. Any
+write to either of the two counters clears it, and an event in the clearing
+cycle is kept, so the bit then reads 1 just as the counter does. A read of
+``PSTATUS`` has no side effect, because software and the testbench poll the
+register for its live bits and a read can be lost to ``axi_rst_n``. Like the
+counters, the bit is cleared by ``rst_n`` and left alone by ``CLEAR``.
+
+After each sync period, software reads ``PSTATUS`` once per partition and
+reads and clears ``ERR_STALE`` and ``ERR_OVERFLOW`` only where bit 5 is set.
+On the base layers and the first metal revision the bit reads 0.
 
 Accesses that meet
 ------------------
@@ -417,6 +434,21 @@ Accesses that meet
        the next read
    * - counter clear while it counts
      - the event in the clearing cycle is kept (reads 1)
+   * - error beat dropped in the same cycle as a write to ``ERR_STALE`` or
+       ``ERR_OVERFLOW``
+     - the drop is kept, so ``PSTATUS`` bit 5 reads 1 afterwards, as the
+       counter does
+   * - drops counted in ``ERR_STALE`` and ``ERR_OVERFLOW`` in one cycle
+     - cannot happen in one partition, which takes at most one error beat a
+       cycle and counts a beat in one of the two counters at most. Bit 5 is
+       set once either way
+   * - error beat dropped between two reads of ``PSTATUS``
+     - every read after the drop returns bit 5 set until a counter is
+       written, since a read does not clear it
+   * - write to one error counter while the other is not zero
+     - bit 5 clears although the other counter still holds drops. Software
+       that polls only bit 5 must clear both counters together, or read the
+       other one again
    * - ``CTRL`` write and tones in flight
      - takes effect for tones that start in their partition after the write;
        a group instance can mix vectored and unvectored tones, and its window

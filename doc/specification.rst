@@ -499,6 +499,12 @@ and 8 writes, four of each per bank, which fit in about 16 free bank slots
 while the data path runs. Error beats reach a partition at most every 32
 cycles at the rated 8-cycle beat spacing.
 
+From the second metal revision on, ``PSTATUS`` bit 5 records that the
+partition has dropped an error beat as stale or on a full queue (rules 3
+and 4 below) since the last write to either of the two counters, so
+software reads the counters only when they hold something (interface
+description, Partition window).
+
 Rules
 ~~~~~
 
@@ -652,6 +658,14 @@ cycle inside the top, takes the long wire instead.
 The tone bus is sampled at ``S+4``, three cycles after its select register
 loads, but it is timed as an ordinary single-cycle path. ``rst_n`` of the partition is the top's
 synchronized reset.
+
+Flat timing checks these crossings with both levels' routed netlists linked
+together, in both modes at the slow and fast corners. Every flat timing run
+reads each level's netlist and parasitics from that level's sign-off run,
+which made its own extraction, and fails when that run did not judge the
+layout as it stands. In release 1.3 the base's flat timing read the flow's
+extraction and the metal revision's read sign-off's, so their setup slacks
+(+0.112 and +0.147 ns) did not compare.
 
 Timing budgets at the block ports
 ---------------------------------
@@ -1075,45 +1089,71 @@ after that step. Each spare flop is an ordinary sink of the ungated ``clk``
 net, which the tree builder balances like any other register, and it is
 spliced into the chain after the nearest flop on that net, with D tied low
 and its reset tied off. A change that uses it moves only D and the reset in
-metal, and it stays on its chain.
+metal, and it stays on its chain. The reset pin then joins the level's
+reset net at its nearest leaf. The flops stand apart from the logic, so a
+change that uses one can need a cluster's buf_4 on its longer wires.
 
 Metal-only changes
 ------------------
 
-A metal-only change (an ECO) starts from the level's routed database of the
-release, rebuilt from the committed files, and is kept under ``eco/NAME/``:
-the RTL change as a patch, any testbench change as a patch, and a script
-that rewires spares and ties. ``make eco-top ECO=NAME`` (or ``eco-part``)
-applies the patches to copies of ``rtl/`` and ``tb/``, which stay as
-released, synthesizes the patched RTL again, runs the script on the routed
-database, reroutes only the nets that the script names and writes the
-database, DEF, netlist, parasitics and GDS of the variant under
+A metal-only change (an ECO) is kept under ``eco/NAME/``: the RTL change as
+a patch, any testbench change as a patch, and a script for each level that
+it rewires. A change can follow an earlier one, named in
+``eco/NAME/follows``, so the metal revisions of a release form one chain and
+each of them holds every change before it. ``make eco-part ECO=NAME`` and
+``make eco-top ECO=NAME`` copy ``rtl/`` and ``tb/``, which stay as released,
+apply the patches of the chain to the copies in order and synthesize the
+patched RTL again. Each level starts from the routed database that the
+followed change left at that level, or from the base build's where no
+earlier change touched it. The script rewires spares and ties on that
+database, the router reroutes only the nets that the script names, and the
+database, DEF, netlist, parasitics and GDS of the variant are written under
 ``build/eco/NAME/``. The script lifts dont_touch on exactly the cells and
 tie nets that it rewires, and sets it again after the route. The stage
 refuses a change that creates, removes, moves or resizes any cell, or that
 changes a net that the script did not name.
 
-Each change has its own sign-off configuration with the same limits. Its
-design description names the patched copies of the RTL and the testbench,
-its synthesized netlist is the patched RTL's, and its ``[frozen]`` table
-starts from the release's final DEF and keeps the base layers, ports, pins,
-pin order and outline. It is run whole, and ``make signoff`` runs every
-change of the release after the base.
+Each change has its own sign-off configuration at every level it changes
+(both, for a change in the partition), with the same limits. Its design description names the patched copies of
+the RTL and the testbench, its synthesized netlist is the patched RTL's, and
+its ``[frozen]`` table starts from the level's final DEF of the base build
+and keeps the base layers, ports, pins, pin order and outline. It is run
+whole, after the base and the revisions before it, and a revision's
+partition is run before its top.
 
 A change in the partition is a variant at both levels. The router moves
-neighbouring wires and clock trunks, so the partition's timing views and
-its abstract's antenna figures are written again from the variant's
-database (a pin that gains a gate loses its zero gate area), the
-partition's own configuration runs whole, and a top configuration of the
-same change names the patched partition RTL, the new views and GDS, and
-runs whole with flat timing. No partition change is called for in release
-1.3.
+neighbouring wires and clock trunks, so the partition's views are written
+again from the variant's database: the abstract with its antenna figures
+read again (a pin that gains a gate loses its zero gate area), the netlist,
+and the timing models, one session a corner. The partition's configuration
+of the change runs whole first. The top of the same change then reads the
+variant's views and merges its GDS, and the top's configuration names them
+and the partition run's sign-off report, so that its check of levels finds
+the variant's run. A change that leaves the partition as it is takes the
+partition of the change it follows, or the base's. Flat timing, the bench
+on the routed netlists, scan shift and equivalence are run on every revision
+with its own partition, never with the base partition under a revised top.
 
-The first metal revision changes the top's ``ID`` from 0x58544301 to
-0x58544302 (``eco/id_rev2``), as every later revision will change its low
-byte. On a read of offset 0 the read data flops of bits 0 and 1 take a 0
+The first metal revision (``eco/id_rev2``) changes the top's ``ID`` from
+0x58544301 to 0x58544302, and every later revision changes its low byte
+again. On a read of offset 0 the read data flops of bits 0 and 1 take a 0
 and a 1 through four spare gates of the two clusters nearest to them, and
-every other read is left as it was. Its layout is the released top.
+every other read is left as it was. It changes the top only.
+
+The second metal revision (``eco/id_rev3``) follows the first. It adds
+``PSTATUS`` bit 5 (error beats dropped) to the partition, so to all four
+copies, and sets ``ID`` to 0x58544303. In the partition the bit is held in
+one of the two spare flops (sg13g2_sdfrbp_1). Spare gates form its D input
+from the two drop events, its own output and the clearing writes of the two
+error counters, and its output enters bit 5 of the register read data when
+``PSTATUS`` is read. Its reset pin moves from its tie to the partition's
+reset net at the nearest leaf, and it stays on its scan chain. The nearest
+spare flop stands about 600 um from the error queue and from the register
+read-data flops, so spare buf_4 cells drive the long wires. At the top, bit
+0 of ``ID`` is set again. The first revision's AOI21 that cleared it leaves
+the function and returns to its ties with its output unloaded, and the D pin
+of bit 0's read data flop takes back the net it had in the base layers. Bit
+1 keeps the first revision's wiring.
 
 Power and layers
 ----------------
