@@ -70,6 +70,11 @@ bench-part:
 bench-top:
 	signoff run signoff/xtc_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench-top
 
+# The last revision's patched bench on its patched RTL
+bench-eco-%:
+	$(MAKE) --no-print-directory eco-sources ECO=$*
+	signoff run signoff/xtc_top_$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench-eco-$*
+
 # Constraints and taps on the placed layout of each level
 PART_EARLY ?= $(PART)/3_3_detail_place.def
 TOP_EARLY ?= $(BUILD)/xtc_top/3_3_detail_place.def
@@ -84,8 +89,10 @@ early-top: $(TOP_EARLY)
 # through detailed routing and GDS, the project's layout, scan, equivalence and
 # flat-timing checks, and the early sign-off runs. The function steps read only
 # the sources and the layout steps only the build, so the two lanes run side by
-# side, each with its own share of the cores and its own log.
-CI_FUNCTION_STEPS ?= test test-lanes test-store test-reset xcheck bench-part bench-top
+# side, each with its own share of the cores and its own log. The last
+# revision's bench goes first, so that the patched copies it makes are in
+# place long before the layout lane's ECO steps read them.
+CI_FUNCTION_STEPS ?= bench-eco-$(lastword $(RELEASE_ECOS)) test test-lanes test-store test-reset xcheck bench-part bench-top
 CI_LAYOUT_STEPS ?= final-part check-layout-part scan-sim-part equivalence-part views-part gds-top check-eco-refusal \
 	$(foreach eco,$(RELEASE_ECOS),eco-top-$(eco)) check-layout-top \
 	tm2-spacing-top gds-rules-top scan-sim-top equivalence-top bench-netlist flat-timing early-part early-top check-withdrawn
