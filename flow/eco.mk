@@ -54,7 +54,7 @@ eco-top:
 
 .PHONY: eco-part-layout eco-top-layout
 
-eco-part-layout: $(ECO_PART)/final.gds $(ECO_PART)/views/xtc_part.v $(ECO_VIEW_FILES) \
+eco-part-layout: $(ECO_PART)/final.gds $(ECO_PART)/views/xtc_part.v $(ECO_VIEW_FILES) $(ECO_PART)/eco_synth.v \
 	$(if $(ECO_RTL_PATCHES),$(ECO_PART)/1_synth.v) $(if $(ECO_TB_PATCHES),$(ECO_BUILD)/tb.copied)
 
 eco-top-layout: $(ECO_TOP)/final.gds $(if $(ECO_RTL_PATCHES),$(ECO_TOP)/1_synth.v) $(if $(ECO_TB_PATCHES),$(ECO_BUILD)/tb.copied)
@@ -156,6 +156,27 @@ endef
 
 $(eval $(call eco_layout,$(ECO_PART),$(ECO_PART_START),flow/load.tcl))
 $(eval $(call eco_layout,$(ECO_TOP),$(ECO_TOP_START),flow/load.tcl flow/top_common.tcl))
+
+# The change's synthesized netlist for sign-off's equivalence check: the
+# release's synthesized partition, or the one of the change before, with the
+# change's script run on it in netlist mode. A fresh synthesis of the patched
+# RTL maps the multipliers differently, and sign-off's proof left product bits
+# undecided against it; the project's own equivalence step still proves the
+# layout against that fresh synthesis.
+ECO_SYNTH_START := $(if $(ECO_PART_BEFORE),$(BUILD)/eco/$(ECO_PART_BEFORE)/xtc_part/eco_synth.v,$(PART)/1_synth.v)
+
+$(ECO_PART)/eco_synth.hash: FORCE
+	@test -n "$(ECO)" || { echo "eco: ECO=NAME is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(ECO_SYNTH_START) $(ECO_CHANGE)/part.tcl flow/eco.tcl flow/load.tcl flow/config.mk $(PART_SDC) \
+		-- $(FLOW_SETTINGS)
+
+$(ECO_PART)/eco_synth.v: $(ECO_PART)/eco_synth.hash
+	mkdir -p $(@D)/logs $(@D)/reports
+	ECO_NETLIST=$@ ECO_START=$(ECO_SYNTH_START) RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)/reports \
+		$(call PNR,flow/eco.tcl,$(@D)/logs/eco_synth.log) > /dev/null 2>&1 || (tail -20 $(@D)/logs/eco_synth.log; exit 1)
+	grep -h '^eco:' $(@D)/logs/eco_synth.log
+	test -s $@
 
 # The partition's views, from the change's own database
 $(if $(ECO),$(eval $(call part_views,$(ECO_PART)/views,$(ECO_PART)/final.odb,$(ECO_PART)/final.odb)))

@@ -1,7 +1,15 @@
 # Metal-only change of a routed level: the change's script rewires spare
-# cells and ties, and only the nets that it names are routed again
+# cells and ties, and only the nets that it names are routed again. In
+# netlist mode the same script runs on the level's synthesized netlist, with
+# a new cell for each spare that it takes, and the result is written as the
+# change's synthesized netlist.
 
-if {$env(ECO_LEVEL) eq "top"} {
+set netlist_mode [expr {[info exists env(ECO_NETLIST)] && $env(ECO_NETLIST) ne ""}]
+
+if {$netlist_mode} {
+    source [file join [file dirname [info script]] load.tcl]
+    load_netlist $env(ECO_START) slow
+} elseif {$env(ECO_LEVEL) eq "top"} {
     source [file join [file dirname [info script]] top_common.tcl]
     load_top $env(ECO_START)
     set_top_routing
@@ -128,9 +136,22 @@ proc eco_release {inst_name tie_net} {
 }
 
 # The unused spare of a kind (inv, nand2, aoi21 ...) nearest to an instance.
-# A spare is unused while its output has no net.
+# A spare is unused while its output has no net. In netlist mode a new cell
+# of the kind stands in for it.
 proc eco_spare {kind near} {
     set block [ord::get_db_block]
+    if {$::netlist_mode} {
+        set kinds [dict create {*}$::env(SPARE_CLUSTER_CELLS)]
+        dict for {name master_name} $kinds {
+            if {[regexp "^${kind}(_\[0-9\]+)?\$" $name]} { set master [[ord::get_db] findMaster $master_name] }
+        }
+        if {![info exists master] || $master eq "NULL"} { error "eco: no spare kind $kind" }
+        set index 0
+        while {[$block findInst "eco_${kind}_$index"] ne "NULL"} { incr index }
+        set inst [odb::dbInst_create $block $master "eco_${kind}_$index"]
+        lappend ::touched_instances [$inst getName]
+        return [$inst getName]
+    }
     set anchor [[$block findInst $near] getBBox]
     set best ""
     set best_distance 0
@@ -152,6 +173,72 @@ proc eco_spare {kind near} {
     if {$best eq ""} { error "eco: no unused spare $kind" }
     puts [format "eco: spare %s for %s, %.1f um away" $best $near [expr {$best_distance / double([$block getDefUnits])}]]
     return $best
+}
+
+# A spare flop by name, with D and reset on their ties. In netlist mode a
+# flop of the same function stands in for it, clocked from the clock port,
+# with its output on the net that its chain link has in the layout.
+proc eco_spare_flop {name} {
+    set block [ord::get_db_block]
+    if {$::netlist_mode} {
+        set master [[ord::get_db] findMaster [string map {sdf df} $::env(SPARE_FLOP_CELL)]]
+        set inst [odb::dbInst_create $block $master $name]
+        lappend ::touched_instances $name
+        [$inst findITerm CLK] connect [$block findNet clk]
+        [$inst findITerm Q] connect [odb::dbNet_create $block "scan_q_$name"]
+        return $name
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no spare flop $name" }
+    foreach pin {D RESET_B} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || ![string match tie_* [$net getName]]} { error "eco: $name $pin is not on a tie net, so the flop is in use" }
+    }
+    return $name
+}
+
+# The leaf of the level's reset net nearest to an instance: a net from a
+# buffer that drives reset pins, or in netlist mode the reset port's net
+proc eco_reset_leaf {near} {
+    set block [ord::get_db_block]
+    if {$::netlist_mode} { return [[[$block findBTerm rst_n] getNet] getName] }
+    set anchor [[$block findInst $near] getBBox]
+    set best ""
+    set best_distance 0
+    foreach net [$block getNets] {
+        if {[string match tie_* [$net getName]]} continue
+        set driver_cell ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver_cell [[[$iterm getInst] getMaster] getName] }
+            if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend sinks [$iterm getInst] }
+        }
+        if {![llength $sinks] || ![string match sg13g2_buf_* $driver_cell]} continue
+        foreach sink $sinks {
+            set box [$sink getBBox]
+            set distance [expr {abs([$box xCenter] - [$anchor xCenter]) + abs([$box yCenter] - [$anchor yCenter])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [$net getName]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "eco: no reset leaf" }
+    puts [format "eco: reset leaf %s, a sink %.1f um from %s" $best [expr {$best_distance / double([$block getDefUnits])}] $near]
+    return $best
+}
+
+# In netlist mode the change is written as the synthesized netlist, with
+# no layout step and no refusal, since its new cells stand for spares
+if {$netlist_mode} {
+    source $env(ECO_SCRIPT)
+    foreach name $touched_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    write_verilog $env(ECO_NETLIST)
+    puts "eco: netlist of [llength $touched_nets] nets and [llength $touched_instances] instances touched written to $env(ECO_NETLIST)"
+    exit 0
 }
 
 # The change, and the checks that it stayed in metal
