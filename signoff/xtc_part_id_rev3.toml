@@ -3,7 +3,7 @@ include = ["signoff/xtc_part.limits.toml", "signoff/xtc_part.shared.toml"]
 design = "eco/id_rev3/xtc_part.json"
 
 [files]
-synth = "build/eco/id_rev3/xtc_part/1_synth.v"
+synth = "build/eco/id_rev3/xtc_part/eco_synth.v"
 def = "build/eco/id_rev3/xtc_part/final.def"
 gds = "build/eco/id_rev3/xtc_part/final.gds"
 

@@ -5,9 +5,9 @@
 #   D       = drop | (Q & !clear) = o21ai(!Q, clear, no_drop)
 #   read    = old read data | (Q & PSTATUS read) = inv(a21oi(Q, PSTATUS read, old read data))
 #
-# Nets of the routed partition that the change reads:
+# Nets that the change reads, named alike in the synthesized and the routed partition:
 #   _01919_   stale_event, beat_valid and not fresh (nor2b)
-#   net2756   overflow_event, buffered (beat_valid, fresh and the queue full)
+#   _01968_   overflow_event, beat_valid, fresh and the queue full (nor3)
 #   _01907_   no clearing write to ERR_STALE (or3)
 #   _01963_   no clearing write to ERR_OVERFLOW (or3)
 #   _01453_   immediate read of PSTATUS, no coefficient or capture data due (nor2b),
@@ -16,7 +16,6 @@
 #             that loads reg_rdata[5] when the read data is loaded
 
 set block [ord::get_db_block]
-set flop spare_flop_1
 set rdata {reg_rdata[5]$_DFFE_PN0P_}
 
 proc driver {net_name} {
@@ -36,7 +35,7 @@ proc expect_driver {net_name pattern} {
 }
 
 expect_driver _01919_ sg13g2_nor2b_*
-expect_driver net2756 sg13g2_buf_*
+expect_driver _01968_ sg13g2_nor3_*
 expect_driver _01907_ sg13g2_or3_*
 expect_driver _01963_ sg13g2_or3_*
 expect_driver _01453_ sg13g2_nor2b_*
@@ -50,43 +49,11 @@ if {[[$load_gate getMaster] getName] ne "sg13g2_a22oi_1" || [[[$load_gate findIT
 }
 set load_gate [$load_gate getName]
 
-# The flop keeps its clock, scan input, scan enable and its Q on the chain
-foreach {pin net} {D tie_* RESET_B tie_*} {
-    if {![string match $net [[[[$block findInst $flop] findITerm $pin] getNet] getName]]} {
-        error "id_rev3: $flop $pin is not on a tie net"
-    }
-}
+# The flop keeps its clock, scan input, scan enable and its Q on the chain,
+# and its reset comes from the partition's reset net at the nearest leaf
+set flop [eco_spare_flop spare_flop_1]
 set flag [[[[$block findInst $flop] findITerm Q] getNet] getName]
-
-# Reset from the partition's reset net, at the leaf nearest to the flop
-proc nearest_reset_leaf {flop_name} {
-    set block [ord::get_db_block]
-    set anchor [[$block findInst $flop_name] getBBox]
-    set best ""
-    set best_distance 0
-    foreach net [$block getNets] {
-        if {[string match tie_* [$net getName]]} continue
-        set driver_cell ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver_cell [[[$iterm getInst] getMaster] getName] }
-            if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend sinks [$iterm getInst] }
-        }
-        if {![llength $sinks] || ![string match sg13g2_buf_* $driver_cell]} continue
-        foreach sink $sinks {
-            set box [$sink getBBox]
-            set distance [expr {abs([$box xCenter] - [$anchor xCenter]) + abs([$box yCenter] - [$anchor yCenter])}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best [$net getName]
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq ""} { error "id_rev3: no reset leaf" }
-    puts [format "eco: reset leaf %s, a sink %.1f um from %s" $best [expr {$best_distance / double([$block getDefUnits])}] $flop_name]
-    return $best
-}
-eco_connect $flop RESET_B [nearest_reset_leaf $flop]
+eco_connect $flop RESET_B [eco_reset_leaf $flop]
 
 # Set and clear
 set clear [eco_spare nand2 $rdata]
@@ -96,7 +63,7 @@ eco_connect $clear Y eco_drop_clear
 
 set no_drop [eco_spare nor2 $rdata]
 eco_connect $no_drop A _01919_
-eco_connect $no_drop B net2756
+eco_connect $no_drop B _01968_
 eco_connect $no_drop Y eco_drop_none
 
 # The flop's output comes back through a buf_4 halfway, and an inverter
