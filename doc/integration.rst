@@ -171,7 +171,9 @@ their own configurations:
 
 * ``signoff/xtc_part_NAME.toml`` includes ``signoff/xtc_part.limits.toml``
   and ``signoff/xtc_part.shared.toml``, names the patched RTL and bench
-  through the change's design description, and has a ``[frozen]`` table
+  through the change's design description, takes the change's
+  netlist-mode synthesis (``build/eco/NAME/xtc_part/eco_synth.v``) as its
+  synthesized netlist, and has a ``[frozen]`` table
   against the partition's final DEF of the base build keeping
   ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``.
 * ``signoff/xtc_top_NAME.toml`` includes the top's limits and shared

@@ -1114,12 +1114,23 @@ refuses a change that creates, removes, moves or resizes any cell, or that
 changes a net that the script did not name.
 
 Each change has its own sign-off configuration at every level it changes
-(both, for a change in the partition), with the same limits. Its design description names the patched copies of
-the RTL and the testbench, its synthesized netlist is the patched RTL's, and
-its ``[frozen]`` table starts from the level's final DEF of the base build
-and keeps the base layers, ports, pins, pin order and outline. It is run
-whole, after the base and the revisions before it, and a revision's
-partition is run before its top.
+(both, for a change in the partition), with the same limits. Its design
+description names the patched copies of the RTL and the testbench, and its
+``[frozen]`` table starts from the level's final DEF of the base build and
+keeps the base layers, ports, pins, pin order and outline. It is run whole,
+after the base and the revisions before it, and a revision's partition is
+run before its top.
+
+Sign-off's equivalence check compares the layout's netlist with the
+configuration's synthesized netlist. At the top that is a fresh synthesis
+of the patched RTL. In the partition it is the release's synthesized netlist
+with the change's script run on it in netlist mode, where each spare it
+takes is a new cell of the same kind (``eco_synth.v``). A fresh synthesis of
+the patched partition maps the multipliers differently from the release's,
+and against it the check left five product bits of ``u_datapath``
+undecided (a trial of the second revision). Sign-off's rtl check still
+compares the layout with the patched RTL, and the project's equivalence
+step proves it equal to the fresh synthesis.
 
 A change in the partition is a variant at both levels. The router moves
 neighbouring wires and clock trunks, so the partition's views are written
