@@ -246,10 +246,12 @@ equivalence-eco-top:
 
 # The change's bench on the routed netlists of both levels: the top of the
 # change and the partition that it holds, from the same starts as the
-# release's netlist runs. The patched bench's folder comes first on the
+# release's netlist runs, with the runs that check the registers and the
+# error counters besides. The patched bench's folder comes first on the
 # include path, since the simulator searches that path ahead of the
 # including file's own folder.
 ECO_NETLIST_BENCH := $(ECO_BUILD)/tb_netlist
+ECO_NETLIST_RUNS = $(NETLIST_RUNS) registers errors
 
 .PHONY: bench-netlist-eco bench-netlist-eco-run
 
@@ -277,4 +279,4 @@ bench-netlist-eco: $(ECO_NETLIST_BENCH)/Vxtc_tb
 	exit $$status
 
 bench-netlist-eco-run:
-	$(call run_bench,$(ECO_NETLIST_BENCH),$(NETLIST_RUNS),$(call SIM_START,$(START)),$(ECO_NETLIST_BENCH)/$(START))
+	$(call run_bench,$(ECO_NETLIST_BENCH),$(ECO_NETLIST_RUNS),$(call SIM_START,$(START)),$(ECO_NETLIST_BENCH)/$(START))
