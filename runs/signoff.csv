@@ -14,6 +14,21 @@ xtc_part,setup_slack_ns,0.082509
 xtc_part,synth_cells,22970
 xtc_part,timed_endpoints,12480
 xtc_part,wire_length_um,1.76025e+06
+xtc_part_id_rev3,bench_cycles,24103
+xtc_part_id_rev3,bench_latency_cycles,40
+xtc_part_id_rev3,bench_symbol_cycles,4095
+xtc_part_id_rev3,cell_area_um2,412749
+xtc_part_id_rev3,core_area_um2,1.46123e+06
+xtc_part_id_rev3,die_area_um2,1.47378e+06
+xtc_part_id_rev3,excepted_endpoints,0
+xtc_part_id_rev3,exceptions,2
+xtc_part_id_rev3,hold_slack_ns,0.075671
+xtc_part_id_rev3,period_ns,8
+xtc_part_id_rev3,power_mw,22.6462
+xtc_part_id_rev3,setup_slack_ns,0.082504
+xtc_part_id_rev3,synth_cells,22979
+xtc_part_id_rev3,timed_endpoints,12484
+xtc_part_id_rev3,wire_length_um,1.76244e+06
 xtc_top,bench_cycles,24035
 xtc_top,bench_latency_cycles,40
 xtc_top,bench_symbol_cycles,4095
@@ -48,3 +63,20 @@ xtc_top_id_rev2,setup_slack_ns,0.148365
 xtc_top_id_rev2,synth_cells,15945
 xtc_top_id_rev2,timed_endpoints,30120
 xtc_top_id_rev2,wire_length_um,3.59485e+06
+xtc_top_id_rev3,bench_cycles,24103
+xtc_top_id_rev3,bench_latency_cycles,40
+xtc_top_id_rev3,bench_symbol_cycles,4095
+xtc_top_id_rev3,cell_area_um2,603832
+xtc_top_id_rev3,core_area_um2,6.91922e+06
+xtc_top_id_rev3,die_area_um2,6.99906e+06
+xtc_top_id_rev3,excepted_endpoints,1014
+xtc_top_id_rev3,exceptions,12
+xtc_top_id_rev3,hold_slack_ns,0.146053
+xtc_top_id_rev3,latency_spread_cycles,0
+xtc_top_id_rev3,max_delays_ns,64
+xtc_top_id_rev3,period_ns,8
+xtc_top_id_rev3,power_mw,120.085
+xtc_top_id_rev3,setup_slack_ns,0.148249
+xtc_top_id_rev3,synth_cells,16227
+xtc_top_id_rev3,timed_endpoints,30120
+xtc_top_id_rev3,wire_length_um,3.59434e+06
