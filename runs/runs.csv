@@ -122,3 +122,8 @@ spares13-t20-s4-top,2026-12-25,xtc_top,routed (seed 4; 20 spare clusters 10 by 2
 release-1.3-part,2026-12-26,xtc_part,sign-off (release 1.3 with spares; SIGNOFF PASS),0.083,0.000,0.076,0 edges,0,412749,29049,63.51,33ce2f1
 release-1.3-top,2026-12-26,xtc_top,sign-off (release 1.3 base layers with spares; SIGNOFF PASS),0.148,0.000,0.147,0 edges,0,603832,26480,65.24,33ce2f1
 release-1.3-top-id_rev2,2026-12-26,xtc_top,sign-off (release 1.3 first metal revision; SIGNOFF PASS with frozen),0.148,0.000,0.146,0 edges,0,603832,26480,65.24,33ce2f1
+release-1.4-part,2026-12-26,xtc_part,sign-off (release 1.4 base layers; SIGNOFF PASS),0.083,0.000,0.076,0 edges,0,412749,29049,63.51,0add67e
+release-1.4-part-id_rev3,2026-12-26,xtc_part,sign-off (release 1.4 second metal revision; SIGNOFF PASS with frozen),0.083,0.000,0.076,0 edges,0,412749,29049,63.51,0add67e
+release-1.4-top,2026-12-26,xtc_top,sign-off (release 1.4 base layers; SIGNOFF PASS),0.148,0.000,0.147,0 edges,0,603832,26480,65.24,0add67e
+release-1.4-top-id_rev2,2026-12-26,xtc_top,sign-off (release 1.4 first metal revision; SIGNOFF PASS with frozen),0.148,0.000,0.146,0 edges,0,603832,26480,65.24,0add67e
+release-1.4-top-id_rev3,2026-12-26,xtc_top,sign-off (release 1.4 second metal revision; SIGNOFF PASS with frozen),0.148,0.000,0.146,0 edges,0,603832,26480,65.24,0add67e
