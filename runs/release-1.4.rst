@@ -353,6 +353,29 @@ Liberty, netlist and SPEF from the variant:
 The picture ``runs/xtc_top_routed.png`` was drawn from the second
 revision's top.
 
+Review findings
+---------------
+
+The three findings on the plan of this revision (design review record) are
+covered in this run:
+
+- E1: the patched bench's registers run (a drop between two polls of
+  ``PSTATUS``, a drop in the cycle of the clearing write, a clear of the
+  other counter, ``CLEAR`` and ``rst_n``) and errors run passed at RTL in
+  the bench check of both revision configurations (13 of 13 and 14 of 14
+  items), and on the revision's routed netlists of both levels from two
+  starts (``make bench-netlist-eco-id_rev3``: workload, framing, registers
+  and errors, 4 of 4 from start 1 and from all ones).
+- E2: the second revision's top sign-off took the variant's views and GDS
+  from its own ``[[macro]]`` entry, and its check of levels read the
+  variant's run; its flat timing read the variant's netlist and
+  parasitics and its netlist bench the variant's netlist, as the lines
+  above show.
+- E3: the second revision was built from the clean checkout on the first
+  (``eco-top-id_rev3`` after ``eco-top-id_rev2``, both revisions' patches
+  applied in order to the copies), and its top started from the first
+  revision's routed database.
+
 By hand, and not run
 --------------------
 
