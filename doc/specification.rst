@@ -663,7 +663,8 @@ Flat timing checks these crossings with both levels' routed netlists linked
 together, in both modes at the slow and fast corners. Every flat timing run
 reads each level's netlist and parasitics from that level's sign-off run,
 which made its own extraction, and fails when that run did not judge the
-layout as it stands. In release 1.3 the base's flat timing read the flow's
+layout as it stands. The landing check, which has no sign-off runs, reads
+the flow's own extraction at both levels instead. In release 1.3 the base's flat timing read the flow's
 extraction and the metal revision's read sign-off's, so their setup slacks
 (+0.112 and +0.147 ns) did not compare.
 
