@@ -171,10 +171,10 @@ in two lanes side by side, each with its own log in `build/ci/`: the
 function lane (bench, LANES runs, directed runs, reset check, bench and
 mutant runs of sign-off) on 7 cores (`CI_FUNCTION_CORES`) and the layout
 lane on 8 threads (`CI_LAYOUT_THREADS`), 15 cores in all. From a clean
-clone with an empty HOME the check passed at 175aded (release 1.4's code,
-its documents and the tools' notes) in 1,575 s (26 minutes), at lowered
-priority while the release run shared the machine. At b3b887a (release
-1.3) it had passed in 1,289 s on an otherwise idle machine.
+clone with an empty HOME the check passed at c932e30 (release 1.4's code
+with its sign-off record, run record and this README's figures) in 1,212 s
+(20 minutes) on an otherwise idle machine, and earlier at 175aded in
+1,575 s at lowered priority while the release run shared the machine.
 
 ## Building
 
