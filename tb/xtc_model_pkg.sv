@@ -181,10 +181,13 @@ package xtc_model_pkg;
     int instance_count[ROWS];
     int instance_serials[ROWS][3];
 
-    // Capture memory and fresh bits
+    // Capture memory and fresh bits. A group is fresh from its capture in the
+    // current sync symbol until its beat is taken. Unpaired samples still wait
+    // for their error, from this or an earlier sync symbol.
     tone_t capture[GROUPS];
     bit captured[GROUPS];
     bit fresh[GROUPS];
+    bit unpaired[GROUPS];
     longint update_until[GROUPS];
     longint clear_until[4];
 
@@ -235,6 +238,7 @@ package xtc_model_pkg;
       end
       for (int g = 0; g < GROUPS; g++) begin
         fresh[g] = 0;
+        unpaired[g] = 0;
         update_until[g] = 0;
       end
       for (int r = 0; r < ROWS; r++) begin
@@ -363,6 +367,7 @@ package xtc_model_pkg;
         if (sync_symbol) begin
           err_armed = 1;
           err_group = 0;
+          for (int g = 0; g < GROUPS; g++) fresh[g] = 0;
         end
       end else if (tone_index < 4096) begin
         tone_index++;
@@ -436,10 +441,11 @@ package xtc_model_pkg;
       if (clear_running(part, start) || start < update_until[group]) begin
         capture_skip[part] = count_up(capture_skip[part]);
       end else begin
-        if (fresh[group]) capture_replace[part] = count_up(capture_replace[part]);
+        if (unpaired[group]) capture_replace[part] = count_up(capture_replace[part]);
         capture[group] = data;
         captured[group] = 1;
         fresh[group] = 1;
+        unpaired[group] = 1;
       end
     endfunction
 
@@ -464,6 +470,7 @@ package xtc_model_pkg;
 
     function void accept_error(int group, longint t, error_t e);
       fresh[group] = 0;
+      unpaired[group] = 0;
       update_until[group] = t + update_deadline;
       for (int v = 0; v < 8; v++) begin
         int row = group * 8 + v;
@@ -476,6 +483,7 @@ package xtc_model_pkg;
       for (int p = 0; p < 4; p++) clear_until[p] = t + CLEAR_DEADLINE;
       for (int g = 0; g < GROUPS; g++) begin
         fresh[g] = 0;
+        unpaired[g] = 0;
         update_until[g] = 0;
       end
       for (int r = 0; r < ROWS; r++) void'(propose(r, '0, t + CLEAR_DEADLINE, 1));

@@ -929,6 +929,7 @@
       if (new_rows == 8) begin
         updated[group & 3]++;
         model.fresh[group] = 0;
+        model.unpaired[group] = 0;
         for (int v = 0; v < 8; v++) model.force_row(group * 8 + v, fresh_rows[v], cyc);
       end
     end
@@ -1236,15 +1237,17 @@
         for (int half = 0; half < 2; half++)
           read_check(part_address(group & 3, 16'h8000 + (((group >> 2) * 4 + k) << 3) + (half << 2)));
     check_counters();
-    write_reg(CTRL, 1);
 
-    // Error beats for a short sync symbol, some for fresh groups and some
-    // stale, then every partition counter cleared by a write
+    // Error beats for a short sync symbol that captures group 0 alone. The
+    // beat for group 0 is taken, and the beats for groups 1 to 5, captured in
+    // the symbol before, are stale as are those for 6 and 7. Then every
+    // partition counter is cleared by a write.
     void'(plan_symbol(cyc + 12, 4, 2, 1));
     void'(plan_errors(cyc + 40, 8, 8));
     drain();
     repeat (UPDATE_DEADLINE) @(negedge clk);
     check_counters();
+    write_reg(CTRL, 1);
     for (int p = 0; p < 4; p++) begin
       write_reg(part_address(p, ERR_STALE), 32'h0);
       write_reg(part_address(p, ERR_OVERFLOW), 32'h0);
