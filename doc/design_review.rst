@@ -334,11 +334,11 @@ resets.
        products, and two tones need 112.
      - none needed
    * - T7
-     - At 4 to 7 lanes, clearing VECTOR_EN between two positions of a group
-       leaves its window open until the 2,048-cycle time-out.
+     - At 4 to 7 lanes, with VECTOR_EN cleared between two positions of a
+       group, the text did not say when the group's window closes.
      - minor
-     - Stated in the specification. At the built 3 lanes a window holds one
-       tone.
+     - The window closes at the first unvectored tone (specification, rule
+       2). At the built 3 lanes a window holds one tone.
      - none at 3 lanes
    * - T8
      - Beats that break the spacing rule still take tone indices, so a

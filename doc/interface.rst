@@ -148,6 +148,9 @@ is dropped and counted in ``DROP_WAIT`` when either holds:
 A stream with beats at least two cycles apart and no early ``sos`` is never
 dropped for either reason.
 
+Tone and error beats count from the third rising ``clk`` edge after
+``rst_n`` rises. One at the second edge is ignored.
+
 Port ``v`` of the output beat is
 
 .. code-block:: text
@@ -294,7 +297,8 @@ Offsets from 0x00000. Any other offset in the window answers SLVERR.
      - 0
      - error beats dropped past group 511 or before the first sync symbol
 
-Writes honour ``wstrb`` by byte. ``STATUS`` reads 0xF just after ``rst_n``,
+Writes honour ``wstrb`` by byte. Bits outside a register's fields read 0
+and ignore writes. ``STATUS`` reads 0xF just after ``rst_n``,
 because every partition starts its clear.
 
 ``ID`` tells apart the metal revisions of one set of base layers. Every
@@ -341,7 +345,8 @@ Offsets from 0x40000 + 0x10000 x partition. Any other offset answers SLVERR.
    * - 0xC000
      - ``PSTATUS``
      - RO
-     - bit 0 clear running, bits 2:1 queued error beats, bit 3 update
+     - bit 0 clear running, bits 2:1 error queue entries, the beat under
+       update and any set aside included, bit 3 update
        running, bit 4 window open, bit 5 error beats dropped (second metal
        revision)
    * - 0xC004
@@ -351,7 +356,8 @@ Offsets from 0x40000 + 0x10000 x partition. Any other offset answers SLVERR.
    * - 0xC008
      - ``ERR_OVERFLOW``
      - RC
-     - error beats dropped on a full queue
+     - error beats dropped on a full queue. A beat for a group that is not
+       fresh counts in ``ERR_STALE``, even when the queue is full
    * - 0xC00C
      - ``CAPTURE_SKIP``
      - RC
@@ -374,9 +380,10 @@ group ``lg`` (row ``4 lg + k`` holds tone bits ``64k+63:64k``). Row
 ``4 lg + 3`` is never written, and rows never captured read whatever the
 memory holds.
 
-Counters (RC) are 16 bits and stop at 0xFFFF. Any write clears the counter. A
-read returns the count as of the cycle the target serves it. An event in the
-same cycle as a clearing write is kept, so the counter reads 1 afterwards.
+Counters (RC) are 16 bits and stop at 0xFFFF. Any write clears the counter,
+whatever ``wstrb`` holds. A read leaves it unchanged. A read returns the count
+as of the cycle the target serves it. An event in the same cycle as a clearing
+write is kept, so the counter reads 1 afterwards.
 ``rst_n`` clears every counter and ``CLEAR`` leaves them as they are.
 
 ``PSTATUS`` bit 5 tells software whether there is anything to collect from
@@ -402,7 +409,8 @@ Accesses that meet
      - outcome
    * - tone reads of a group and a register write to one of its rows
      - the write waits until the group's window closes, so all vectored tones
-       of the group instance use one coefficient set
+       of the group instance use one coefficient set unless the window times
+       out (2,048 cycles)
    * - tone reads and an LMS update of the same group
      - the update's write-backs wait until the window closes; rows it wrote
        before the window opened are seen by every tone of that instance, and
@@ -431,6 +439,9 @@ Accesses that meet
    * - error beat and capture of the same group in one symbol
      - the beat belongs to the capture of the current sync symbol; a beat
        whose group has not been captured yet is stale
+   * - register read of a capture row and a capture of the same group
+     - the word as it is in the cycle the read is served, old or new. The
+       order is free
    * - two AXI transfers to one register
      - served one at a time, in acceptance order; a write and a read offered in
        the same idle cycle are served write first

@@ -530,11 +530,11 @@ named in the design review record.
 
    Because the partition learns of a new symbol only through its own start
    register, in schedule order, a window is never closed while earlier tones
-   of the group are still reading. A legal stream in which ``VECTOR_EN``
-   does not change never reaches the time-out. At 4 to 7 lanes, clearing
-   ``VECTOR_EN`` between two positions of a group leaves the window open
-   until the time-out, so a register write to that group waits up to 2,048
-   cycles. At 3 lanes a window holds one tone and closes after its last row.
+   of the group are still reading. A stream that stops or pauses inside a
+   group reaches the time-out, and the group's later tones can then use a
+   newer set. At 4 to 7 lanes, clearing ``VECTOR_EN`` between two positions
+   of a group closes the window at the first unvectored tone. At 3 lanes a
+   window holds one tone and closes after its last row.
 3. An error beat for a group whose fresh bit is clear is dropped and counted
    (``ERR_STALE``). An accepted beat clears the fresh bit. A capture into a
    group whose error is queued or being processed is skipped and counted
