@@ -124,6 +124,7 @@ check-layout-part: export RESULTS_DIR := $(PART)
 check-layout-part: export REPORTS_DIR := $(PART)/reports
 check-layout-part: export CHECK_ODB = $(PART)/$(PART_CHECKED).odb
 check-layout-part: export CHECK_METRICS = $(PART_CHECKED_METRICS)
+check-layout-part: export CHECK_PLACED_METRICS = $(PART)/reports/3_3_detail_place.metrics
 
 check-layout-part:
 	mkdir -p $(PART)/logs

@@ -54,6 +54,14 @@ CHANNEL_ROUTING_ROWS := 6
 MACRO_COLUMN := u_bank1_high MX channel - u_bank0_high R0 gap - u_bank1_low MX channel - \
 	u_bank0_low R0 gap - u_capture MX
 
+# Layout check only. The specification's 64% is the routed layout's ceiling.
+# From detailed placement to the final layout the flow added 2.51 and 3.35
+# points in the two layouts measured for release 1.6 (clock tree, then setup
+# and hold repair on the global routes), so a placed design over 61.5% would
+# end above the ceiling.
+PLACED_UTILIZATION_MAX := 0.615
+export PLACED_UTILIZATION_MAX
+
 # Every setting above reaches the layout scripts, and a change of one reruns the stages
 FLOW_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SET_RC_TCL RCX_RULES RC_CORNER_SCALE \
 	TRACKS_TCL NUM_CORES FLOW_FREE_PORTS MACRO_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_MARGIN_EAST \

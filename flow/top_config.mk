@@ -122,6 +122,11 @@ TOP_VARIABLES := PART_VIEW_CORNERS EXTRACTION_RULES TOP_PARTITIONS TOP_UTILIZATI
 	TOP_SPARE_GRID TOP_SPARE_FLOPS
 export $(TOP_VARIABLES)
 
-# Layout check only: the specification's 66%, which the floorplan is sized for
+# Layout check only: the specification's 66%, which the floorplan is sized
+# for, is the routed layout's ceiling, with the band TOP_UTILIZATION_TOLERANCE
+# below it. From detailed placement to the final layout the flow added 2.45
+# points in the layout measured for release 1.6, so a placed top over 64.0%
+# would end above the ceiling.
 TOP_UTILIZATION_TARGET := 0.66
-export TOP_UTILIZATION_TOLERANCE TOP_UTILIZATION_TARGET
+TOP_PLACED_UTILIZATION_MAX := 0.64
+export TOP_UTILIZATION_TOLERANCE TOP_UTILIZATION_TARGET TOP_PLACED_UTILIZATION_MAX

@@ -51,15 +51,34 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Utilization over the rows, which leave out the macros, their halos and the routing rows
-set utilization [expr {100.0 * [dict get $metrics utilization]}]
+# Utilization over the rows, which leave out the macros, their halos and the
+# routing rows. The routed layout must lie within 2 points below the target and
+# never above it; the placed design must leave room for what the flow adds later.
+proc check_utilization {stage utilization lowest highest} {
+    set band [expr {$lowest > 0.0 ? [format "%.1f%% to %.1f%%" $lowest $highest] : [format "at most %.1f%%" $highest]}]
+    if {$utilization > $highest + 1e-9 || $utilization < $lowest - 1e-9} {
+        fail [format "utilization %.2f%% %s, not %s" $utilization $stage $band]
+    } else {
+        pass [format "utilization %.2f%% %s, %s" $utilization $stage $band]
+    }
+}
 set target [expr {100.0 * $env(CORE_UTILIZATION)}]
-if {!$routed} {
-    pass [format "utilization %.1f%% at placement (the %.0f%% +/- 2 target holds at the final layout)" $utilization $target]
-} elseif {abs($utilization - $target) > 2.0} {
-    fail [format "utilization %.1f%%, target %.0f%% +/- 2" $utilization $target]
+set placed_highest [expr {100.0 * $env(PLACED_UTILIZATION_MAX)}]
+if {$routed} {
+    check_utilization "routed" [expr {100.0 * [dict get $metrics utilization]}] [expr {$target - 2.0}] $target
+    if {![info exists env(CHECK_PLACED_METRICS)] || ![file isfile $env(CHECK_PLACED_METRICS)]} {
+        fail "no metrics of the placed design to judge its utilization"
+    } else {
+        set placed {}
+        set channel [open $env(CHECK_PLACED_METRICS)]
+        foreach line [split [read $channel] "\n"] {
+            if {[llength $line] == 2} { dict set placed {*}$line }
+        }
+        close $channel
+        check_utilization "placed" [expr {100.0 * [dict get $placed utilization]}] 0.0 $placed_highest
+    }
 } else {
-    pass [format "utilization %.1f%%, target %.0f%% +/- 2" $utilization $target]
+    check_utilization "placed" [expr {100.0 * [dict get $metrics utilization]}] 0.0 $placed_highest
 }
 
 # Macros: inside the die, on the manufacturing grid, apart, fixed, and turned as the column says

@@ -144,10 +144,35 @@ set figures [top_cell_figures]
 set utilization [dict get $figures top_utilization]
 figure "top utilization" [format "%.1f%% of %.0f um2 (%d cells, %d diodes)" [expr {100 * $utilization}] \
     [dict get $figures free_area_um2] [dict get $figures cells] [dict get $figures diodes]]
-if {$routed && abs($utilization - $env(TOP_UTILIZATION_TARGET)) > $env(TOP_UTILIZATION_TOLERANCE)
-        && ![excused check-layout-top::utilization]} {
-    fail utilization [format "%.1f%%, target %.0f%% +/- %.0f" [expr {100 * $utilization}] \
-        [expr {100 * $env(TOP_UTILIZATION_TARGET)}] [expr {100 * $env(TOP_UTILIZATION_TOLERANCE)}]]
+set highest $env(TOP_UTILIZATION_TARGET)
+set lowest [expr {$highest - $env(TOP_UTILIZATION_TOLERANCE)}]
+set placed_highest $env(TOP_PLACED_UTILIZATION_MAX)
+if {$routed} {
+    if {($utilization > $highest + 1e-9 || $utilization < $lowest - 1e-9) && ![excused check-layout-top::utilization]} {
+        fail utilization [format "%.2f%% routed, outside %.1f%% to %.1f%%" [expr {100 * $utilization}] \
+            [expr {100 * $lowest}] [expr {100 * $highest}]]
+    }
+
+    # The placed design, from the metrics of its stage
+    set placed_metrics [file join $env(REPORTS_DIR) 3_3_detail_place.top.metrics]
+    if {![file isfile $placed_metrics]} {
+        fail utilization "no metrics of the placed design ($placed_metrics)"
+    } else {
+        set channel [open $placed_metrics]
+        set placed {}
+        foreach line [split [read $channel] "\n"] {
+            if {[llength $line] == 2} { dict set placed {*}$line }
+        }
+        close $channel
+        set placed_utilization [dict get $placed top_utilization]
+        figure "placed top utilization" [format "%.2f%%" [expr {100 * $placed_utilization}]]
+        if {$placed_utilization > $placed_highest + 1e-9 && ![excused check-layout-top::utilization]} {
+            fail utilization [format "%.2f%% placed, over %.1f%%" [expr {100 * $placed_utilization}] \
+                [expr {100 * $placed_highest}]]
+        }
+    }
+} elseif {$utilization > $placed_highest + 1e-9 && ![excused check-layout-top::utilization]} {
+    fail utilization [format "%.2f%% placed, over %.1f%%" [expr {100 * $utilization}] [expr {100 * $placed_highest}]]
 }
 
 # Partitions: legal, in their orientation and row, and the channels between them
