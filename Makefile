@@ -10,8 +10,10 @@ include flow/config.mk
 
 # Metal revisions of this release, in order, each a change under eco/ that
 # follows the one before. Each level as released is the last layout of that
-# level, built on the base layers.
-RELEASE_ECOS := id_rev2 id_rev3
+# level, built on the base layers. Release 1.6 has none: its base layers
+# carry what release 1.5's revisions changed, and those changes (id_rev2,
+# id_rev3) apply to release 1.5's base layers only.
+RELEASE_ECOS :=
 release_last_with = $(lastword $(foreach eco,$(RELEASE_ECOS),$(if $(wildcard eco/$(eco)/$(1).tcl),$(eco))))
 RELEASE_TOP_ECO = $(call release_last_with,top)
 RELEASE_PART_ECO = $(call release_last_with,part)

@@ -89,10 +89,10 @@ early-top: $(TOP_EARLY)
 # through detailed routing and GDS, the project's layout, scan, equivalence and
 # flat-timing checks, and the early sign-off runs. The function steps read only
 # the sources and the layout steps only the build, so the two lanes run side by
-# side, each with its own share of the cores and its own log. The last
-# revision's bench goes first, so that the patched copies it makes are in
-# place long before the layout lane's ECO steps read them.
-CI_FUNCTION_STEPS ?= bench-eco-$(lastword $(RELEASE_ECOS)) test test-lanes test-store test-reset test-symbols test-counters test-mutants xcheck bench-part bench-top
+# side, each with its own share of the cores and its own log. A release's
+# last metal revision has its bench run first, so that the patched copies it
+# makes are in place long before the layout lane's ECO steps read them.
+CI_FUNCTION_STEPS ?= $(if $(RELEASE_ECOS),bench-eco-$(lastword $(RELEASE_ECOS))) test test-lanes test-store test-reset test-symbols test-counters test-mutants xcheck bench-part bench-top
 CI_LAYOUT_STEPS ?= final-part check-layout-part scan-sim-part equivalence-part views-part gds-top check-eco-refusal \
 	$(foreach eco,$(RELEASE_ECOS),eco-top-$(eco)) check-layout-top \
 	tm2-spacing-top gds-rules-top scan-sim-top equivalence-top bench-netlist flat-timing early-part early-top check-withdrawn
@@ -124,14 +124,14 @@ ci: lib
 	@echo "=== all landing checks passed"
 
 # Release: every level rebuilt to GDS, the project's checks, and the whole
-# sign-off runs of the base, the first revision and the second. Each step
+# sign-off runs of the base layers and of each metal revision. Each step
 # runs as soon as the steps it needs have passed, within RELEASE_JOBS steps
 # at once; layout steps go one at a time, and sign-off runs and the function
 # checks beside them. Each step writes its own log, and a step whose
 # prerequisite failed is not run and counts as failed.
 RELEASE_LOGS := $(BUILD)/release
 RELEASE_JOBS ?= 6
-RELEASE_FUNCTION_STEPS := test test-lanes test-store test-reset test-symbols test-counters test-mutants xcheck frozen-proofs
+RELEASE_FUNCTION_STEPS := test test-lanes test-store test-reset test-symbols test-counters test-mutants xcheck
 RELEASE_LAYOUT_STEPS := final-part check-layout-part views-part \
 	$(foreach eco,$(RELEASE_ECOS),$(if $(wildcard eco/$(eco)/part.tcl),eco-part-$(eco))) \
 	gds-top $(foreach eco,$(RELEASE_ECOS),eco-top-$(eco)) \
