@@ -1,8 +1,12 @@
 # Directed runs of the top on the RTL: the in-order tone store filled to its
 # depth, a reset in the middle of a partition's rows, the symbol index past
-# 64 and a replace count held through a clear of another counter
+# 64, a replace count held through a clear of another counter, error beats
+# against the sync symbol that captured their group, MU written around an
+# update, register writes and an update behind windows that follow each
+# other, and the AXI handshake while the clk domain is in reset
 
-.PHONY: test-store test-reset test-symbols test-counters test-mutants
+.PHONY: test-store test-reset test-symbols test-counters test-sync-symbols test-mu-change test-write-wait \
+	test-reset-handshake test-mutants
 
 STORE_BENCH := $(BUILD)/store_depth
 
@@ -35,23 +39,40 @@ test-reset: $(RESET_BENCH)/Vreset_sequence_tb
 # that copy
 DIRECTED_BUILD = $(if $(filter rtl,$(RTL_DIR)),$(BUILD),$(patsubst %/,%,$(dir $(RTL_DIR))))
 
-# $(call register_run,target,folder,bench,verdict word)
+# $(call register_run,target,folder,bench,verdict word[,LANES values]). With
+# LANES values the bench is built once for each, in folder/lanesN, and the
+# target runs every build.
 define register_run
+$(1)_RUNS := $(if $(5),$(foreach lanes,$(5),$(DIRECTED_BUILD)/$(2)/lanes$(lanes)),$(DIRECTED_BUILD)/$(2))
+
 $(DIRECTED_BUILD)/$(2)/V$(3): $$(RTL_FILES) scripts/$(3).sv scripts/directed_top.svh tb/cells/sg13g2_slgcp_1.v
 	@mkdir -p $$(@D)
 	$$(call SIM_BUILD,$$(@D),$(3),+define+FUNCTIONAL -Iscripts $$(RTL_FILES) $$(TB_MODELS) scripts/$(3).sv) \
 		> $$(@D)/build.log 2>&1 || (tail -20 $$(@D)/build.log; exit 1)
 
-$(1): $(DIRECTED_BUILD)/$(2)/V$(3)
-	@$$(call SIM_BINARY,$(DIRECTED_BUILD)/$(2),$(3)) > $(DIRECTED_BUILD)/$(2)/run.log 2>&1; status=$$$$?; \
-	grep "^$(4)" $(DIRECTED_BUILD)/$(2)/run.log; \
-	if [ $$$$status -ne 0 ] || grep -q "$(4) FAIL" $(DIRECTED_BUILD)/$(2)/run.log || \
-		! grep -q "^$(4) PASS" $(DIRECTED_BUILD)/$(2)/run.log; then \
-		echo "$(1) failed (exit $$$$status), see $(DIRECTED_BUILD)/$(2)/run.log"; exit 1; fi
+$(DIRECTED_BUILD)/$(2)/lanes%/V$(3): $$(RTL_FILES) scripts/$(3).sv scripts/directed_top.svh tb/cells/sg13g2_slgcp_1.v
+	@mkdir -p $$(@D)
+	$$(call SIM_BUILD,$$(@D),$(3),+define+FUNCTIONAL +define+XTC_LANES=$$* -Iscripts $$(RTL_FILES) $$(TB_MODELS) \
+		scripts/$(3).sv) > $$(@D)/build.log 2>&1 || (tail -20 $$(@D)/build.log; exit 1)
+
+$(1): $$(addsuffix /V$(3),$$($(1)_RUNS))
+	@failed=0; \
+	for run in $$($(1)_RUNS); do \
+		$(if $(5),echo "$$$${run##*/}";) \
+		$$(call SIM_BINARY,$$$$run,$(3)) > $$$$run/run.log 2>&1; status=$$$$?; \
+		grep "^$(4)" $$$$run/run.log; \
+		if [ $$$$status -ne 0 ] || grep -q "$(4) FAIL" $$$$run/run.log || ! grep -q "^$(4) PASS" $$$$run/run.log; then \
+			echo "$(1) failed (exit $$$$status), see $$$$run/run.log"; failed=1; fi; \
+	done; \
+	test $$$$failed -eq 0
 endef
 
 $(eval $(call register_run,test-symbols,symbol_index,symbol_index_tb,SYMBOLS))
 $(eval $(call register_run,test-counters,counters,counters_tb,COUNTERS))
+$(eval $(call register_run,test-sync-symbols,sync_symbols,sync_symbols_tb,SYNC,3 7))
+$(eval $(call register_run,test-mu-change,mu_change,mu_change_tb,MU,3 7))
+$(eval $(call register_run,test-write-wait,write_wait,write_wait_tb,WAIT,3 7))
+$(eval $(call register_run,test-reset-handshake,reset_handshake,reset_handshake_tb,HANDSHAKE))
 
 # Each run on the mutant it was written for, built into a copy of the RTL
 # by scripts/mutant_rtl.sh. The target passes when every run fails.

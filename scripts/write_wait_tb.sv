@@ -1,0 +1,404 @@
+// Register writes and an LMS update of a group whose windows follow each other
+module write_wait_tb;
+  import xtc_pkg::*;
+
+  localparam string NAME = "WAIT";
+
+  // Longest answer to a write behind windows of its group, and longest time
+  // from an error beat to its rows
+  localparam int WRITE_BAR = 2112;
+  localparam int UPDATE_BAR = 2048 + 600;
+
+  // Longest answer to a write during a 2,048-tone symbol, as measured on the
+  // design before the bound on the window wait
+  localparam int NORMAL_BAR = (LANES == 7) ? 38 : 30;
+
+  localparam int STREAM_CYCLES = 12000;
+  localparam int ANSWER_LIMIT = 20000;
+  localparam int WRITE_SLOT = 4;
+  localparam int UPDATE_MU = 6;
+
+  `include "directed_top.svh"
+
+  function automatic logic [19:0] coefficient(input int partition, input int group, input int victim, input int slot);
+    return 20'h40000 + 20'(partition) * 20'h10000 + 20'(group << 8) + 20'(victim << 5) + 20'(slot << 2);
+  endfunction
+
+  // Coefficient word as it reads back, sign bits copied
+  function automatic logic [31:0] coefficient_word(input int i_part, input int q_part);
+    logic [8:0] i_bits = 9'(i_part);
+    logic [8:0] q_bits = 9'(q_part);
+    return {{7{i_bits[8]}}, i_bits, {7{q_bits[8]}}, q_bits};
+  endfunction
+
+  function automatic int saturate9(input int value);
+    if (value > 255) return 255;
+    if (value < -256) return -256;
+    return value;
+  endfunction
+
+  // A write that may wait longer than AXI_TIMEOUT. Returns the clk cycles
+  // from the AW/W handshake to the first edge with bvalid.
+  task automatic timed_write(input logic [19:0] address, input logic [31:0] data, output longint answer_cycles);
+    longint accepted;
+    int age = 0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    do begin
+      axi_step();
+      age++;
+    end while (s_axil_awready !== 1'b1 && age < AXI_TIMEOUT);
+    axi_step();
+    accepted = cycles;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (s_axil_bvalid !== 1'b1 && cycles - accepted < ANSWER_LIMIT) begin
+      axi_step();
+    end
+    answer_cycles = cycles - accepted;
+    if (age >= AXI_TIMEOUT || s_axil_bvalid !== 1'b1) begin
+      $display("%s FAIL: write to %h never answered", NAME, address);
+      errors++;
+      answer_cycles = ANSWER_LIMIT;
+    end else if (s_axil_bresp != 2'b00) begin
+      $display("%s FAIL: write to %h answered %0d", NAME, address, s_axil_bresp);
+      errors++;
+    end
+    s_axil_bready = 1'b1;
+    axi_step();
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic read_check(input string what, input logic [19:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    axi_read(address, value);
+    if (value !== expected) begin
+      $display("%s FAIL: %s read 0x%0h, expected 0x%0h", NAME, what, value, expected);
+      errors++;
+    end
+  endtask
+
+  task automatic beat(input logic sos, input logic [191:0] data);
+    tone_in_valid = 1'b1;
+    tone_in_sos = sos;
+    tone_in_data = data;
+    @(negedge clk);
+    tone_in_valid = 1'b0;
+    tone_in_sos = 1'b0;
+  endtask
+
+  // Tone stream beside the register accesses. It waits delay cycles, then
+  // sends a beat every spacing cycles for the given duration, with sos on
+  // the first beat of every symbol of the given length. One-tone symbols
+  // make every beat tone 0 of group 0, so position 0 of local group 0 in
+  // partition 0.
+  int stream_delay;
+  int stream_spacing;
+  int stream_duration;
+  int stream_symbol = 1;
+  bit stream_request = 1'b0;
+  bit stream_running = 1'b0;
+  int beats_in = 0;
+
+  initial begin
+    forever begin
+      longint stop;
+      int tone;
+      wait (stream_request);
+      stream_request = 1'b0;
+      stream_running = 1'b1;
+      idle(stream_delay);
+      tone = 0;
+      stop = cycles + stream_duration;
+      while (cycles < stop) begin
+        beats_in++;
+        beat(tone == 0, {8{24'(beats_in * 4099)}});
+        tone = (tone + 1) % stream_symbol;
+        idle(stream_spacing - 1);
+      end
+      stream_running = 1'b0;
+    end
+  end
+
+  task automatic start_stream(input int delay, input int spacing, input int duration, input int symbol);
+    stream_delay = delay;
+    stream_spacing = spacing;
+    stream_duration = duration;
+    stream_symbol = symbol;
+    stream_request = 1'b1;
+    wait (stream_running);
+  endtask
+
+  task automatic finish_stream();
+    while (stream_running) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Writes behind windows of one group, arriving 200 + phase cycles after
+  // the first beat of the stream, and the accesses that follow each
+  longint worst_wait;
+  int worst_victim;
+  int worst_phase;
+  int over_bar;
+  int case_number = 0;
+
+  task automatic judge_wait(input string what, input int spacing, input int victim, input int phase,
+                            input longint answer_cycles);
+    if (answer_cycles > worst_wait) begin
+      worst_wait = answer_cycles;
+      worst_victim = victim;
+      worst_phase = phase;
+    end
+    if (answer_cycles > WRITE_BAR) begin
+      over_bar++;
+      if (over_bar <= 3) begin
+        $display("%s FAIL: spacing %0d, victim %0d, phase %0d: %s answered %0d cycles after its handshake, bar %0d",
+                 NAME, spacing, victim, phase, what, answer_cycles, WRITE_BAR);
+      end
+    end
+  endtask
+
+  task automatic write_case(input int spacing, input int victim, input int phase);
+    logic [19:0] address = coefficient(0, 0, victim, WRITE_SLOT);
+    logic [19:0] other_address = coefficient(0, 1, victim, WRITE_SLOT);
+    logic [31:0] data;
+    logic [31:0] second_data;
+    logic [31:0] other_data;
+    longint answer_cycles;
+
+    case_number++;
+    data = coefficient_word(case_number % 200 - 100, 77 - case_number % 150);
+    second_data = coefficient_word(100 - case_number % 200, case_number % 150 - 77);
+    other_data = coefficient_word(-case_number % 120, case_number % 90);
+
+    // The write goes out on the same axi_clk phase in every case, and the
+    // stream's start moves by single clk cycles
+    axi_step();
+    start_stream(spacing - phase, spacing, STREAM_CYCLES, 1);
+    idle(spacing + 200);
+    timed_write(address, data, answer_cycles);
+    judge_wait("write", spacing, victim, phase, answer_cycles);
+
+    // Accesses after it, while the stream runs
+    read_check($sformatf("victim %0d phase %0d read back", victim, phase), address, data);
+    axi_write(other_address, other_data);
+    read_check($sformatf("victim %0d phase %0d local group 1", victim, phase), other_address, other_data);
+    read_check($sformatf("victim %0d phase %0d CTRL", victim, phase), CTRL, 32'h1);
+    timed_write(address, second_data, answer_cycles);
+    judge_wait("second write", spacing, victim, phase, answer_cycles);
+    read_check($sformatf("victim %0d phase %0d second read back", victim, phase), address, second_data);
+    if (!stream_running && over_bar == 0) begin
+      $display("%s FAIL: spacing %0d, victim %0d, phase %0d: accesses outlasted the stream", NAME, spacing, victim,
+               phase);
+      errors++;
+    end
+    finish_stream();
+  endtask
+
+  task automatic write_sweep(input int spacing, input int phases [$]);
+    int victims [4] = '{1, 3, 5, 7};
+    worst_wait = 0;
+    over_bar = 0;
+    foreach (victims[v]) begin
+      foreach (phases[k]) begin
+        write_case(spacing, victims[v], phases[k]);
+      end
+    end
+    $display("%s FIGURE spacing %0d: %0d writes, longest answer %0d cycles (victim %0d, phase %0d), %0d over the bar",
+             NAME, spacing, 2 * 4 * phases.size(), worst_wait, worst_victim, worst_phase, over_bar);
+    if (over_bar > 0) begin
+      $display("%s FAIL: spacing %0d: %0d writes answered later than %0d cycles", NAME, spacing, over_bar, WRITE_BAR);
+      errors++;
+    end
+  endtask
+
+  // Writes during a 2,048-tone symbol at full rate, each to the local group
+  // of partition 0 whose tones arrive about then
+  task automatic normal_symbol();
+    longint answer_cycles;
+    longint longest = 0;
+    longint start;
+
+    axi_step();
+    start_stream(0, 2, 4096, 2048);
+    start = cycles;
+    for (int j = 0; j < 14; j++) begin
+      int victim = 2 * (j % 4) + 1;
+      int group;
+      while (cycles < start + 300 + 263 * j) begin
+        @(negedge clk);
+      end
+      group = int'((cycles - start + 8 * (j % 3)) / 32);
+      timed_write(coefficient(0, group, victim, j % 7), coefficient_word(j * 17 - 100, 90 - j * 13), answer_cycles);
+      if (answer_cycles > longest) begin
+        longest = answer_cycles;
+      end
+      if (answer_cycles > NORMAL_BAR) begin
+        $display("%s FAIL: write to local group %0d during a full symbol answered %0d cycles after its handshake, bar %0d",
+                 NAME, group, answer_cycles, NORMAL_BAR);
+        errors++;
+      end
+    end
+    finish_stream();
+    $display("%s FIGURE full symbol: longest answer %0d cycles, bar %0d", NAME, longest, NORMAL_BAR);
+  endtask
+
+  // Rows of local group 0 before and after one LMS step
+  int written_i [8][7];
+  int written_q [8][7];
+  logic [31:0] updated [8][7];
+
+  task automatic expected_rows(input int sample_i [8], input int sample_q [8], input int error_i [8],
+                               input int error_q [8]);
+    for (int v = 0; v < 8; v++) begin
+      for (int s = 0; s < 7; s++) begin
+        int d = (s < v) ? s : s + 1;
+        int product_i = error_i[v] * sample_i[d] + error_q[v] * sample_q[d];
+        int product_q = error_q[v] * sample_i[d] - error_i[v] * sample_q[d];
+        int step_i = (product_i + (1 << (UPDATE_MU - 1))) >>> UPDATE_MU;
+        int step_q = (product_q + (1 << (UPDATE_MU - 1))) >>> UPDATE_MU;
+        updated[v][s] = coefficient_word(saturate9(written_i[v][s] - step_i), saturate9(written_q[v][s] - step_q));
+      end
+    end
+  endtask
+
+  // A sync symbol captures group 0, its error beat follows 60 cycles later,
+  // and the one-tone stream runs on without further sync symbols
+  task automatic update_case(input int spacing);
+    int sample_i [8] = '{-412, 305, -190, 77, 460, -333, 128, -251};
+    int sample_q [8] = '{233, -118, 402, -367, -56, 190, -480, 341};
+    int error_i [8] = '{25, -31, 18, -40, 12, 37, -22, 9};
+    int error_q [8] = '{-14, 27, -35, 8, -29, 16, 33, -20};
+    logic [191:0] sync_tone;
+    logic [127:0] error_beat;
+    logic [31:0] index;
+    logic [31:0] value;
+    longint beat_cycle;
+    longint seen_cycle [8];
+    int seen = 0;
+
+    for (int p = 0; p < 8; p++) begin
+      sync_tone[24 * p +: 24] = {12'(sample_i[p]), 12'(sample_q[p])};
+      error_beat[16 * p +: 16] = {8'(error_i[p]), 8'(error_q[p])};
+    end
+
+    for (int v = 0; v < 8; v++) begin
+      for (int s = 0; s < 7; s++) begin
+        written_i[v][s] = (v * 7 + s) * 23 % 201 - 100;
+        written_q[v][s] = (v * 7 + s) * 41 % 181 - 90;
+        axi_write(coefficient(0, 0, v, s), coefficient_word(written_i[v][s], written_q[v][s]));
+      end
+    end
+    expected_rows(sample_i, sample_q, error_i, error_q);
+    for (int v = 0; v < 8; v++) begin
+      seen_cycle[v] = 0;
+      for (int s = 0; s < 7; s++) begin
+        if (updated[v][s] == coefficient_word(written_i[v][s], written_q[v][s])) begin
+          $display("%s FAIL: victim %0d slot %0d does not change in the update", NAME, v, s);
+          errors++;
+        end
+      end
+    end
+
+    // The next symbol is the only sync symbol for 65,535 symbols
+    axi_write(MU, UPDATE_MU);
+    axi_read(SYMBOL_INDEX, index);
+    axi_write(SYNC_PERIOD, 32'd0);
+    axi_write(SYNC_PHASE, (index + 1) & 32'hFFFF);
+    axi_write(CTRL, 32'h3);
+    idle(8);
+
+    beats_in++;
+    beat(1'b1, sync_tone);
+    start_stream(spacing - 1, spacing, STREAM_CYCLES, 1);
+    idle(58);
+    queue_error(cycle + 2, error_beat);
+    wait_errors();
+    @(posedge clk);
+    beat_cycle = cycles;
+    @(negedge clk);
+
+    // One coefficient of each row, until every row has its new value
+    while (seen < 8 && cycles < beat_cycle + UPDATE_BAR + 200) begin
+      for (int v = 0; v < 8; v++) begin
+        if (seen_cycle[v] == 0) begin
+          axi_read(coefficient(0, 0, v, v % 7), value);
+          if (value == updated[v][v % 7]) begin
+            seen_cycle[v] = cycles - beat_cycle;
+            seen++;
+          end else if (value != coefficient_word(written_i[v][v % 7], written_q[v][v % 7])) begin
+            $display("%s FAIL: victim %0d slot %0d read 0x%0h during the update", NAME, v, v % 7, value);
+            errors++;
+          end
+        end
+      end
+    end
+    for (int v = 0; v < 8; v++) begin
+      if (seen_cycle[v] == 0 || seen_cycle[v] > UPDATE_BAR) begin
+        $display("%s FAIL: spacing %0d: row of victim %0d not updated %0d cycles after the error beat",
+                 NAME, spacing, v, UPDATE_BAR);
+        errors++;
+      end else begin
+        $display("%s FIGURE spacing %0d: row of victim %0d read updated %0d cycles after the error beat",
+                 NAME, spacing, v, seen_cycle[v]);
+      end
+    end
+
+    // Whole rows, while the stream still runs, or once the last window has
+    // timed out after it when the update was late
+    if (seen < 8) begin
+      finish_stream();
+      idle(2200);
+    end
+    for (int v = 0; v < 8; v++) begin
+      for (int s = 0; s < 7; s++) begin
+        read_check($sformatf("victim %0d slot %0d after the update", v, s), coefficient(0, 0, v, s), updated[v][s]);
+      end
+    end
+    if (seen == 8 && !stream_running) begin
+      $display("%s FAIL: spacing %0d: row reads outlasted the stream", NAME, spacing);
+      errors++;
+    end
+    finish_stream();
+
+    read_expect("ERR_STALE after the update", PARTITION0 + ERR_STALE, 32'd0);
+    read_expect("CAPTURE_SKIP after the update", PARTITION0 + CAPTURE_SKIP, 32'd0);
+  endtask
+
+  initial begin
+    reset_and_clear();
+
+    // SYNC_PERIOD 1 keeps the index at 0, so no symbol is a sync symbol
+    axi_write(SYNC_PHASE, 32'd1);
+    idle(8);
+
+    if (LANES == 7) begin
+      write_sweep(200, '{0, 1, 2, 3, 4, 5, 6, 7, 64, 131, 199});
+      write_sweep(8, '{0, 1, 2, 3, 4, 5, 6, 7});
+      write_sweep(1000, '{0, 1, 2, 3, 500, 999});
+    end else begin
+      write_sweep(24, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23});
+      write_sweep(25, '{0, 7});
+    end
+    normal_symbol();
+    update_case((LANES == 7) ? 200 : 24);
+    idle(60);
+
+    read_expect("DROP_WAIT", DROP_WAIT, 32'd0);
+    if (beats_out != beats_in) begin
+      $display("%s FAIL: %0d beats out for %0d beats in", NAME, beats_out, beats_in);
+      errors++;
+    end
+    $display("%s FIGURE beats in %0d, beats out %0d, errors %0d", NAME, beats_in, beats_out, errors);
+    if (errors == 0) begin
+      $display("%s PASS", NAME);
+    end else begin
+      $display("%s FAIL", NAME);
+    end
+    $finish;
+  end
+endmodule
