@@ -22,9 +22,10 @@ proc ports_matching {patterns} {
 }
 set groups [list \
     control [ports_matching {rst_n scan_en scan_in* mu* clear_start clear_busy}] \
-    tone [ports_matching {tone_start tone_group* tone_position* tone_tag* tone_vector tone_capture tone_data*}] \
+    tone [ports_matching {tone_start tone_group* tone_position* tone_tag* tone_vector tone_capture tone_superseded \
+        tone_data*}] \
     clock [ports_matching {clk}] \
-    error [ports_matching {err_valid err_group* err_data*}] \
+    error [ports_matching {err_valid sync_start err_group* err_data*}] \
     register [ports_matching {reg_req reg_write reg_addr* reg_wstrb* reg_wdata* reg_ack reg_error reg_rdata*}] \
     result [ports_matching {res_valid res_victim* res_tag* res_data* scan_out*}] \
 ]

@@ -25,6 +25,7 @@ module xtc_part
   input  logic [TAG_BITS-1:0] tone_tag,
   input  logic                tone_vector,
   input  logic                tone_capture,
+  input  logic                tone_superseded,
   input  logic [191:0]        tone_data,
   output logic                res_valid,
   output logic [2:0]          res_victim,
@@ -33,6 +34,7 @@ module xtc_part
   input  logic                err_valid,
   input  logic [6:0]          err_group,
   input  logic [127:0]        err_data,
+  input  logic                sync_start,
   input  logic [3:0]          mu,
   input  logic                clear_start,
   output logic                clear_busy,
@@ -64,6 +66,7 @@ module xtc_part
   logic [TAG_BITS-1:0] start_tag;
   logic                start_vector;
   logic                start_capture;
+  logic                start_superseded;
   logic                start_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,6 +94,7 @@ module xtc_part
       start_tag <= '0;
       start_vector <= 1'b0;
       start_capture <= 1'b0;
+      start_superseded <= 1'b0;
     end else begin
       if (tone_start) begin
         start_group <= tone_group;
@@ -98,6 +102,7 @@ module xtc_part
         start_tag <= tone_tag;
         start_vector <= tone_vector;
         start_capture <= tone_capture;
+        start_superseded <= tone_superseded;
       end
     end
   end
@@ -300,7 +305,7 @@ module xtc_part
   logic [1:0]   occupancy;
   logic         push;
   logic [6:0]   push_group;
-  logic         start_fresh;
+  logic         start_unpaired;
   logic         stale_event;
   logic         overflow_event;
 
@@ -311,11 +316,13 @@ module xtc_part
     .err_valid         (err_valid),
     .err_group         (err_group),
     .err_data          (err_data),
+    .sync_start        (sync_start),
     .query_group       (start_group),
-    .query_fresh       (start_fresh),
+    .query_unpaired    (start_unpaired),
     .capture_begin     (capture_begin),
     .capture_end       (capture_end),
     .capture_group     (start_group),
+    .start_superseded  (start_superseded),
     .clear_busy        (clear_busy),
     .flush             (flush),
     .window_open       (window_open),
@@ -357,7 +364,7 @@ module xtc_part
 
   assign capture_begin = start_valid && start_capture && !capture_queued && !clear_busy;
   assign capture_skip_event = start_valid && start_capture && (capture_queued || clear_busy);
-  assign capture_replace_event = capture_begin && start_fresh;
+  assign capture_replace_event = capture_begin && start_unpaired;
   assign capture_end = (capture_step == 3'd4);
 
   always_ff @(posedge clk or negedge rst_n) begin

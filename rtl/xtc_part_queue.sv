@@ -1,10 +1,13 @@
-// Error beat registers, fresh bits and the three-entry error queue
+// Error beat registers, fresh and unpaired bits and the three-entry error queue
 //
-// An error beat is accepted only for a fresh group and only while an entry is
-// free; accepting it clears the fresh bit. Entries stay valid until the update
-// engine releases them, and the engine is offered the oldest entry whose group
-// has no open or announced window, so a blocked group never holds up the rest.
-// An entry that the engine sets aside keeps the rows it has written.
+// An error beat is accepted only for a group captured in the current sync
+// symbol and not yet paired (fresh), and only while an entry is free. A sync
+// start clears every fresh bit, while the unpaired bits keep each capture
+// whose error has not come, from any symbol, for the replace count. Entries
+// stay valid until the update engine releases them, and the engine is offered
+// the oldest entry whose group has no open or announced window, so a blocked
+// group never holds up the rest. An entry that the engine sets aside keeps the
+// rows it has written.
 module xtc_part_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,13 +17,15 @@ module xtc_part_queue (
   input  logic         err_valid,
   input  logic [6:0]   err_group,
   input  logic [127:0] err_data,
+  input  logic         sync_start,
 
   // capture of a tone into the capture memory
   input  logic [6:0]   query_group,
-  output logic         query_fresh,
+  output logic         query_unpaired,
   input  logic         capture_begin,
   input  logic         capture_end,
   input  logic [6:0]   capture_group,
+  input  logic         start_superseded,
 
   // clear engine
   input  logic         clear_busy,
@@ -57,14 +62,17 @@ module xtc_part_queue (
   logic         beat_valid;
   logic [6:0]   beat_group;
   logic [127:0] beat_data;
+  logic         sync_pulse;
   logic         beat_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_group <= '0;
+      sync_pulse <= 1'b0;
     end else begin
       beat_valid <= err_valid;
+      sync_pulse <= sync_start;
       if (err_valid) begin
         beat_group <= err_group;
       end
@@ -85,12 +93,15 @@ module xtc_part_queue (
   // Acceptance
 
   logic [127:0] fresh;
+  logic [127:0] unpaired;
   logic         beat_fresh;
   logic         queue_full;
   logic [1:0]   push_index;
 
-  assign beat_fresh = fresh[beat_group];
-  assign query_fresh = fresh[query_group];
+  // The sync start clears the fresh bits only at the next edge, so the beat
+  // for group 0 of the new symbol, which comes with it, must not see them
+  assign beat_fresh = fresh[beat_group] && !sync_pulse;
+  assign query_unpaired = unpaired[query_group];
   assign queue_full = &entry_valid;
   assign push = beat_valid && beat_fresh && !queue_full && !flush;
   assign push_group = beat_group;
@@ -104,30 +115,64 @@ module xtc_part_queue (
     end
   end
 
-  // Fresh bits. The gates here open during the reset, so the registers
-  // behind them are reset at clock edges too.
+  // Fresh and unpaired bits. The gates here open during the reset, so the
+  // registers behind them are reset at clock edges too.
+  //
+  // A sync start in admission cycle C comes here as sync_pulse in C + 2,
+  // with the beat for group 0 of the new symbol and after every beat of the
+  // old one. A tone started before C begins its capture by C + 1, so the
+  // pulse clears either its fresh bit or capture_current. A tone started
+  // from C on begins at C + 2 or later, and one admitted before C comes
+  // marked superseded.
   logic fresh_clk;
+  logic capture_current;
 
   xtc_clock_gate u_fresh_gate (
     .clk         (clk),
-    .enable      (!rst_n || flush || capture_begin || capture_end || push),
+    .enable      (!rst_n || flush || sync_pulse || capture_begin || capture_end || push),
     .test_enable (scan_en),
     .gated_clk   (fresh_clk)
   );
 
   always_ff @(posedge fresh_clk or negedge rst_n) begin
     if (!rst_n) begin
+      capture_current <= 1'b0;
+    end else if (capture_begin) begin
+      capture_current <= !start_superseded;
+    end else if (sync_pulse) begin
+      capture_current <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fresh_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fresh <= '0;
     end else begin
       for (int group = 0; group < 128; group++) begin
-        if (flush) begin
+        if (flush || sync_pulse) begin
           fresh[group] <= 1'b0;
-        end else if (capture_end && !clear_busy && capture_group == 7'(group)) begin
+        end else if (capture_end && capture_current && !clear_busy && capture_group == 7'(group)) begin
           fresh[group] <= 1'b1;
         end else if (capture_begin && capture_group == 7'(group)) begin
           fresh[group] <= 1'b0;
         end else if (push && beat_group == 7'(group)) begin
           fresh[group] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge fresh_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unpaired <= '0;
+    end else begin
+      for (int group = 0; group < 128; group++) begin
+        if (flush) begin
+          unpaired[group] <= 1'b0;
+        end else if (capture_end && !clear_busy && capture_group == 7'(group)) begin
+          unpaired[group] <= 1'b1;
+        end else if (push && beat_group == 7'(group)) begin
+          unpaired[group] <= 1'b0;
         end
       end
     end

@@ -3,7 +3,9 @@
 // position and capture flag, until the partition's row schedule allows a start. We keep that
 // schedule ourselves: a start is issued the cycle the previous tone's last row has been announced,
 // and the slots put the tone on the tone bus one cycle later. The backlog counter is the wait a new
-// tone would see, so admission compares it with the budget alone.
+// tone would see, so admission compares it with the budget alone. A tone that was already queued
+// when a sync symbol started is marked superseded at its start, so the partition does not count its
+// capture as one of the new sync symbol.
 module xtc_top_alignment
   import xtc_pkg::*;
 (
@@ -18,6 +20,7 @@ module xtc_top_alignment
   input  logic                accept_capture,
   input  logic                vector_enable,
   input  logic                adapt_enable,
+  input  logic                sync_start,
 
   output logic                budget_ok,
 
@@ -26,7 +29,8 @@ module xtc_top_alignment
   output logic [1:0]          tone_position,
   output logic [TAG_BITS-1:0] tone_tag,
   output logic                tone_vector,
-  output logic                tone_capture
+  output logic                tone_capture,
+  output logic                tone_superseded
 );
 
   localparam int ENTRIES = START_ENTRIES;
@@ -59,6 +63,7 @@ module xtc_top_alignment
   logic                    start_now;
   logic                    from_queue;
   logic                    pop;
+  logic [ENTRIES-1:0]      before_sync;
 
   assign budget_ok = (backlog <= 5'(WAIT_BUDGET));
   assign from_queue = (count != '0);
@@ -72,6 +77,7 @@ module xtc_top_alignment
       count <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
+      before_sync <= '0;
     end else begin
       if (admit) begin
         backlog <= backlog + 5'(TONE_CYCLES - 1);
@@ -94,12 +100,23 @@ module xtc_top_alignment
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
+
+      // Entries queued before the latest sync start. The tone admitted with
+      // the sync start is the sos tone itself, so it is not marked.
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (admit && write_pointer == POINTER_BITS'(k)) begin
+          before_sync[k] <= 1'b0;
+        end else if (sync_start) begin
+          before_sync[k] <= 1'b1;
+        end
+      end
     end
   end
 
   // Queue entries
   wire [ENTRIES-1:0][CONTROL_BITS-1:0] entry_control;
   control_t                            head_control;
+  logic                                head_before_sync;
 
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
     logic     write_entry;
@@ -123,9 +140,11 @@ module xtc_top_alignment
 
   always_comb begin
     head_control = '0;
+    head_before_sync = 1'b0;
     for (int k = 0; k < ENTRIES; k++) begin
       if (read_pointer == POINTER_BITS'(k)) begin
         head_control = head_control | entry_control[k];
+        head_before_sync = head_before_sync | before_sync[k];
       end
     end
   end
@@ -164,11 +183,13 @@ module xtc_top_alignment
       started <= '0;
       tone_vector <= 1'b0;
       tone_capture <= 1'b0;
+      tone_superseded <= 1'b0;
     end else begin
       if (start_now) begin
         started <= start_control[CONTROL_BITS-1:1];
         tone_vector <= vector_enable;
         tone_capture <= start_capture && adapt_enable;
+        tone_superseded <= from_queue && (head_before_sync || sync_start);
       end
     end
   end

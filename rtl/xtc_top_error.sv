@@ -1,7 +1,8 @@
 // Error beat input register and distributor to the partitions.
 // Beats are numbered from the sos of each sync symbol, and beat n goes to partition n mod 4 as
 // local group n div 4. Beats past group 511, and every beat before the first sync symbol after
-// reset, are dropped and counted.
+// reset, are dropped and counted. Every partition also gets the sync start, in step with the
+// beat for group 0 of the new sync symbol.
 module xtc_top_error (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,6 +15,7 @@ module xtc_top_error (
   output logic [3:0]   err_valid,
   output logic [6:0]   err_group,
   output logic [127:0] err_data,
+  output logic         err_sync,
 
   output logic         err_excess_event
 );
@@ -58,11 +60,14 @@ module xtc_top_error (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_valid <= 4'd0;
+      err_sync <= 1'b0;
       err_excess_event <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         err_valid[p] <= forward && (group[1:0] == p[1:0]);
       end
+
+      err_sync <= sync_start;
 
       err_excess_event <= beat_valid && excess;
     end
