@@ -6,7 +6,9 @@
 // serves the data path first and hands the slots it leaves to the clear
 // engine, the register bus and the LMS update engine, in that order. Group
 // windows, the fresh bits and the clear sequence keep the coefficients of one
-// group instance constant while its tones read them.
+// group instance constant while its tones read them. A write or update that
+// has waited 2,048 cycles behind one group's windows holds that group's
+// windows off until it is served.
 module xtc_part
   import xtc_pkg::*;
 (
@@ -239,19 +241,28 @@ module xtc_part
   logic [10:0] window_timer;
   logic        window_continues;
   logic        window_last_row;
+  logic        window_expired;
+  logic        window_waiting;
+  logic        hold_begin;
+  logic        start_held;
+  logic        announce_window;
   logic        clear_draining;
   logic        clear_ready;
   logic        window_clk;
 
-  assign window_continues = announce_vectored && window_open && start_group == window_group &&
-                            start_position > window_position;
+  // A held group's tones are still vectored, but open no window
+  assign announce_window = announce_vectored && !start_held;
+  assign window_expired = (window_timer == 11'd2047);
+  assign hold_begin = window_expired && window_waiting;
+  assign window_continues = announce_window && window_open && start_group == window_group &&
+                            start_position > window_position && !hold_begin;
   assign window_last_row = row_issue && row_vectored && row_victim == 3'd7 && !start_valid &&
                            window_position == LAST_POSITION;
 
-  // A closed window with no start changes nothing
+  // A closed window with no start and nothing waiting changes nothing
   xtc_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (!rst_n || start_valid || window_open),
+    .enable      (!rst_n || start_valid || window_open || window_waiting || window_timer != 11'd0),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -263,20 +274,25 @@ module xtc_part
       window_position <= '0;
       window_timer <= '0;
     end else begin
-      if (start_valid) begin
-        if (window_continues) begin
-          window_position <= start_position;
-        end else begin
-          window_open <= announce_vectored;
-          window_group <= start_group;
-          window_position <= start_position;
-          window_timer <= '0;
-        end
-      end else if (window_last_row || window_timer == 11'd2047 || (clear_draining && clear_ready)) begin
+      if (start_valid && !window_continues) begin
+        window_open <= announce_window && !(hold_begin && start_group == window_group);
+        window_group <= start_group;
+        window_position <= start_position;
+      end else if (start_valid) begin
+        window_position <= start_position;
+      end else if (window_last_row || window_expired || (clear_draining && clear_ready)) begin
         window_open <= 1'b0;
       end
-      if (window_open && !(start_valid && !window_continues)) begin
+
+      // The timer is the window's age. While a write or queue entry of the
+      // group waits, it also runs between the group's windows and on into
+      // the next one, so the time-out bounds that wait as well.
+      if (start_valid && !window_continues && !(start_group == window_group && window_waiting)) begin
+        window_timer <= '0;
+      end else if (window_open || window_waiting) begin
         window_timer <= window_timer + 11'd1;
+      end else begin
+        window_timer <= '0;
       end
     end
   end
@@ -327,7 +343,7 @@ module xtc_part
     .flush             (flush),
     .window_open       (window_open),
     .window_group      (window_group),
-    .announce_vectored (announce_vectored),
+    .announce_vectored (announce_window),
     .announce_group    (start_group),
     .release_entry     (release_entry),
     .release_index     (release_index),
@@ -552,7 +568,7 @@ module xtc_part
   assign coef_issue = request_pending && target_coef && !clear_busy && !lms_rows_open &&
                       !row_claim[request_bank] &&
                       !(request_write && window_blocks(request_group, window_open, window_group,
-                                                       announce_vectored, start_group));
+                                                       announce_window, start_group));
   assign capture_register_read = request_pending && target_capture && !capture_write && !lms_capture_read;
 
   always_comb begin
@@ -621,6 +637,45 @@ module xtc_part
         end else begin
           reg_rdata <= coef_word(request_bank ? bank1_row : bank0_row, request_slot);
         end
+      end
+    end
+  end
+
+  // Held accesses
+
+  // A write or queue entry of the group that is still waiting when the
+  // timer expires is held until it has been served. Each access keeps its
+  // own flag, so groups held earlier stay held while the timer runs for the
+  // next group.
+  logic       write_waiting;
+  logic       write_held;
+  logic [2:0] entry_held;
+
+  assign write_waiting = request_pending && target_coef && request_write;
+
+  always_comb begin
+    window_waiting = write_waiting && !write_held && request_group == window_group;
+    start_held = write_held && request_group == start_group;
+    for (int entry = 0; entry < 3; entry++) begin
+      if (entry_valid[entry] && !entry_held[entry] && entry_group[entry] == window_group) begin
+        window_waiting = 1'b1;
+      end
+      if (entry_held[entry] && entry_group[entry] == start_group) begin
+        start_held = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+      entry_held <= '0;
+    end else begin
+      write_held <= write_waiting && !coef_issue &&
+                    (write_held || (hold_begin && request_group == window_group));
+      for (int entry = 0; entry < 3; entry++) begin
+        entry_held[entry] <= entry_valid[entry] && !flush && !(release_entry && release_index == 2'(entry)) &&
+                             (entry_held[entry] || (hold_begin && entry_group[entry] == window_group));
       end
     end
   end
@@ -792,7 +847,7 @@ module xtc_part
     .register_pending  (request_pending && target_coef),
     .window_open       (window_open),
     .window_group      (window_group),
-    .announce_vectored (announce_vectored),
+    .announce_vectored (announce_window),
     .announce_group    (start_group),
     .capture_available (!capture_write),
     .capture_read      (lms_capture_read),
@@ -851,12 +906,18 @@ module xtc_part
   for (genvar bank = 0; bank < 2; bank++) begin : g_check
     window_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(access_enable[bank] && access_write[bank] &&
-        window_blocks(access_address[bank][8:2], window_open, window_group, announce_vectored, start_group)));
+        window_blocks(access_address[bank][8:2], window_open, window_group, announce_window, start_group)));
     claimed_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(row_read[bank] && (clear_writing || (coef_issue && request_bank == 1'(bank)))));
     held_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(row_claim[bank] && !row_read[bank] && access_enable[bank] && !access_write[bank]));
   end
+
+  held_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(window_open && ((write_held && request_group == window_group) ||
+                      (entry_held[0] && entry_group[0] == window_group) ||
+                      (entry_held[1] && entry_group[1] == window_group) ||
+                      (entry_held[2] && entry_group[2] == window_group))));
 
   start_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !start_valid || !sequence_active || (sequence_victim == 3'd7 && int'(sequence_chunk) == LAST_CHUNK));
