@@ -82,6 +82,7 @@ module xtc_part_lms (
   logic         group_blocked;
   logic         rows_done;
   logic [5:0]   resume_rows;
+  logic [3:0]   update_shift;
 
   // The queue has three entries, so index 3 never occurs
   always_comb begin
@@ -253,7 +254,7 @@ module xtc_part_lms (
   logic signed [20:0] product_q [UNITS];
   logic               product_clk;
 
-  assign round_constant = (mu == 4'd0) ? 21'sd0 : 21'sd1 <<< (mu - 4'd1);
+  assign round_constant = (update_shift == 4'd0) ? 21'sd0 : 21'sd1 <<< (update_shift - 4'd1);
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     logic [23:0]        disturber_sample;
@@ -313,8 +314,8 @@ module xtc_part_lms (
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      step_i[unit] = clamp(product_i[unit], mu);
-      step_q[unit] = clamp(product_q[unit], mu);
+      step_i[unit] = clamp(product_i[unit], update_shift);
+      step_q[unit] = clamp(product_q[unit], update_shift);
     end
   end
 
@@ -390,6 +391,7 @@ module xtc_part_lms (
     if (!rst_n) begin
       state <= IDLE;
       serve_index <= '0;
+      update_shift <= '0;
       load_count <= '0;
       load_pipe <= '0;
       data_full <= 1'b0;
@@ -415,6 +417,10 @@ module xtc_part_lms (
           if (offer_valid && !stop) begin
             state <= LOAD;
             serve_index <= offer_index;
+            // MU may be written at any time, and the rounding constant and the
+            // shift of a product are applied a cycle apart, so a start or a
+            // resume takes its own copy.
+            update_shift <= mu;
             load_count <= '0;
           end
         end
