@@ -48,6 +48,7 @@ module xtc_top
   logic clk_rst_n;
   logic axi_sync_rst_n;
   // verilator lint_on SYNCASYNCNET
+  logic rst_on_axi_n;
 
   xtc_reset_sync u_clk_reset (
     .clk          (clk),
@@ -61,6 +62,17 @@ module xtc_top
     .reset_n      (axi_rst_n),
     .test_mode    (test_mode),
     .sync_reset_n (axi_sync_rst_n)
+  );
+
+  // rst_n released on axi_clk, for the AXI slave alone. It releases two
+  // axi_clk edges after rst_n, which is after the clk domain's own
+  // synchronizer, and clk_hold keeps the slave idle until the clk side is
+  // out of reset.
+  xtc_reset_sync u_clk_reset_axi (
+    .clk          (axi_clk),
+    .reset_n      (rst_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (rst_on_axi_n)
   );
 
   // Tone admission
@@ -225,6 +237,7 @@ module xtc_top
   xtc_top_axi u_axi (
     .axi_clk         (axi_clk),
     .rst_n           (axi_sync_rst_n),
+    .rst_on_axi_n    (rst_on_axi_n),
     .scan_en         (scan_en),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

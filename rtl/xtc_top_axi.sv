@@ -1,11 +1,14 @@
 // AXI4-Lite slave and the axi_clk side of the register bridge.
 // One transfer at a time: we take it, flip the request toggle and wait for the clk side's
 // completion toggle, whose response stays in clk-side registers until the next request. While the
-// clk domain is in reset we accept nothing and an open transfer ends with SLVERR. After our own
-// reset the readies stay low until the clk side reports that it is idle.
+// clk domain is in reset we accept nothing and an open transfer ends with SLVERR. rst_n also
+// reaches us through a reset synchronizer of our own, so we stop taking transfers at the first
+// edge after it asserts, where clk_hold comes up to two edges later. After our own reset the
+// readies stay low until the clk side reports that it is idle.
 module xtc_top_axi (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        rst_on_axi_n,
   input  logic        scan_en,
 
   input  logic        s_axil_awvalid,
@@ -45,8 +48,6 @@ module xtc_top_axi (
   typedef enum logic [2:0] {
     WAIT_IDLE,
     IDLE,
-    ACCEPT_WRITE,
-    ACCEPT_READ,
     WAIT_RESPONSE,
     WRITE_RESPONSE,
     READ_RESPONSE
@@ -60,6 +61,9 @@ module xtc_top_axi (
   );
 
   state_t     state;
+  logic       write_ready;
+  logic       read_ready;
+  logic       taken;
   logic       hold_any;
   logic       done_seen;
   logic       done_pending;
@@ -68,7 +72,8 @@ module xtc_top_axi (
 
   assign hold_any = axi_hold || clk_hold;
   assign done_pending = (done_toggle != done_seen);
-  assign issue = (state == ACCEPT_WRITE || state == ACCEPT_READ) && !clk_hold;
+  assign taken = write_ready || read_ready;
+  assign issue = taken && !clk_hold;
 
   // Toggles, without asynchronous reset
   always_ff @(posedge axi_clk) begin
@@ -88,18 +93,18 @@ module xtc_top_axi (
 
   xtc_clock_gate u_request_gate (
     .clk         (axi_clk),
-    .enable      (state == ACCEPT_WRITE || state == ACCEPT_READ),
+    .enable      (taken),
     .test_enable (scan_en),
     .gated_clk   (request_clock)
   );
 
   always_ff @(posedge request_clock) begin
-    if (state == ACCEPT_WRITE) begin
+    if (write_ready) begin
       request_write <= 1'b1;
       request_address <= s_axil_awaddr[19:2];
       request_wdata <= s_axil_wdata;
       request_wstrb <= s_axil_wstrb;
-    end else if (state == ACCEPT_READ) begin
+    end else if (read_ready) begin
       request_write <= 1'b0;
       request_address <= s_axil_araddr[19:2];
     end
@@ -109,16 +114,14 @@ module xtc_top_axi (
   always_ff @(posedge axi_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_IDLE;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
       response <= 2'b00;
     end else begin
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
 
       case (state)
         WAIT_IDLE: begin
@@ -127,36 +130,27 @@ module xtc_top_axi (
           end
         end
 
+        // rst_on_axi_n can fall at any moment, so only the ready registers
+        // sample it, at most one of them in a cycle, and no edge can take it
+        // into some registers and not others. A raised ready holds the
+        // decision and the state moves on at the handshake. A transfer taken
+        // just before rst_n asserts ends with SLVERR once clk_hold is seen.
         IDLE: begin
-          if (!hold_any) begin
-            if (s_axil_awvalid && s_axil_wvalid) begin
-              state <= ACCEPT_WRITE;
-              s_axil_awready <= 1'b1;
-              s_axil_wready <= 1'b1;
-            end else if (s_axil_arvalid) begin
-              state <= ACCEPT_READ;
-              s_axil_arready <= 1'b1;
+          if (taken) begin
+            if (clk_hold) begin
+              state <= write_ready ? WRITE_RESPONSE : READ_RESPONSE;
+              response <= RESPONSE_SLVERR;
+              s_axil_bvalid <= write_ready;
+              s_axil_rvalid <= read_ready;
+            end else begin
+              state <= WAIT_RESPONSE;
             end
-          end
-        end
-
-        ACCEPT_WRITE: begin
-          if (clk_hold) begin
-            state <= WRITE_RESPONSE;
-            response <= RESPONSE_SLVERR;
-            s_axil_bvalid <= 1'b1;
-          end else begin
-            state <= WAIT_RESPONSE;
-          end
-        end
-
-        ACCEPT_READ: begin
-          if (clk_hold) begin
-            state <= READ_RESPONSE;
-            response <= RESPONSE_SLVERR;
-            s_axil_rvalid <= 1'b1;
-          end else begin
-            state <= WAIT_RESPONSE;
+          end else if (!hold_any && rst_on_axi_n) begin
+            if (s_axil_awvalid && s_axil_wvalid) begin
+              write_ready <= 1'b1;
+            end else if (s_axil_arvalid) begin
+              read_ready <= 1'b1;
+            end
           end
         end
 
@@ -196,7 +190,7 @@ module xtc_top_axi (
   end
 
   // Read data, loaded in the same cycles as s_axil_rvalid is set. The gate
-  // opens on the state alone, because clk_hold and the completion toggle come
+  // opens on our own registers alone, because clk_hold and the completion toggle come
   // from the clk domain. It also opens while rst_n is low, because a
   // simulation whose reset starts low sees no falling edge and applies the
   // reset value only at a clock edge.
@@ -204,7 +198,7 @@ module xtc_top_axi (
 
   xtc_clock_gate u_read_gate (
     .clk         (axi_clk),
-    .enable      (state == ACCEPT_READ || state == WAIT_RESPONSE || !rst_n),
+    .enable      (read_ready || state == WAIT_RESPONSE || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
@@ -213,13 +207,17 @@ module xtc_top_axi (
     if (!rst_n) begin
       s_axil_rdata <= 32'd0;
     end else begin
-      if (state == ACCEPT_READ && clk_hold) begin
+      if (read_ready && clk_hold) begin
         s_axil_rdata <= 32'd0;
       end else if (state == WAIT_RESPONSE && (clk_hold || done_pending) && !request_write) begin
         s_axil_rdata <= clk_hold ? 32'd0 : response_data;
       end
     end
   end
+
+  assign s_axil_awready = write_ready;
+  assign s_axil_wready = write_ready;
+  assign s_axil_arready = read_ready;
 
   assign s_axil_bresp = response;
   assign s_axil_rresp = response;
