@@ -61,9 +61,7 @@ module xtc_part_queue (
 
   logic         beat_valid;
   logic [6:0]   beat_group;
-  logic [127:0] beat_data;
   logic         sync_pulse;
-  logic         beat_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,17 +75,6 @@ module xtc_part_queue (
         beat_group <= err_group;
       end
     end
-  end
-
-  xtc_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (err_valid),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_data <= err_data;
   end
 
   // Acceptance
@@ -124,6 +111,10 @@ module xtc_part_queue (
   // pulse clears either its fresh bit or capture_current. A tone started
   // from C on begins at C + 2 or later, and one admitted before C comes
   // marked superseded.
+  //
+  // A sync symbol captures a group once and numbers one beat for it, so a
+  // fresh bit needs no clearing at a capture's start or at a taken beat: the
+  // next sync start clears it before either can happen again.
   logic fresh_clk;
   logic capture_current;
 
@@ -153,10 +144,6 @@ module xtc_part_queue (
           fresh[group] <= 1'b0;
         end else if (capture_end && capture_current && !clear_busy && capture_group == 7'(group)) begin
           fresh[group] <= 1'b1;
-        end else if (capture_begin && capture_group == 7'(group)) begin
-          fresh[group] <= 1'b0;
-        end else if (push && beat_group == 7'(group)) begin
-          fresh[group] <= 1'b0;
         end
       end
     end
@@ -233,8 +220,36 @@ module xtc_part_queue (
     end
   end
 
+  // The error data has no boundary register. A beat's data goes straight
+  // into the entry that the push of the next cycle will take, which is free
+  // then whatever that push decides, so an entry that stays free may be
+  // written for nothing but a valid one never is.
+  logic [2:0] next_valid;
+  logic [1:0] next_index;
+  logic       next_full;
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      if (flush) begin
+        next_valid[entry] = 1'b0;
+      end else if (push && push_index == 2'(entry)) begin
+        next_valid[entry] = 1'b1;
+      end else if (release_entry && release_index == 2'(entry)) begin
+        next_valid[entry] = 1'b0;
+      end else begin
+        next_valid[entry] = entry_valid[entry];
+      end
+    end
+    next_index = 2'd0;
+    if (next_valid[0]) begin
+      next_index = next_valid[1] ? 2'd2 : 2'd1;
+    end
+    next_full = &next_valid;
+  end
+
   for (genvar entry = 0; entry < 3; entry++) begin : g_entry
     logic entry_clk;
+    logic data_clk;
 
     xtc_clock_gate u_entry_gate (
       .clk         (clk),
@@ -243,12 +258,22 @@ module xtc_part_queue (
       .gated_clk   (entry_clk)
     );
 
+    xtc_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (err_valid && !next_full && next_index == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
     logic [6:0]   group_register;
     logic [127:0] data_register;
 
     always_ff @(posedge entry_clk) begin
       group_register <= beat_group;
-      data_register <= beat_data;
+    end
+
+    always_ff @(posedge data_clk) begin
+      data_register <= err_data;
     end
 
     assign entry_group[entry] = group_register;
@@ -301,5 +326,8 @@ module xtc_part_queue (
 
   push_not_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && queue_full));
+
+  push_data_loaded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    push |-> ($past(err_valid) && !$past(next_full) && $past(next_index) == push_index));
 
 endmodule
