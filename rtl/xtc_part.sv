@@ -321,7 +321,6 @@ module xtc_part
   logic [1:0]   occupancy;
   logic         push;
   logic [6:0]   push_group;
-  logic         start_unpaired;
   logic         stale_event;
   logic         overflow_event;
 
@@ -333,8 +332,6 @@ module xtc_part
     .err_group         (err_group),
     .err_data          (err_data),
     .sync_start        (sync_start),
-    .query_group       (start_group),
-    .query_unpaired    (start_unpaired),
     .capture_begin     (capture_begin),
     .capture_end       (capture_end),
     .capture_group     (start_group),
@@ -367,6 +364,8 @@ module xtc_part
   logic       capture_queued;
   logic       capture_skip_event;
   logic       capture_replace_event;
+  logic       capture_flag_read;
+  logic       capture_flag_write;
   logic [2:0] capture_step;
 
   always_comb begin
@@ -380,15 +379,21 @@ module xtc_part
 
   assign capture_begin = start_valid && start_capture && !capture_queued && !clear_busy;
   assign capture_skip_event = start_valid && start_capture && (capture_queued || clear_busy);
-  assign capture_replace_event = capture_begin && start_unpaired;
   assign capture_end = (capture_step == 3'd4);
+
+  // Replace flag in row 4g+3 of the capture memory. It is read in the start
+  // cycle of every tone that may be captured, before the capture is decided,
+  // and set after the three sample rows. The clear engine and the update
+  // engine write it back to 0.
+  assign capture_flag_read = start_valid && start_capture && !clear_busy;
+  assign capture_flag_write = (capture_step == 3'd5) && !clear_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_step <= '0;
     end else if (capture_begin) begin
       capture_step <= 3'd1;
-    end else if (capture_end) begin
+    end else if (capture_step == 3'd5) begin
       capture_step <= '0;
     end else if (capture_step != 3'd0) begin
       capture_step <= capture_step + 3'd1;
@@ -406,6 +411,7 @@ module xtc_part
   clear_state_t clear_state;
   logic [8:0]   clear_row;
   logic         clear_writing;
+  logic         clear_flag_write;
   logic         lms_rows_open;
   logic         clear_clk;
 
@@ -413,6 +419,11 @@ module xtc_part
   assign clear_ready = !rows_pending && !lms_rows_open;
   assign flush = clear_draining && clear_ready;
   assign clear_writing = (clear_state == CLEAR_WRITE);
+
+  // The clear engine cannot wait for the capture memory. Its first flag write
+  // comes five cycles after the clear request at the earliest, when a capture
+  // begun before the request has written its samples and skips its flag.
+  assign clear_flag_write = clear_writing && clear_row[1:0] == 2'd3;
 
   // Idle, the engine waits only for a request
   xtc_clock_gate u_clear_gate (
@@ -558,8 +569,10 @@ module xtc_part
   logic [1:0]  lms_available;
   logic [1:0]  lms_writable;
   logic        lms_capture_read;
+  logic        lms_capture_clear;
   logic [8:0]  lms_capture_address;
   logic        capture_write;
+  logic        capture_claim;
   logic [127:0] bank0_row;
   logic [127:0] bank1_row;
   logic [63:0]  capture_row;
@@ -569,7 +582,8 @@ module xtc_part
                       !row_claim[request_bank] &&
                       !(request_write && window_blocks(request_group, window_open, window_group,
                                                        announce_window, start_group));
-  assign capture_register_read = request_pending && target_capture && !capture_write && !lms_capture_read;
+  assign capture_register_read = request_pending && target_capture && !capture_claim && !lms_capture_read &&
+                                 !lms_capture_clear;
 
   always_comb begin
     case (register_index)
@@ -680,7 +694,8 @@ module xtc_part
     end
   end
 
-  // Capture memory: capture writes, then update reads, then register reads
+  // Capture memory: captures and the clear engine, then the update engine,
+  // then register reads
 
   logic       capture_enable;
   logic       capture_write_q;
@@ -688,10 +703,13 @@ module xtc_part
   logic       capture_address_clk;
   logic       capture_row_clk;
   logic [8:0] capture_address;
+  logic       capture_flag;
   logic [63:0] capture_data;
+  logic [63:0] capture_read_data;
   logic [191:0] tone_register;
 
   assign capture_write = (capture_step >= 3'd2) && (capture_step <= 3'd4);
+  assign capture_claim = capture_flag_read || capture_write || capture_flag_write || clear_flag_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,15 +717,15 @@ module xtc_part
       capture_write_q <= 1'b0;
       capture_read_valid <= 1'b0;
     end else begin
-      capture_enable <= capture_write || lms_capture_read || capture_register_read;
-      capture_write_q <= capture_write;
+      capture_enable <= capture_claim || lms_capture_read || lms_capture_clear || capture_register_read;
+      capture_write_q <= capture_write || capture_flag_write || clear_flag_write || lms_capture_clear;
       capture_read_valid <= capture_enable && !capture_write_q;
     end
   end
 
   xtc_clock_gate u_capture_address_gate (
     .clk         (clk),
-    .enable      (!rst_n || capture_write || lms_capture_read || capture_register_read),
+    .enable      (!rst_n || capture_claim || lms_capture_read || lms_capture_clear || capture_register_read),
     .test_enable (scan_en),
     .gated_clk   (capture_address_clk)
   );
@@ -716,12 +734,20 @@ module xtc_part
   always_ff @(posedge capture_address_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_address <= '0;
-    end else if (capture_write) begin
-      capture_address <= {start_group, 2'(capture_step - 3'd2)};
-    end else if (lms_capture_read) begin
-      capture_address <= lms_capture_address;
-    end else if (capture_register_read) begin
-      capture_address <= request_address[11:3];
+      capture_flag <= 1'b0;
+    end else begin
+      capture_flag <= capture_flag_write;
+      if (capture_flag_read || capture_flag_write) begin
+        capture_address <= {start_group, 2'd3};
+      end else if (capture_write) begin
+        capture_address <= {start_group, 2'(capture_step - 3'd2)};
+      end else if (clear_flag_write) begin
+        capture_address <= clear_row;
+      end else if (lms_capture_read || lms_capture_clear) begin
+        capture_address <= lms_capture_address;
+      end else if (capture_register_read) begin
+        capture_address <= request_address[11:3];
+      end
     end
   end
 
@@ -729,11 +755,10 @@ module xtc_part
     case (capture_address[1:0])
       2'd0: capture_data = tone_register[63:0];
       2'd1: capture_data = tone_register[127:64];
-      default: capture_data = tone_register[191:128];
+      2'd2: capture_data = tone_register[191:128];
+      default: capture_data = {63'd0, capture_flag};
     endcase
   end
-
-  logic [63:0] capture_read_data;
 
   xtc_sram u_capture (
     .clk        (clk),
@@ -757,6 +782,10 @@ module xtc_part
   always_ff @(posedge capture_row_clk) begin
     capture_row <= capture_read_data;
   end
+
+  // The flag read in the start cycle reaches the row register three cycles
+  // on. The macro's output comes too late in the cycle to count from it.
+  assign capture_replace_event = (capture_step == 3'd3) && capture_row[0];
 
   // Bank arbiter: data path, clear engine, register bus, update engine
 
@@ -849,8 +878,9 @@ module xtc_part
     .window_group      (window_group),
     .announce_vectored (announce_window),
     .announce_group    (start_group),
-    .capture_available (!capture_write),
+    .capture_available (!capture_claim),
     .capture_read      (lms_capture_read),
+    .capture_clear     (lms_capture_clear),
     .capture_address   (lms_capture_address),
     .capture_row       (capture_row),
     .bank_available    (lms_available),

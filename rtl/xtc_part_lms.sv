@@ -1,12 +1,13 @@
 // LMS update engine
 //
 // The engine takes the entry that the queue offers, reads the group's three
-// captured rows into the sample register, then read-modify-writes the group's
-// eight coefficient rows in the bank slots that nobody above it needs. Four
-// slot units form a row's products in two passes (slots 0 to 3, then 4 to 6)
-// while its read is in flight, so rows are read at most every other cycle.
-// Both banks share one write-data register, and a row whose data finds it
-// taken, or that is not the next of its bank to be written, is dropped and read
+// captured rows into the sample register, clears the group's replace flag in
+// its fourth capture row, then read-modify-writes the group's eight
+// coefficient rows in the bank slots that nobody above it needs. Four slot
+// units form a row's products in two passes (slots 0 to 3, then 4 to 6) while
+// its read is in flight, so rows are read at most every other cycle. Both
+// banks share one write-data register, and a row whose data finds it taken,
+// or that is not the next of its bank to be written, is dropped and read
 // again. When the group's window opens or is announced mid-update, the
 // engine sets the group aside: it drops the rows in flight, leaves the rows
 // written so far with the queue entry and goes on with other entries. The
@@ -43,6 +44,7 @@ module xtc_part_lms (
   // capture memory
   input  logic         capture_available,
   output logic         capture_read,
+  output logic         capture_clear,
   output logic [8:0]   capture_address,
   input  logic [63:0]  capture_row,
 
@@ -75,6 +77,7 @@ module xtc_part_lms (
   logic [127:0] error_row;
   logic [1:0]   load_count;
   logic [2:0]   load_pipe;
+  logic         flag_cleared;
   logic [2:0]   read_pointer [2];
   logic [2:0]   write_pointer [2];
   logic         data_full;
@@ -123,6 +126,7 @@ module xtc_part_lms (
   // Capture reads
 
   assign capture_read = (state == LOAD) && (load_count != 2'd3) && !stop && capture_available;
+  assign capture_clear = (state == LOAD) && (load_count == 2'd3) && !flag_cleared && !stop && capture_available;
   assign capture_address = {serve_group, load_count};
 
   // Row reads, at most every other cycle, and write-backs
@@ -394,6 +398,7 @@ module xtc_part_lms (
       update_shift <= '0;
       load_count <= '0;
       load_pipe <= '0;
+      flag_cleared <= 1'b0;
       data_full <= 1'b0;
       data_bank <= 1'b0;
       for (int bank = 0; bank < 2; bank++) begin
@@ -404,6 +409,7 @@ module xtc_part_lms (
       state <= IDLE;
       load_count <= '0;
       load_pipe <= '0;
+      flag_cleared <= 1'b0;
       data_full <= 1'b0;
       for (int bank = 0; bank < 2; bank++) begin
         read_pointer[bank] <= '0;
@@ -422,14 +428,18 @@ module xtc_part_lms (
             // resume takes its own copy.
             update_shift <= mu;
             load_count <= '0;
+            flag_cleared <= 1'b0;
           end
         end
         LOAD: begin
           if (capture_read) begin
             load_count <= load_count + 2'd1;
           end
+          if (capture_clear) begin
+            flag_cleared <= 1'b1;
+          end
           // The last capture row reaches the sample register before the first pass
-          if (load_count == 2'd3 && load_pipe[1] && !load_pipe[0]) begin
+          if (load_count == 2'd3 && flag_cleared && !load_pipe[0]) begin
             state <= ROWS;
           end
         end

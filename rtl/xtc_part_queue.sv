@@ -1,13 +1,11 @@
-// Error beat registers, fresh and unpaired bits and the three-entry error queue
+// Error beat registers, fresh bits and the three-entry error queue
 //
 // An error beat is accepted only for a group captured in the current sync
 // symbol and not yet paired (fresh), and only while an entry is free. A sync
-// start clears every fresh bit, while the unpaired bits keep each capture
-// whose error has not come, from any symbol, for the replace count. Entries
-// stay valid until the update engine releases them, and the engine is offered
-// the oldest entry whose group has no open or announced window, so a blocked
-// group never holds up the rest. An entry that the engine sets aside keeps the
-// rows it has written.
+// start clears every fresh bit. Entries stay valid until the update engine
+// releases them, and the engine is offered the oldest entry whose group has
+// no open or announced window, so a blocked group never holds up the rest. An
+// entry that the engine sets aside keeps the rows it has written.
 module xtc_part_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,8 +18,6 @@ module xtc_part_queue (
   input  logic         sync_start,
 
   // capture of a tone into the capture memory
-  input  logic [6:0]   query_group,
-  output logic         query_unpaired,
   input  logic         capture_begin,
   input  logic         capture_end,
   input  logic [6:0]   capture_group,
@@ -80,7 +76,6 @@ module xtc_part_queue (
   // Acceptance
 
   logic [127:0] fresh;
-  logic [127:0] unpaired;
   logic         beat_fresh;
   logic         queue_full;
   logic [1:0]   push_index;
@@ -88,7 +83,6 @@ module xtc_part_queue (
   // The sync start clears the fresh bits only at the next edge, so the beat
   // for group 0 of the new symbol, which comes with it, must not see them
   assign beat_fresh = fresh[beat_group] && !sync_pulse;
-  assign query_unpaired = unpaired[query_group];
   assign queue_full = &entry_valid;
   assign push = beat_valid && beat_fresh && !queue_full && !flush;
   assign push_group = beat_group;
@@ -102,7 +96,7 @@ module xtc_part_queue (
     end
   end
 
-  // Fresh and unpaired bits. The gates here open during the reset, so the
+  // Fresh bits. The gates here open during the reset, so the
   // registers behind them are reset at clock edges too.
   //
   // A sync start in admission cycle C comes here as sync_pulse in C + 2,
@@ -144,22 +138,6 @@ module xtc_part_queue (
           fresh[group] <= 1'b0;
         end else if (capture_end && capture_current && !clear_busy && capture_group == 7'(group)) begin
           fresh[group] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge fresh_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unpaired <= '0;
-    end else begin
-      for (int group = 0; group < 128; group++) begin
-        if (flush) begin
-          unpaired[group] <= 1'b0;
-        end else if (capture_end && !clear_busy && capture_group == 7'(group)) begin
-          unpaired[group] <= 1'b1;
-        end else if (push && beat_group == 7'(group)) begin
-          unpaired[group] <= 1'b0;
         end
       end
     end
