@@ -124,9 +124,9 @@ export $(TOP_VARIABLES)
 
 # Layout check only: the specification's 66%, which the floorplan is sized
 # for, is the routed layout's ceiling, with the band TOP_UTILIZATION_TOLERANCE
-# below it. From detailed placement to the final layout the flow added 2.45
-# points in the layout measured for release 1.6, so a placed top over 64.0%
-# would end above the ceiling.
+# below it. From detailed placement to the final layout the flow added 2.39
+# to 3.98 points in the three top layouts of release 1.6's run record, so a
+# placed top over 63.5% would end above the ceiling.
 TOP_UTILIZATION_TARGET := 0.66
-TOP_PLACED_UTILIZATION_MAX := 0.64
+TOP_PLACED_UTILIZATION_MAX := 0.635
 export TOP_UTILIZATION_TOLERANCE TOP_UTILIZATION_TARGET TOP_PLACED_UTILIZATION_MAX
