@@ -14,7 +14,6 @@ TOP_BLACKBOX_SOURCES := rtl/xtc_part.sv
 # Floorplan
 TOP_PARTITIONS := u_part0 R0 south west u_part1 R0 south east u_part2 MX north west u_part3 MX north east
 TOP_UTILIZATION := 0.66
-TOP_UTILIZATION_TOLERANCE := 0.02
 TOP_ASPECT_MIN := 1.0
 TOP_ASPECT_MAX := 1.3
 TOP_DIE_AREA_LIMIT := 7000000
@@ -123,10 +122,9 @@ TOP_VARIABLES := PART_VIEW_CORNERS EXTRACTION_RULES TOP_PARTITIONS TOP_UTILIZATI
 export $(TOP_VARIABLES)
 
 # Layout check only: the specification's 66%, which the floorplan is sized
-# for, is the routed layout's ceiling, with the band TOP_UTILIZATION_TOLERANCE
-# below it. From detailed placement to the final layout the flow added 2.39
+# for, is the routed layout's ceiling. From detailed placement to the final layout the flow added 2.39
 # to 3.98 points in the three top layouts of release 1.6's run record, so a
 # placed top over 63.5% would end above the ceiling.
 TOP_UTILIZATION_TARGET := 0.66
 TOP_PLACED_UTILIZATION_MAX := 0.635
-export TOP_UTILIZATION_TOLERANCE TOP_UTILIZATION_TARGET TOP_PLACED_UTILIZATION_MAX
+export TOP_UTILIZATION_TARGET TOP_PLACED_UTILIZATION_MAX

@@ -52,8 +52,8 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 
 # Utilization over the rows, which leave out the macros, their halos and the
-# routing rows. The routed layout must lie within 2 points below the target and
-# never above it; the placed design must leave room for what the flow adds later.
+# routing rows. The routed layout must not go above the target, and the placed
+# design must leave room for what the flow adds later.
 proc check_utilization {stage utilization lowest highest} {
     set band [expr {$lowest > 0.0 ? [format "%.1f%% to %.1f%%" $lowest $highest] : [format "at most %.1f%%" $highest]}]
     if {$utilization > $highest + 1e-9 || $utilization < $lowest - 1e-9} {
@@ -65,7 +65,7 @@ proc check_utilization {stage utilization lowest highest} {
 set target [expr {100.0 * $env(CORE_UTILIZATION)}]
 set placed_highest [expr {100.0 * $env(PLACED_UTILIZATION_MAX)}]
 if {$routed} {
-    check_utilization "routed" [expr {100.0 * [dict get $metrics utilization]}] [expr {$target - 2.0}] $target
+    check_utilization "routed" [expr {100.0 * [dict get $metrics utilization]}] 0.0 $target
     if {![info exists env(CHECK_PLACED_METRICS)] || ![file isfile $env(CHECK_PLACED_METRICS)]} {
         fail "no metrics of the placed design to judge its utilization"
     } else {

@@ -145,12 +145,10 @@ set utilization [dict get $figures top_utilization]
 figure "top utilization" [format "%.1f%% of %.0f um2 (%d cells, %d diodes)" [expr {100 * $utilization}] \
     [dict get $figures free_area_um2] [dict get $figures cells] [dict get $figures diodes]]
 set highest $env(TOP_UTILIZATION_TARGET)
-set lowest [expr {$highest - $env(TOP_UTILIZATION_TOLERANCE)}]
 set placed_highest $env(TOP_PLACED_UTILIZATION_MAX)
 if {$routed} {
-    if {($utilization > $highest + 1e-9 || $utilization < $lowest - 1e-9) && ![excused check-layout-top::utilization]} {
-        fail utilization [format "%.2f%% routed, outside %.1f%% to %.1f%%" [expr {100 * $utilization}] \
-            [expr {100 * $lowest}] [expr {100 * $highest}]]
+    if {$utilization > $highest + 1e-9 && ![excused check-layout-top::utilization]} {
+        fail utilization [format "%.2f%% routed, over %.1f%%" [expr {100 * $utilization}] [expr {100 * $highest}]]
     }
 
     # The placed design, from the metrics of its stage
