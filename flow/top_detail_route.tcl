@@ -47,4 +47,27 @@ connect_supplies
 check_placement -verbose
 detailed_route -output_drc $env(REPORTS_DIR)/5_2_drt.rpt -droute_end_iter 64 -verbose 1
 
+# A second round where the second route left a miss. The nets that the first
+# repair changed are routed anew, and their wires can come out longer than
+# the estimates it judged them on.
+extract_parasitics -ext_model_file $env(EXTRACTION_RULES)
+write_spef $env(RESULTS_DIR)/5_2_drt_second.spef
+read_corner_parasitics $env(RESULTS_DIR)/5_2_drt_second.spef
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "detail_route: setup %.3f ns, hold %.3f ns after the first repair" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+    repair_design -cap_margin 40
+    repair_timing -setup -setup_margin $env(TOP_SETUP_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $env(TOP_ROUTE_HOLD_MARGIN)
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    filler_placement $env(TOP_FILL_CELLS)
+    connect_supplies
+    check_placement -verbose
+    detailed_route -output_drc $env(REPORTS_DIR)/5_2_drt.rpt -droute_end_iter 64 -verbose 1
+}
+
 save_checkpoint 5_2_drt

@@ -75,8 +75,18 @@ set channel [expr {floor($channel / $site_width + 1e-6) * $site_width}]
 set part_columns [snap_up $part_width $site_width]
 set part_rows [snap_up $part_height $row_height]
 set core_width [expr {2 * $part_columns + $channel + 2 * $side}]
-set core_height [expr {2 * $part_rows + $spine}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+
+# The die limit wins over the estimate: the spine loses whole rows until the
+# die fits, and the layout check then judges the utilization that results
+set estimated_spine $spine
+while {$die_width * (2 * $part_rows + $spine + 2 * $margin_y) > $env(TOP_DIE_AREA_LIMIT) && $spine > $row_height} {
+    set spine [expr {$spine - $row_height}]
+}
+if {$spine < $estimated_spine} {
+    puts [format "floorplan: spine %.2f um for the die limit, where the estimate asked %.2f um" $spine $estimated_spine]
+}
+set core_height [expr {2 * $part_rows + $spine}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_area [expr {$die_width * $die_height}]
 
