@@ -692,6 +692,61 @@ were found. The runs that cover them are in the run record release-1.5.
        the chip's tape-out share it.
      - the interface description and integration notes
 
+Port rules in new base layers after release 1.5
+-----------------------------------------------
+
+Release 1.5 was read against the requirements, the interface description
+and the specification, and its repairs were then read against the same
+documents before layout. The faults and the cases they bring are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A beat for a group captured only in an earlier sync symbol is taken
+       with the older samples, and a partition that captures nothing in a
+       sync symbol never learns that one started.
+     - serious
+     - The sync start reaches every partition beside the error bus and clears
+       the fresh bits; tones admitted before it come marked superseded
+       (specification, rule 3).
+     - ``errors``, ``registers``, ``make test-sync-symbols``
+   * - P2
+     - A coefficient write waits as long as a stream keeps reopening its
+       group's window (one-tone symbols), and so does a set-aside update.
+     - serious
+     - The window timer runs across windows of one group while an access
+       waits, and at 2,048 cycles the access is held (rule 2).
+     - ``make test-write-wait``
+   * - P3
+     - ``MU`` written while an update runs mixes one value's rounding with
+       the other's shift.
+     - minor
+     - An update takes ``MU`` when it starts or resumes (Error feedback).
+     - ``make test-mu-change``
+   * - P4
+     - The AXI slave raises a ready at the first edges after ``rst_n`` is
+       asserted and completes the handshake.
+     - medium
+     - ``rst_n`` reaches a synchronizer on ``axi_clk`` that stops the slave
+       raising a ready. A ready raised before the assertion still completes
+       at the next edge, since readies are registered.
+     - ``make test-reset-handshake`` (that handshake is its listed miss)
+   * - P5
+     - The unpaired bits of P1 cost 128 flops in a partition already near
+       its utilization bar.
+     - medium
+     - The flag lives in the group's unused fourth capture row. A capture
+       reads it and writes it, the update engine and the clear zero it.
+     - ``errors``, ``registers``, ``make test-counters``; a clear request in
+       the cycle of a capture's flag write is not reached by any run
+
 Mutant survivors
 ----------------
 

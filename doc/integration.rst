@@ -197,11 +197,12 @@ the base partition. How flat timing reads each level is in the
 specification (Partition boundary).
 
 A change enters the release through ``RELEASE_ECOS``, in the order of the
-chain. In this release ``make signoff`` signs off the base (partition and
-top), the first metal revision (top) and the second (partition, then top),
-and runs that do not depend on each other go side by side within the
-machine's cores. The released layouts at both levels are the last
-revision's, and the hand-off files and the routed picture come from them.
+chain. Release 1.6 has none: ``make signoff`` signs off the base layers of
+the partition and the top, and the hand-off files and the routed picture
+come from them. Release 1.5's revisions (``eco/id_rev2``, ``eco/id_rev3``)
+apply to release 1.5's base layers and run at commit d8e2fd9, where
+``RELEASE_ECOS`` names them. Runs that do not depend on each other go side
+by side within the machine's cores.
 Every metal revision changes the low byte of ``ID`` (interface description,
 Top registers). ``ID`` tells apart the metal revisions of one set of base
 layers only. The base layers keep 0x58544301, as they have since release

@@ -180,7 +180,8 @@ high. The first beat after the ``sos`` of a sync symbol belongs to group 0,
 the next to group 1, and so on, whatever the spacing. At most one beat every
 8 cycles is served without loss. Faster beats are accepted but can overflow
 the partition's queue (``ERR_OVERFLOW``). A beat for a group that was not
-captured since its last update is dropped (``ERR_STALE``). Beats after group
+captured in the current sync symbol, or whose beat was already taken, is
+dropped (``ERR_STALE``). Beats after group
 511 of a sync symbol, or before the first sync symbol after reset, are dropped
 (``ERR_EXCESS``).
 
@@ -201,8 +202,11 @@ DECERR for address bits 19:16 outside the map. A transfer with SLVERR or
 DECERR changes nothing and reads 0.
 
 While ``rst_n`` is asserted, and until the clk domain is out of reset, the
-slave accepts nothing. A transfer open when the clk domain enters reset is
-completed with SLVERR. While ``axi_rst_n`` is asserted the ready and valid
+slave accepts nothing. From the first ``axi_clk`` edge after ``rst_n`` is
+asserted the slave raises no ready output. A ready already raised when
+``rst_n`` falls is registered, so its handshake still completes at the next
+``axi_clk`` edge, and that transfer is answered with SLVERR. A transfer open
+when the clk domain enters reset is completed with SLVERR. While ``axi_rst_n`` is asserted the ready and valid
 outputs are low. After it ends, the slave keeps its ready outputs low until
 the clk side of the bridge is idle, and the response of any access that was
 in progress is dropped (a write in progress still lands).
@@ -259,7 +263,9 @@ Offsets from 0x00000. Any other offset in the window answers SLVERR.
      - ``MU``
      - RW
      - 0x8
-     - bits 3:0 LMS step shift
+     - bits 3:0 LMS step shift. An update takes ``MU`` when it starts, and
+       again when it resumes after being set aside. A write to ``MU``
+       applies from the next update
    * - 0x14
      - ``SYNC_PERIOD``
      - RW
@@ -305,7 +311,7 @@ because every partition starts its clear.
 metal revision changes its low byte along with the wiring, so software can
 read which one it runs on. The base layers read 0x58544301, as they have
 since release 1.0. A block release that brings new base layers (releases
-1.1, 1.2 and 1.5) keeps that value and numbers its metal revisions from it
+1.1, 1.2, 1.5 and 1.6) keeps that value and numbers its metal revisions from it
 again, so the block releases before the chip's tape-out share the values
 below. Only the chip's base layers, fixed at tape-out, make them unique.
 
@@ -347,8 +353,7 @@ Offsets from 0x40000 + 0x10000 x partition. Any other offset answers SLVERR.
      - RO
      - bit 0 clear running, bits 2:1 error queue entries, the beat under
        update and any set aside included, bit 3 update
-       running, bit 4 window open, bit 5 error beats dropped (second metal
-       revision)
+       running, bit 4 window open, bit 5 error beats dropped
    * - 0xC004
      - ``ERR_STALE``
      - RC
@@ -376,9 +381,12 @@ sign-extension bits. Disturber slot ``s`` of victim ``v`` is disturber port
 ``s`` for ``s < v`` and ``s+1`` otherwise.
 
 Capture rows ``4 lg`` to ``4 lg + 2`` hold the last captured tone of local
-group ``lg`` (row ``4 lg + k`` holds tone bits ``64k+63:64k``). Row
-``4 lg + 3`` is never written, and rows never captured read whatever the
-memory holds.
+group ``lg`` (row ``4 lg + k`` holds tone bits ``64k+63:64k``), and rows never
+captured read whatever the memory holds. Row ``4 lg + 3`` holds in bit 0
+whether the group's samples still wait for their error, the flag behind
+``CAPTURE_REPLACE``, and 0 in bits 63:1. A capture writes it to 1 after the
+samples, the update engine writes 0 when it loads them, and a clear writes
+0 into every group's row.
 
 Counters (RC) are 16 bits and stop at 0xFFFF. Any write clears the counter,
 whatever ``wstrb`` holds. A read leaves it unchanged. A read returns the count
@@ -397,7 +405,9 @@ counters, the bit is cleared by ``rst_n`` and left alone by ``CLEAR``.
 
 After each sync period, software reads ``PSTATUS`` once per partition and
 reads and clears ``ERR_STALE`` and ``ERR_OVERFLOW`` only where bit 5 is set.
-On the base layers and the first metal revision the bit reads 0.
+The bit is in the base layers from release 1.6 on. Release 1.5 brought it
+with its second metal revision, and its base layers and first revision read
+it as 0.
 
 Accesses that meet
 ------------------
@@ -410,12 +420,15 @@ Accesses that meet
    * - tone reads of a group and a register write to one of its rows
      - the write waits until the group's window closes, so all vectored tones
        of the group instance use one coefficient set unless the window times
-       out (2,048 cycles)
+       out (2,048 cycles). Behind windows of its group that follow each other
+       the write waits at most 2,048 cycles and is then issued within
+       ``ROW_CYCLES`` more (specification, Rules, rule 2)
    * - tone reads and an LMS update of the same group
      - the update's write-backs wait until the window closes; rows it wrote
        before the window opened are seen by every tone of that instance, and
        the rest are written after the window closes while other groups'
-       updates go on
+       updates go on. Behind windows of its group that follow each other the
+       update waits at most 2,048 cycles
    * - register write and LMS update of the same row
      - a write to a row whose update is open waits for the write-back; a
        write before the update's read is the base of the update; a write after
@@ -434,7 +447,7 @@ Accesses that meet
      - ignored
    * - capture and LMS update of the same group
      - the capture is skipped and counted (``CAPTURE_SKIP``)
-   * - capture into a group still fresh
+   * - capture into a group whose samples still wait for their error
      - the samples are replaced and counted (``CAPTURE_REPLACE``)
    * - error beat and capture of the same group in one symbol
      - the beat belongs to the capture of the current sync symbol; a beat

@@ -89,7 +89,10 @@ What a reset does alone:
   engine zeroes every coefficient (vectoring is off until it finishes). On the
   AXI side, an open transfer is completed with SLVERR once the clk domain's
   reset is seen, and no transfer is accepted until the clk domain is out of
-  reset.
+  reset. ``rst_n`` also has a two-stage synchronizer on ``axi_clk``, which
+  only stops the slave raising a ready. It asserts with ``rst_n`` and
+  releases at the second ``axi_clk`` edge after ``rst_n`` rises, after the clk
+  domain has left reset.
 * ``axi_rst_n`` resets the AXI slave. A register-bus access already passed to
   the clk side completes there (a write still lands), and its response is
   dropped. After the release the slave keeps its ready outputs low until the
@@ -468,7 +471,28 @@ Capture
 
 The partition writes the 192 bits of a captured tone into three 64-bit rows
 of its capture memory, at address ``4 lg + k`` for bits ``64k+63`` to ``64k``,
-while the tone is in its tone register. It then sets the group's fresh bit.
+while the tone is in its tone register. It then sets the group's fresh bit,
+unless a sync symbol has started since the tone was admitted.
+
+The fourth row of each group, ``4 lg + 3``, holds whether the group's
+samples still wait for their error. A capture reads it as it starts, counts
+``CAPTURE_REPLACE`` three cycles later when it reads 1, and writes 1 after the
+samples. The update engine writes 0 when it loads the group's samples, which
+is equivalent to clearing it when the beat is taken, since every capture of
+the group is skipped while its update is queued or running. The clear
+engine writes 0 into the fourth row of every group during its 512 cycles.
+Keeping the flag in the macro saves 128 flops.
+
+The start of a sync symbol reaches each partition in the order of its own
+schedule, in two ways. The top sends it to every partition on
+``sync_start``, registered beside the error bus, so it arrives in the cycle
+of the beat for group 0 of the new symbol, after every beat of the old one,
+and clears the fresh bits. A tone admitted before the sync start that still
+waits in its start queue, or starts in the cycle of the sync start, comes to
+the partition with ``tone_superseded`` set, and a capture still running
+when ``sync_start`` arrives is marked the same way. Neither sets a fresh
+bit, so the capture of group 511, which ends a few cycles after the next
+``sos`` when symbols follow each other, belongs to the earlier symbol.
 
 Error feedback
 ~~~~~~~~~~~~~~
@@ -479,7 +503,10 @@ group ``n div 4``. Beats past group 511, and beats before the first sync
 symbol after reset, are dropped and counted in ``ERR_EXCESS``. A beat
 registered in the same cycle as the sync symbol's ``sos`` is group 0 of that
 symbol. The demappers must deliver a sync symbol's errors before the next sync
-symbol starts.
+symbol starts. An update takes ``MU`` when it starts, and again when it
+resumes after being set aside, so the rounding constant and the shift of
+every row come from one value. A write to ``MU`` applies from the next
+update.
 
 In the partition the beat goes through a three-entry error queue to the
 update engine, which rewrites the group's eight rows:
@@ -499,7 +526,7 @@ and 8 writes, four of each per bank, which fit in about 16 free bank slots
 while the data path runs. Error beats reach a partition at most every 32
 cycles at the rated 8-cycle beat spacing.
 
-From the second metal revision on, ``PSTATUS`` bit 5 records that the
+``PSTATUS`` bit 5 records that the
 partition has dropped an error beat as stale or on a full queue (rules 3
 and 4 below) since the last write to either of the two counters, so
 software reads the counters only when they hold something (interface
@@ -525,8 +552,23 @@ named in the design review record.
    * the partition starts any tone other than the next vectored tone of the
      same group instance (another group, or a lower or equal position after an
      early ``sos``, or a tone that is not vectored);
-   * 2,048 cycles have passed since it opened;
+   * the window's timer reaches 2,048 cycles;
    * a clear starts, once the rows already announced have been read.
+
+   The timer starts at 0 when the window opens. While a coefficient write or
+   a queued update of the group waits, it goes on counting after the window
+   closes and into the next window of the same group. A start of another
+   group, or a new window with nothing of the group waiting, restarts it. A
+   write or update of the group that still waits when the timer reaches
+   2,048 cycles is held until it is served (the write issued, the update's
+   queue entry released). Until then a start of its group opens no window
+   and its announce blocks nothing. The tones are still vectored with the
+   same latency, so later tones of the instance may read a newer set, as
+   after a time-out. A coefficient write behind its group's windows is
+   therefore issued at most 2,049 + ``ROW_CYCLES`` cycles after it enters the
+   partition's request register (2,052 at 3 lanes), and an update waits at
+   most 2,048 cycles for windows of its group that follow each other. Full
+   symbols never reach the time-out.
 
    Because the partition learns of a new symbol only through its own start
    register, in schedule order, a window is never closed while earlier tones
@@ -535,16 +577,21 @@ named in the design review record.
    newer set. At 4 to 7 lanes, clearing ``VECTOR_EN`` between two positions
    of a group closes the window at the first unvectored tone. At 3 lanes a
    window holds one tone and closes after its last row.
-3. An error beat for a group whose fresh bit is clear is dropped and counted
-   (``ERR_STALE``). An accepted beat clears the fresh bit. A capture into a
+3. A group is fresh from the end of its capture in the current sync symbol
+   (the one from whose ``sos`` the beats are numbered). The start of the next
+   sync symbol clears every fresh bit. A beat for a group that was not
+   captured in the current sync symbol, or whose beat was already taken, is
+   dropped and counted (``ERR_STALE``). A sync symbol numbers one beat for
+   each group, so a taken beat needs no bit of its own. A capture into a
    group whose error is queued or being processed is skipped and counted
    (``CAPTURE_SKIP``), since the update is still reading those samples. A
-   capture into a group that is still fresh replaces the old samples and is
-   counted (``CAPTURE_REPLACE``), so a lost error beat never pairs one
-   symbol's error with another symbol's samples.
+   capture that replaces samples whose error never came, from this or an
+   earlier sync symbol, is counted (``CAPTURE_REPLACE``). So a beat never
+   pairs one symbol's error with another symbol's samples.
 4. An error beat that finds the queue full is dropped and counted
-   (``ERR_OVERFLOW``). Its group stays fresh, and the next sync symbol's
-   capture replaces its samples.
+   (``ERR_OVERFLOW``). Its group stays fresh until the next sync symbol
+   starts, and the group's next capture replaces its samples and is counted
+   (``CAPTURE_REPLACE``).
 5. After ``rst_n``, and on a write of 1 to ``CLEAR``, the clear engine writes
    zeros to every coefficient row, both banks in parallel (512 cycles).
    Tones that start while it runs are not vectored and pass with the same
@@ -631,7 +678,9 @@ Partition boundary
 
 Every partition port is registered on both sides of the boundary, so each
 crossing has a whole cycle for the wire along the spine and into the
-partition. The cycle is split evenly. The tone bus is the exception on the
+partition. The cycle is split evenly. The error data is registered inside
+the partition by the queue entry that takes the beat, not by a boundary
+register of its own. The tone bus is the exception on the
 top's side: it leaves the vectored slots' flops through their read
 multiplexer. At the slow corner the select register, its buffer tree to 192
 multiplexers and the multiplexer took about 1.9 ns with derating at seven
@@ -647,8 +696,8 @@ cycle inside the top, takes the long wire instead.
    * - ports
      - direction
      - budget at the partition (against ``clk``)
-   * - tone bus, error bus, register request, ``mu``, ``clear_start``,
-       ``rst_n``
+   * - tone bus with ``tone_superseded``, error bus with ``sync_start``,
+       register request, ``mu``, ``clear_start``, ``rst_n``
      - in
      - input delay 0.0 to 4.0 ns
    * - results, register response, ``clear_busy``
@@ -737,9 +786,12 @@ high.
 The sizes of the outline are derived from measured cell areas in the run
 records and join the locked limits at RTL freeze. Partition utilization is
 the standard-cell area over the partition core less its macros and their
-halos, with a target of 64%. Top utilization is the top's own standard-cell
-area over the die core less the partitions and the channels, with a target of
-66%. The die is a rectangle of aspect 1.0 to 1.3 and at most 7 mm2.
+halos, and top utilization is the top's own standard-cell area over the die
+core less the partitions and the channels. The routed partition may hold at
+most 64.0% and the routed top at most 66.0%, and the layout checks fail above
+either. They also fail a placed design that
+leaves too little room for what the flow adds after placement (the bars and
+their reasons are in the flow settings). The die is a rectangle of aspect 1.0 to 1.3 and at most 7 mm2.
 
 Size budget
 ~~~~~~~~~~~
@@ -1155,6 +1207,12 @@ partition of the change it follows, or the base's. Flat timing, the bench
 on the routed netlists, scan shift and equivalence are run on every revision
 with its own partition, never with the base partition under a revised top.
 
+Release 1.5 had two metal revisions on its base layers, described below.
+Release 1.6 carries what they changed in its RTL and base layers (``ID``
+reads 0x58544301 again, and ``PSTATUS`` bit 5 is built in), so its build runs
+no revision. The two changes apply to release 1.5's base layers only, and
+their scripts run at commit d8e2fd9.
+
 The first metal revision (``eco/id_rev2``) changes the top's ``ID`` from
 0x58544301 to 0x58544302, and every later revision changes its low byte
 again. On a read of offset 0 the read data flops of bits 0 and 1 take a 0
@@ -1261,9 +1319,9 @@ behind a gate, and at the top 62 new gates cover 739 flops.
      - 17 each
      - ``access_enable[b]``
    * - ``u_queue.u_fresh_gate``
-     - ``fresh``
-     - 128
-     - flush, capture start or end, push
+     - ``fresh``, ``capture_current``
+     - 129
+     - flush, sync start, capture start or end, push
    * - ``u_queue.u_order_gate``
      - ``entry_valid``, ``older``, ``entry_written``
      - 27
@@ -1299,11 +1357,12 @@ behind a gate, and at the top 62 new gates cover 739 flops.
      - ``window_open``, ``window_group``, ``window_position``,
        ``window_timer``
      - 21
-     - ``start_valid`` or an open window
+     - ``start_valid``, an open window, a running timer or an access of
+       the window's group waiting
    * - ``u_start_gate``
      - ``start_group``, ``start_position``, ``start_tag``, ``start_vector``,
-       ``start_capture``
-     - 14
+       ``start_capture``, ``start_superseded``
+     - 15
      - ``tone_start``
    * - ``u_clear_gate``
      - ``clear_state``, ``clear_busy``, ``clear_row``
@@ -1347,8 +1406,8 @@ behind a gate, and at the top 62 new gates cover 739 flops.
      - 17
      - a sync symbol's beat
    * - ``g_alignment[p].u_alignment.u_start_gate``
-     - ``started``, ``tone_vector``, ``tone_capture``
-     - 10 each
+     - ``started``, ``tone_vector``, ``tone_capture``, ``tone_superseded``
+     - 11 each
      - ``start_now``
    * - ``u_registers.g_counter[k].u_gate`` (k = 0 to 3)
      - ``counter[k]``
