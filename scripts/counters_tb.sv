@@ -49,8 +49,10 @@ module counters_tb;
     $display("%s FIGURE symbols %0d, beats out %0d, errors %0d", NAME, symbols, beats_out, errors);
     if (errors == 0) begin
       $display("%s PASS", NAME);
+      $display("BENCH PASS");
     end else begin
       $display("%s FAIL", NAME);
+      $display("BENCH FAIL");
     end
     $finish;
   end

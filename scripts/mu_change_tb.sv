@@ -207,8 +207,10 @@ module mu_change_tb;
     $display("%s FIGURE beats out %0d, errors %0d", NAME, beats_out, errors);
     if (errors == 0) begin
       $display("%s PASS", NAME);
+      $display("BENCH PASS");
     end else begin
       $display("%s FAIL", NAME);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -419,8 +419,10 @@ module reset_handshake_tb;
 
     if (errors == 0) begin
       $display("%s PASS", NAME);
+      $display("BENCH PASS");
     end else begin
       $display("%s FAIL", NAME);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -396,8 +396,10 @@ module write_wait_tb;
     $display("%s FIGURE beats in %0d, beats out %0d, errors %0d", NAME, beats_in, beats_out, errors);
     if (errors == 0) begin
       $display("%s PASS", NAME);
+      $display("BENCH PASS");
     end else begin
       $display("%s FAIL", NAME);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -65,3 +65,43 @@ reason = "bits 15:9 and 31:25 of a written word are sign extension or unused in 
 [[goal]]
 figure = "power_mw"
 max = 20.5
+
+# The project's directed runs of the top, which reach the rules that the
+# locked bench does not: symbol index past 64, counters through clears, error
+# beats against the sync symbol that captured their group, MU around an
+# update, writes behind a group's windows, and the AXI handshake in reset
+[[extra_bench]]
+top = "symbol_index_tb"
+files = ["scripts/symbol_index_tb.sv"]
+inc = ["scripts"]
+plusargs = ["+run=1"]
+
+[[extra_bench]]
+top = "counters_tb"
+files = ["scripts/counters_tb.sv"]
+inc = ["scripts"]
+plusargs = ["+run=1"]
+
+[[extra_bench]]
+top = "sync_symbols_tb"
+files = ["scripts/sync_symbols_tb.sv"]
+inc = ["scripts"]
+plusargs = ["+run=1"]
+
+[[extra_bench]]
+top = "mu_change_tb"
+files = ["scripts/mu_change_tb.sv"]
+inc = ["scripts"]
+plusargs = ["+run=1"]
+
+[[extra_bench]]
+top = "write_wait_tb"
+files = ["scripts/write_wait_tb.sv"]
+inc = ["scripts"]
+plusargs = ["+run=1"]
+
+[[extra_bench]]
+top = "reset_handshake_tb"
+files = ["scripts/reset_handshake_tb.sv"]
+inc = ["scripts"]
+plusargs = ["+run=1"]
