@@ -451,7 +451,9 @@ Accesses that meet
      - the samples are replaced and counted (``CAPTURE_REPLACE``)
    * - error beat and capture of the same group in one symbol
      - the beat belongs to the capture of the current sync symbol; a beat
-       whose group has not been captured yet is stale
+       whose group has not been captured yet is stale. The capture is still
+       being written for a beat sampled up to four ``clk`` edges after the
+       group's first tone, so that beat is stale too
    * - register read of a capture row and a capture of the same group
      - the word as it is in the cycle the read is served, old or new. The
        order is free

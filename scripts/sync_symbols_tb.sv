@@ -1,6 +1,8 @@
 // Error beats are taken only for groups captured in the current sync symbol
 module sync_symbols_tb;
   localparam string NAME = "SYNC";
+  localparam int DURING_FIRST = 0;
+  localparam int DURING_LAST = 4;
   localparam int STEP = 8;
   localparam int OVERFLOW_GROUPS = 96;
   localparam int EARLY_GROUPS = 16;
@@ -297,6 +299,34 @@ module sync_symbols_tb;
     read_expect("case B ERR_EXCESS", ERR_EXCESS, 32'd0);
   endtask
 
+  // Case D: a beat that comes while its group's capture runs is stale. The
+  // beat for group g is sampled offset edges after the group's first tone.
+  task automatic during_case(input int offset);
+    longint first;
+    logic [31:0] base [EARLY_GROUPS][WORDS];
+
+    setup();
+    for (int group = 0; group < EARLY_GROUPS; group++) begin
+      write_words(group);
+      read_words(group, base[group]);
+    end
+    clear_counters(ERR_STALE);
+    first = cycle + 20;
+    for (int group = 0; group < EARLY_GROUPS; group++) begin
+      queue_error(first + 8 * group + offset, error_value(5, group));
+    end
+    send_symbol(first, 4 * EARLY_GROUPS, 5);
+    wait_errors();
+    idle(100);
+    wait_updates();
+
+    sum_expect($sformatf("case D offset %0d ERR_STALE", offset), ERR_STALE, EARLY_GROUPS);
+    for (int group = 0; group < EARLY_GROUPS; group++) begin
+      check_words($sformatf("case D offset %0d beat during its capture changed", offset), group, base[group]);
+    end
+    count_groups($sformatf("case D offset %0d beats during their captures changed", offset));
+  endtask
+
   // Case C: symbols back to back, the next sos gap cycles after tone 2,044,
   // while the capture of group 511 is still running or has just ended.
   // Below a gap of 8 the symbol ends early, and at 7 lanes the first tones
@@ -358,6 +388,11 @@ module sync_symbols_tb;
     earlier = errors;
     early_case();
     $display("%s FIGURE case B done at edge %0d, errors %0d", NAME, cycle, errors - earlier);
+    for (int offset = DURING_FIRST; offset <= DURING_LAST; offset++) begin
+      earlier = errors;
+      during_case(offset);
+      $display("%s FIGURE case D offset %0d done at edge %0d, errors %0d", NAME, offset, cycle, errors - earlier);
+    end
     for (int gap = 2; gap <= 10; gap++) begin
       earlier = errors;
       boundary_case(gap);

@@ -216,6 +216,39 @@ module write_wait_tb;
     end
   endtask
 
+  int partition_drops = 0;
+
+  // The same at 3 lanes for partition 2: symbols of 12 tones two cycles
+  // apart, so that tone 8, position 0 of group 2, starts local group 0 of
+  // partition 2 every 24 cycles
+  task automatic partition_case(input int victim, input int phase);
+    logic [19:0] address = coefficient(2, 0, victim, WRITE_SLOT);
+    logic [31:0] data;
+    logic [31:0] value;
+    longint answer_cycles;
+
+    case_number++;
+    data = coefficient_word(case_number % 200 - 100, 77 - case_number % 150);
+    axi_step();
+    start_stream(24 - phase, 2, STREAM_CYCLES, 12);
+    idle(224);
+    timed_write(address, data, answer_cycles);
+    judge_wait("partition 2 write", 24, victim, phase, answer_cycles);
+    read_check($sformatf("partition 2 victim %0d phase %0d read back", victim, phase), address, data);
+    if (!stream_running && over_bar == 0) begin
+      $display("%s FAIL: partition 2, victim %0d, phase %0d: accesses outlasted the stream", NAME, victim, phase);
+      errors++;
+    end
+    finish_stream();
+
+    // Four tones of a partition in eight cycles, every 24 cycles, fill its
+    // tone slots at times, so some tones drop by rule and give no output
+    idle(60);
+    axi_read(DROP_WAIT, value);
+    partition_drops += value;
+    axi_write(DROP_WAIT, 32'd0);
+  endtask
+
   // Writes during a 2,048-tone symbol at full rate, each to the local group
   // of partition 0 whose tones arrive about then
   task automatic normal_symbol();
@@ -383,14 +416,22 @@ module write_wait_tb;
     end else begin
       write_sweep(24, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23});
       write_sweep(25, '{0, 7});
+      worst_wait = 0;
+      over_bar = 0;
+      partition_case(3, 0);
+      partition_case(7, 13);
+      $display("%s FIGURE partition 2: 2 writes, longest answer %0d cycles, %0d over the bar", NAME, worst_wait,
+               over_bar);
+      if (over_bar > 0) errors++;
     end
     normal_symbol();
     update_case((LANES == 7) ? 200 : 24);
     idle(60);
 
     read_expect("DROP_WAIT", DROP_WAIT, 32'd0);
-    if (beats_out != beats_in) begin
-      $display("%s FAIL: %0d beats out for %0d beats in", NAME, beats_out, beats_in);
+    if (beats_out + partition_drops != beats_in) begin
+      $display("%s FAIL: %0d beats out and %0d dropped by rule for %0d beats in", NAME, beats_out, partition_drops,
+               beats_in);
       errors++;
     end
     $display("%s FIGURE beats in %0d, beats out %0d, errors %0d", NAME, beats_in, beats_out, errors);
