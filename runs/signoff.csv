@@ -2,18 +2,18 @@ name,figure,value
 xtc_part,bench_cycles,24035
 xtc_part,bench_latency_cycles,40
 xtc_part,bench_symbol_cycles,4095
-xtc_part,cell_area_um2,411223
+xtc_part,cell_area_um2,400592
 xtc_part,core_area_um2,1.46123e+06
 xtc_part,die_area_um2,1.47378e+06
 xtc_part,excepted_endpoints,0
 xtc_part,exceptions,2
-xtc_part,hold_slack_ns,0.089206
+xtc_part,hold_slack_ns,0.117791
 xtc_part,period_ns,8
-xtc_part,power_mw,18.4826
-xtc_part,setup_slack_ns,0.162853
-xtc_part,synth_cells,22881
-xtc_part,timed_endpoints,12528
-xtc_part,wire_length_um,1.78223e+06
+xtc_part,power_mw,19.0655
+xtc_part,setup_slack_ns,0.126354
+xtc_part,synth_cells,22755
+xtc_part,timed_endpoints,12104
+xtc_part,wire_length_um,1.72048e+06
 xtc_part_id_rev3,bench_cycles,24103
 xtc_part_id_rev3,bench_latency_cycles,40
 xtc_part_id_rev3,bench_symbol_cycles,4095
@@ -32,20 +32,20 @@ xtc_part_id_rev3,wire_length_um,1.7851e+06
 xtc_top,bench_cycles,24035
 xtc_top,bench_latency_cycles,40
 xtc_top,bench_symbol_cycles,4095
-xtc_top,cell_area_um2,602589
+xtc_top,cell_area_um2,603517
 xtc_top,core_area_um2,6.91922e+06
 xtc_top,die_area_um2,6.99906e+06
-xtc_top,excepted_endpoints,1054
+xtc_top,excepted_endpoints,1084
 xtc_top,exceptions,12
-xtc_top,hold_slack_ns,0.149264
+xtc_top,hold_slack_ns,0.148972
 xtc_top,latency_spread_cycles,0
 xtc_top,max_delays_ns,64
 xtc_top,period_ns,8
-xtc_top,power_mw,98.6779
-xtc_top,setup_slack_ns,0.141848
-xtc_top,synth_cells,16092
-xtc_top,timed_endpoints,30244
-xtc_top,wire_length_um,3.57516e+06
+xtc_top,power_mw,101.053
+xtc_top,setup_slack_ns,0.149597
+xtc_top,synth_cells,16152
+xtc_top,timed_endpoints,30319
+xtc_top,wire_length_um,3.68596e+06
 xtc_top_id_rev2,bench_cycles,24035
 xtc_top_id_rev2,bench_latency_cycles,40
 xtc_top_id_rev2,bench_symbol_cycles,4095

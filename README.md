@@ -10,103 +10,93 @@ specification, the interface and the integration notes are in `doc/`.
 
 ![routed top](runs/xtc_top_routed.png)
 
-Release 1.5 is the commit 08e6ca2. It recovers power in new base layers
-at both levels, with every output port behaving in every cycle as in
-release 1.4: clock gates over the register groups whose load is sparse, and
-clock trees planned for power. The ports, the pin order, the outlines and
-the die stay as they were, so the new base layers supersede release 1.4's.
-Both metal revisions (`ID` 0x58544302 and 0x58544303, `PSTATUS` bit 5) are
-carried over, and the released layouts are the second revision's. One
-uninterrupted `make signoff` and `make handoff` from a clean clone rebuilt
-everything and signed off five configurations in 1 hour 5 minutes
-(`runs/release-1.5.rst`). Every figure below comes from that run unless its
-row names another. Releases 1.0 to 1.4 keep their history in their run
-records (`runs/release-1.0.rst` to `runs/release-1.4.rst`).
+Release 1.6 is the commit 4c49908. It repairs four behaviours at the ports
+in new base layers at both levels: an error beat is taken only for a group
+captured in the current sync symbol, a register write or an update waits at
+most 2,048 cycles behind windows of its group that follow each other, an
+update takes `MU` once, and the AXI slave raises no ready once `rst_n` is
+asserted. The base layers carry release 1.5's `PSTATUS` bit 5, and `ID`
+reads 0x58544301 as base layers do, so the release has no metal revision.
+Release 1.5's revisions (`eco/id_rev2`, `eco/id_rev3`) and its module proofs
+against release 1.4 (`formal/`) apply to release 1.5's base layers and run
+at commit d8e2fd9. The die, the outlines and the top's pins stay as they
+were. The partition has two more input pins (`sync_start`,
+`tone_superseded`). One uninterrupted `make signoff` and `make handoff`
+from a clean clone rebuilt everything (`runs/release-1.6.rst`). Every
+figure below comes from that run unless its row names another.
 
 ## Targets and results
 
 | target | specification | measured | state |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS, base layers and the second revision | base SIGNOFF PASS (29 checks); second revision SIGNOFF PASS (30 checks) with its frozen check (0 cells added, removed, resized or moved; 26 nets rerouted) | met |
-| top sign-off | SIGNOFF PASS, base layers and both revisions | base SIGNOFF PASS (30 checks); first revision SIGNOFF PASS (31, frozen: 0 cells changed, 13 nets rerouted); second revision SIGNOFF PASS (31, frozen: 0 cells changed, 12 nets rerouted; setup +0.102 ns) | met |
-| partition power | at most 20.5 mW on the workload, typical corner | 18.48 mW: SRAM 8.68, sequential 3.36, combinational 4.60, clock 1.83 (release 1.4: 22.69) | met |
-| block power | at most 108.0 mW, the top's run with its partitions | 98.68 mW: the top's own logic 24.75 (sequential 11.71, combinational 8.96, clock 4.08), four partitions 73.93 (release 1.4: 120.30) | met |
-| clock trees | fanout at most 8 on clock nets, planned for power | partition 572 buffers, 434 leaves, 1.76 mW (release 1.4: 528, 411, 3.14 mW); top 1,545 buffers, 1,253 leaves, 3.30 mW (2,121, 1,602, 5.17 mW); fanout and clock checks pass | met |
-| behaviour frozen | every output port as in release 1.4 in every cycle | 14 module proofs against release 1.4, all proved unbounded (`make frozen-proofs` in the release run, 460 s; `runs/frozen-proofs.rst`); the locked bench and the bench on the routed netlists of the base and both revisions pass | met, with the proofs' stated conditions |
-| core clock | 125 MHz, slow corner, 5% OCV, 3% uncertainty | partition setup +0.163 ns, hold +0.089 ns; top setup +0.142 ns, hold +0.149 ns (sign-off, base) | met |
-| flat timing | no negative slack in any mode or corner, each layout on sign-off's parasitics | func slow setup: base and first revision +0.080 ns, second +0.069 ns; hold +0.172 and +0.161 ns (slow), +0.014 ns (fast) on all three; shift met | met |
-| tone latency and rate | 40 cycles on every tone; 2,048 tones within 4,096 cycles | 40 on every tone and 4,095 cycles, RTL and both routed netlists together | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the mutant check alone: 29 checks pass, 24 of 30 drawn mutants caught against 26 (16 of 20 in control); `signoff/pending` lists it, so the landing check reads it as open | open |
+| error beats and sync symbols | a beat is taken only for a group captured in the current sync symbol (specification, rule 3) | the locked bench's ten runs and `make test-sync-symbols` at 3 and 7 lanes pass; 96 of 96 beats stale in the interface's case, 16 of 16 in the early-beat case | met |
+| writes behind a group's windows | at most 2,048 cycles behind windows of one group that follow each other (rule 2) | `make test-write-wait` at 3 and 7 lanes: longest answer 2,050 cycles after the handshake (was 11,818 and 13,652); the set-aside update lands while the stream runs | met |
+| `MU` during an update | every coefficient follows one `MU` (Error feedback) | `make test-mu-change` at 3 and 7 lanes, offsets -50 to 44: every row one `MU` | met |
+| no transfer in reset | no port accepts a transfer while the logic behind it is in reset | no ready is raised after `rst_n` falls (`make test-reset-handshake`); a ready raised before it still completes at the next `axi_clk` edge, up to 15.5 ns after the fall, answered SLVERR | met but for the registered ready, listed |
+| partition power | at most 20.5 mW on the workload, typical corner | 19.07 mW: SRAM 8.99, sequential 3.41, combinational 4.70, clock 1.97 (release 1.5: 18.48) | met |
+| block power | at most 108.0 mW, the top's run with its partitions | 101.05 mW: the top's own logic 24.79 (sequential 11.78, combinational 8.82, clock 4.20), four partitions 76.26 (release 1.5: 98.68) | met |
+| core clock | 125 MHz, slow corner, 5% OCV, 3% uncertainty | partition setup +0.126 ns, hold +0.118 ns; top setup +0.150 ns, hold +0.149 ns (sign-off) | met |
+| flat timing | no negative slack in any mode or corner, on sign-off's parasitics | func slow setup +0.150 ns, hold +0.345 ns (slow) and +0.115 ns (fast); shift met. Run by `make flat-timing` on the release build after the release, which skipped it when the top run failed | met |
+| tone latency and rate | 40 cycles on every tone; 2,048 tones within 4,096 cycles | 40 on every tone and 4,095 cycles, RTL and routed netlists | met |
 | tones vectored | proportionally fewer below 7 lanes (3/7) | a quarter (512 of 2,048), limited by the 40-cycle latency (specification, section Lanes) | below the share, stated |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | partition 99.0% and 96.4%, 27 and 15; top 99.1% and 95.2%, 27 and 17 | met |
-| partition utilization | at most 64.0%, spares and ties included | 63.27% (411,223 um2 of 649,907 um2 of rows); 62.91 to 63.36% over placer seeds 1 to 4 | met |
-| top utilization | 66% +/- 2, at most 66.0% | 65.10% (602,589 um2 of 925,618 um2) | met |
-| die and outline | die at most 7.0 mm2, outlines as release 1.2 | 6.999 mm2 (2433.12 x 2876.58 um), partition 1,192.32 x 1,236.06 um | met |
-| spare cells | release 1.3's mix and count, reach stated | partition 10 gate clusters and 2 flops (1,306 um2), top 16 and 4 (2,134 um2); partition logic within 304 um of a cluster, top spine logic within 200 um but for 164 cells in the channel mouths (up to 1,344 um); in use after the second revision: 10 and 3 (`doc/spares.csv`) | met, reach stated |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.038%, top 0.104% (sign-off) | met |
-| equivalence and scan | last netlist equal to the RTL; every flop on a chain | both levels and each revision proved; scan shift 0 bits wrong on the base and both revisions | met |
-| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, checked against the layout | both levels written from the second revision; pins agree in every view, Liberty within 10 ps of the layout at every port and corner (largest gap 8.0 ps), pin order equal to `doc/pin_order.csv` | met |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | partition 99.1% and 96.7%, 26 and 17; top 98.6% and 94.7%, 24 and 16 | partition met; top open (24 of 30) |
+| partition utilization | at most 64.0% routed, spares and ties included | 61.64% routed (placed 59.27%, bar 62.5%) | met |
+| top utilization | at most 66.0% routed | 65.20% routed (placed 61.80%, bar 63.5%) | met |
+| die and outline | die at most 7.0 mm2, outlines as release 1.2 | 6.999 mm2 (2433.12 x 2876.58 um, spine 101 rows), partition 1,192.32 x 1,236.06 um | met |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.045%, top 0.091% (sign-off) | met |
+| equivalence and scan | last netlist equal to the RTL; every flop on a chain | both levels proved; scan shift 0 bits wrong at both levels | met |
+| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, checked against the layout | both levels written from the base layers; pins agree in every view, Liberty within 10 ps of the layout at every port and corner (largest gap 8.1 ps), top pin order equal to `doc/pin_order.csv` | both levels written from the base layers; pins agree in every view, Liberty within 10 ps of the layout at every port and corner (largest gap 8.1 ps), top pin order equal to `doc/pin_order.csv`_STATE |
 
 ## What is closed and what is open
 
-Closed: the power recovery of release 1.5 at both levels (clock gates,
-load enables and clock trees) with its goals in each level's sign-off
-settings and in the specification, the proofs of every changed module
-against release 1.4, the base layers and both metal revisions signed off
-whole at both levels with flat timing met, and everything that release 1.4
-closed, which its run record lists.
+Closed: the four port rules of release 1.6 in new base layers at both
+levels, each with a directed run that fails on the RTL before its repair,
+the utilization ceilings held by the layout checks at the routed and the
+placed design, the partition's sign-off, flat timing, scan, equivalence,
+the bench on the routed netlists and the hand-off views, and the interface
+and specification corrections of this release.
 
 Open:
 
-- The hold gaps of the release run are over the rule that set the hold
-  margins after routing (twice the partition's 0.026 ns is over its
-  0.04 ns; the top's flat gap of 0.158 ns plus 0.02 is over its 0.12 ns).
-  Every hold check passes, and the margins were kept (`runs/release-1.5.rst`,
-  Hold gaps and margins).
+- The top is not signed off. Its sign-off run failed the mutant check alone
+  (24 of 30 drawn mutants caught, 26 needed; `signoff/pending` gives each
+  survivor and why no run reaches it). With the write to partition 2 behind
+  its windows added to `make test-write-wait` (d0cdb97), the same check on
+  the lead build caught 25 of 30. Since the top run failed, the release's
+  flat timing, hold gaps and power tables did not run inside it; flat
+  timing and the power tables were run by hand on the release build after
+  it ended, and the hold gaps were not run.
+- A ready raised before `rst_n` falls still completes its handshake at the
+  next `axi_clk` edge, up to 15.5 ns after the fall, and is answered SLVERR
+  (72 of 324 trials of `make test-reset-handshake`, printed as a miss).
+  Taking the ready back at once would break the interface's registered
+  readies and the locked bench's master.
+- The bound on a queued update holds for windows of one group that follow
+  each other. An update whose group's windows alternate with windows of
+  another group restarts the timer. This comes from reasoning and was not
+  simulated.
+- A clear requested in the cycle of a capture's flag write (the unpaired
+  flag in the fourth capture row) is reached by no run. CAPTURE_REPLACE now
+  counts three cycles after a capture starts (interface description).
 - At 3 lanes the block vectors a quarter of the tones, below the
   proportional 3/7, because of the 40-cycle latency (specification, section
   Lanes).
-- The module proofs rest on stated conditions (`formal/README.rst`): one
-  register request at a time into a partition, which the bridge's state
-  machine and its simulation checks give but no proof covers; `scan_en` at
-  0; the SRAM holding its read data except after a read, as the wrapper's
-  description states; and the composition of the per-module proofs, since
-  no single proof covers a whole level.
-- The partition's clock tree is not fuller than in release 1.4 (5.9 flops a
-  leaf against 6.2, 572 buffers against 528): no gate of the partition
-  drives eight flops or fewer, and each of its 27 gates starts a branch. Its
-  tree takes 1.76 mW against 3.14 mW because most leaves sit behind closed
-  gates. At neither level are a gate's flops kept together in placement,
-  since that would undo the data path's order (specification, Clock trees).
-- Two mutants of the top's draw survive sign-off (`symbol_index` bit 6 and
-  `count_replace` bit 5). `make test-symbols` and `make test-counters`
-  catch them, outside sign-off's draw, which runs only the locked bench.
-  The capture row's read-valid mutants cannot be seen at any port, and
-  sign-off's prover cannot show it because it cuts the macro out (design
-  review record, Mutant survivors).
-- The second revision returns the first revision's AOI21 to a tie net of
-  its cluster (`tie_shared_net_42`), not to the one it had in the base
-  layers (`tie_shared_net_40`), so the spare list counts it as still in
-  use. Its output is free, so the function is the same, but a later
-  revision should put it back on its own tie net.
-- The top's utilization was measured at placer seed 1 only with the final
-  flow (65.10%); the partition's at seeds 1 to 4 (62.91 to 63.36%) before
-  the top's last change, which does not touch the partition.
-- The partition revision's sign-off compares its layout with the change's
-  netlist-mode synthesis, and the project's equivalence step proves the
-  fresh synthesis of the patched RTL equal to the layout.
-- The revisions' configurations include the locked limits, but sign-off's
-  lock check judges the item on included limits only for a configuration
-  named after a locked limits file.
-- Sign-off's rtl check of the partition rests 325 of its 9,091 compare
-  points on 20,000 random cycles. The project's equivalence step proves
-  the whole netlist.
-- The stricter GDS antenna deck that release 1.4 ran by hand was not run on
-  this release.
-- Release 1.4's other open items stand as its README (at f2c32fb) listed
-  them: the top's ECO stage uses the partition abstract held in the top's database,
-  no run reaches `PSTATUS` bit 5 with a saturated counter, the `scan_en`
-  tree and the spine's longest wires were left as they grow, and the SDC
-  sets no clock-path transition limit.
+- Small RTL changes moved the partition's routed utilization by more than a
+  point while this release was made (63.6 to 66.1% before the unpaired flags
+  moved into the capture memory, `runs/release-1.6.rst`). The placement bars
+  rest on eight partition layouts and three top layouts.
+- Partition mutant survivors: 26 of 30 caught, at the bar (release run);
+  the fresh set term, an LMS read-order bit, the clear's wait on open rows
+  and the announce compare of the queue survive.
+- Release 1.5's open items that this release does not touch stand as its
+  README (at d8e2fd9) listed them: the hold gaps against the rule that set
+  the hold margins after routing, the partition's clock-tree leaves, the
+  top's utilization measured at one placer seed, the stricter GDS antenna
+  deck not run, the top's ECO stage on the partition abstract, the
+  `scan_en` tree and the longest spine wires, and no clock-path transition
+  limit in the SDC.
 - The release ran sign-off with `--record`, so its record check wrote the
   figures rather than comparing them.
 
@@ -116,18 +106,16 @@ The flow needs the machine's tools, listed with their versions and the
 steps they run in `tools/README.rst`, the IHP SG13G2 kit under
 `$PDK_ROOT`, and the sign-off command `signoff`, which is the project's
 sign-off. `make ci` is the test command that `.ci/run` calls from a clean
-clone. It passed at 5632969 (the code of 08e6ca2 with the record of an
-earlier release run) in 1,133 s from a clean clone with an empty HOME, at
-lowered priority beside the release run.
+clone.
 
     make lib            # library set from the installed kit
     make test           # the bench on the RTL (also test-lanes, xcheck)
-    make test-store     # directed runs (also test-reset, test-symbols, test-counters, test-mutants)
-    make frozen-proofs  # each changed module proved against release 1.4 (formal/README.rst)
+    make test-sync-symbols  # directed runs of release 1.6's rules (also test-write-wait, test-mu-change, test-reset-handshake)
+    make test-store     # other directed runs (also test-reset, test-symbols, test-counters, test-mutants)
     make final-part     # partition to GDS
     make gds-top        # top to GDS, on views of the routed partition
-    make eco-top ECO=id_rev3  # a metal revision, after the revisions it follows (also eco-part)
     make bench-netlist  # the bench on the routed netlists of both levels together
+    make flat-timing    # both levels timed flat on sign-off's parasitics
     make power-units    # power by unit, register group and clock tree from the sign-off runs
     make hold-gaps      # each endpoint's hold in the flow, on sign-off's parasitics and flat
     make spare-list     # every spare of both levels (doc/spares.csv)
