@@ -165,3 +165,9 @@ release-1.5-part-id_rev3,2026-12-26,xtc_part,sign-off (release 1.5 second metal 
 release-1.5-top,2026-12-26,xtc_top,sign-off (release 1.5 base layers; SIGNOFF PASS),0.142,0.000,0.149,0 edges,0,602589,26875,65.10,08e6ca2
 release-1.5-top-id_rev2,2026-12-26,xtc_top,sign-off (release 1.5 first metal revision; SIGNOFF PASS with frozen),0.142,0.000,0.149,0 edges,0,602589,26875,65.10,08e6ca2
 release-1.5-top-id_rev3,2026-12-26,xtc_top,sign-off (release 1.5 second metal revision; SIGNOFF PASS with frozen),0.102,0.000,0.149,0 edges,0,602589,26875,65.10,08e6ca2
+part-rules-1,2026-12-27,xtc_part,final (rules of items 1 and 2; 6 threads),0.106,0.000,-,0 edges,0,-,-,66.14,429d8d7
+part-rules-2,2026-12-27,xtc_part,final (error data unregistered; 6 threads),0.119,0.000,-,0 edges,0,-,-,63.61,429d8d7+
+part-rules-3,2026-12-27,xtc_part,final (all four rules and the queue; 6 threads),-0.078,-0.078,-,0 edges,0,-,-,64.91,84a25d4
+part-rules-4,2026-12-27,xtc_part,final (unpaired flags in the capture memory; 6 threads),0.100,0.000,0.110,0 edges,0,-,-,61.64,de6156d
+release-1.6-part,2026-12-27,xtc_part,sign-off (release 1.6 base layers; SIGNOFF PASS),0.126,0.000,0.118,0 edges,0,400592,28377,61.64,4c49908
+release-1.6-top,2026-12-27,xtc_top,sign-off (release 1.6 base layers; SIGNOFF FAIL on mutants alone),0.150,0.000,0.149,0 edges,0,603517,26667,65.20,4c49908
