@@ -32,7 +32,7 @@ figure below comes from that run unless its row names another.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the mutant check alone: 29 checks pass, 24 of 30 drawn mutants caught against 26 (16 of 20 in control); `signoff/pending` lists it, so the landing check reads it as open | open |
 | error beats and sync symbols | a beat is taken only for a group captured in the current sync symbol (specification, rule 3) | the locked bench's ten runs and `make test-sync-symbols` at 3 and 7 lanes pass; 96 of 96 beats stale in the interface's case, 16 of 16 in the early-beat case | met |
-| writes behind a group's windows | at most 2,048 cycles behind windows of one group that follow each other (rule 2) | `make test-write-wait` at 3 and 7 lanes: longest answer 2,050 cycles after the handshake (was 11,818 and 13,652); the set-aside update lands while the stream runs | met |
+| writes behind a group's windows | at most 2,048 cycles behind windows of one group that follow each other (rule 2) | `make test-write-wait` at 3 and 7 lanes: longest answer 2,058 cycles after the handshake at 3 lanes and 2,056 at 7 (11,802 and 13,652 on the RTL before the repair, 573fac3); the set-aside update lands while the stream runs | met |
 | `MU` during an update | every coefficient follows one `MU` (Error feedback) | `make test-mu-change` at 3 and 7 lanes, offsets -50 to 44: every row one `MU` | met |
 | no transfer in reset | no port accepts a transfer while the logic behind it is in reset | no ready is raised after `rst_n` falls (`make test-reset-handshake`); a ready raised before it still completes at the next `axi_clk` edge, up to 15.5 ns after the fall, answered SLVERR | met but for the registered ready, listed |
 | partition power | at most 20.5 mW on the workload, typical corner | 19.07 mW: SRAM 8.99, sequential 3.41, combinational 4.70, clock 1.97 (release 1.5: 18.48) | met |
