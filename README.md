@@ -106,7 +106,10 @@ The flow needs the machine's tools, listed with their versions and the
 steps they run in `tools/README.rst`, the IHP SG13G2 kit under
 `$PDK_ROOT`, and the sign-off command `signoff`, which is the project's
 sign-off. `make ci` is the test command that `.ci/run` calls from a clean
-clone.
+clone. It passed at 0071ba2 (the release's code with the tests and pending
+row added after it) in 2,428 s from a clean clone with an empty HOME, over
+the 30 minutes aimed at, most of it in the two levels' mutant checks with
+the directed benches.
 
     make lib            # library set from the installed kit
     make test           # the bench on the RTL (also test-lanes, xcheck)
