@@ -7,6 +7,9 @@ module sync_symbols_tb;
   localparam int OVERFLOW_GROUPS = 96;
   localparam int EARLY_GROUPS = 16;
   localparam int WORDS = 9;
+  localparam int TAKEN_GROUPS = 16;
+  localparam int STALE_CHECKS = 7;
+  localparam int STALE_GROUP [STALE_CHECKS] = '{16, 127, 255, 508, 509, 510, 511};
 
   `include "directed_top.svh"
 
@@ -300,29 +303,39 @@ module sync_symbols_tb;
   endtask
 
   // Case D: a beat that comes while its group's capture runs is stale. The
-  // beat for group g is sampled offset edges after the group's first tone.
+  // beat for group g is sampled offset edges after the group's first tone,
+  // for every group of a full symbol. The first groups have written words,
+  // the rest read 0 after the clear.
   task automatic during_case(input int offset);
     longint first;
     logic [31:0] base [EARLY_GROUPS][WORDS];
+    logic [31:0] zero [WORDS];
 
     setup();
+    for (int k = 0; k < WORDS; k++) begin
+      zero[k] = 32'd0;
+    end
     for (int group = 0; group < EARLY_GROUPS; group++) begin
       write_words(group);
       read_words(group, base[group]);
     end
     clear_counters(ERR_STALE);
     first = cycle + 20;
-    for (int group = 0; group < EARLY_GROUPS; group++) begin
+    for (int group = 0; group < 512; group++) begin
       queue_error(first + 8 * group + offset, error_value(5, group));
     end
-    send_symbol(first, 4 * EARLY_GROUPS, 5);
+    send_symbol(first, 2048, 5);
     wait_errors();
     idle(100);
     wait_updates();
 
-    sum_expect($sformatf("case D offset %0d ERR_STALE", offset), ERR_STALE, EARLY_GROUPS);
+    sum_expect($sformatf("case D offset %0d ERR_STALE", offset), ERR_STALE, 512);
+    sum_expect($sformatf("case D offset %0d ERR_OVERFLOW", offset), ERR_OVERFLOW, 0);
     for (int group = 0; group < EARLY_GROUPS; group++) begin
       check_words($sformatf("case D offset %0d beat during its capture changed", offset), group, base[group]);
+    end
+    foreach (STALE_GROUP[k]) begin
+      check_words($sformatf("case D offset %0d beat during its capture changed", offset), STALE_GROUP[k], zero);
     end
     count_groups($sformatf("case D offset %0d beats during their captures changed", offset));
   endtask
@@ -331,9 +344,6 @@ module sync_symbols_tb;
   // while the capture of group 511 is still running or has just ended.
   // Below a gap of 8 the symbol ends early, and at 7 lanes the first tones
   // of the next one may then be dropped by rule, so DROP_WAIT is not checked.
-  localparam int TAKEN_GROUPS = 16;
-  localparam int STALE_CHECKS = 7;
-  localparam int STALE_GROUP [STALE_CHECKS] = '{16, 127, 255, 508, 509, 510, 511};
 
   task automatic boundary_case(input int gap);
     longint first;

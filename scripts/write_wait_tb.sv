@@ -14,6 +14,7 @@ module write_wait_tb;
   localparam int NORMAL_BAR = (LANES == 7) ? 38 : 30;
 
   localparam int STREAM_CYCLES = 12000;
+  localparam int PARTITION3_STREAM_CYCLES = 6000;
   localparam int ANSWER_LIMIT = 20000;
   localparam int WRITE_SLOT = 4;
   localparam int UPDATE_MU = 6;
@@ -299,9 +300,14 @@ module write_wait_tb;
     end
   endtask
 
-  // A sync symbol captures group 0, its error beat follows 60 cycles later,
-  // and the one-tone stream runs on without further sync symbols
-  task automatic update_case(input int spacing);
+  // A sync symbol captures local group 0 of the partition, its error beat
+  // follows about 60 cycles later, and the stream runs on without further
+  // sync symbols. Partition 0: one-tone symbols, spacing cycles apart, the
+  // sync symbol being one more. Partition 3: symbols of 13 tones two cycles
+  // apart, the first of them the sync symbol, so that tone 12, position 0 of
+  // group 3, starts local group 0 of partition 3 every 26 cycles and the
+  // beats for groups 0 to 2 come before the one for group 3.
+  task automatic update_case(input int partition, input int spacing, input int duration);
     int sample_i [8] = '{-412, 305, -190, 77, 460, -333, 128, -251};
     int sample_q [8] = '{233, -118, 402, -367, -56, 190, -480, 341};
     int error_i [8] = '{25, -31, 18, -40, 12, 37, -22, 9};
@@ -323,7 +329,7 @@ module write_wait_tb;
       for (int s = 0; s < 7; s++) begin
         written_i[v][s] = (v * 7 + s) * 23 % 201 - 100;
         written_q[v][s] = (v * 7 + s) * 41 % 181 - 90;
-        axi_write(coefficient(0, 0, v, s), coefficient_word(written_i[v][s], written_q[v][s]));
+        axi_write(coefficient(partition, 0, v, s), coefficient_word(written_i[v][s], written_q[v][s]));
       end
     end
     expected_rows(sample_i, sample_q, error_i, error_q);
@@ -345,10 +351,24 @@ module write_wait_tb;
     axi_write(CTRL, 32'h3);
     idle(8);
 
-    beats_in++;
-    beat(1'b1, sync_tone);
-    start_stream(spacing - 1, spacing, STREAM_CYCLES, 1);
-    idle(58);
+    if (partition == 0) begin
+      beats_in++;
+      beat(1'b1, sync_tone);
+      start_stream(spacing - 1, spacing, duration, 1);
+      idle(58);
+    end else begin
+      for (int tone = 0; tone < 13; tone++) begin
+        beats_in++;
+        beat(tone == 0, (tone == 12) ? sync_tone : {8{24'(beats_in * 4099)}});
+        idle(1);
+      end
+      start_stream(0, 2, duration, 13);
+      idle(34);
+      for (int group = 0; group < 3; group++) begin
+        queue_error(cycle + 2 + 8 * group, {8{16'(group * 1031 + 77)}});
+      end
+      idle(24);
+    end
     queue_error(cycle + 2, error_beat);
     wait_errors();
     @(posedge clk);
@@ -359,7 +379,7 @@ module write_wait_tb;
     while (seen < 8 && cycles < beat_cycle + UPDATE_BAR + 200) begin
       for (int v = 0; v < 8; v++) begin
         if (seen_cycle[v] == 0) begin
-          axi_read(coefficient(0, 0, v, v % 7), value);
+          axi_read(coefficient(partition, 0, v, v % 7), value);
           if (value == updated[v][v % 7]) begin
             seen_cycle[v] = cycles - beat_cycle;
             seen++;
@@ -372,12 +392,12 @@ module write_wait_tb;
     end
     for (int v = 0; v < 8; v++) begin
       if (seen_cycle[v] == 0 || seen_cycle[v] > UPDATE_BAR) begin
-        $display("%s FAIL: spacing %0d: row of victim %0d not updated %0d cycles after the error beat",
-                 NAME, spacing, v, UPDATE_BAR);
+        $display("%s FAIL: partition %0d, spacing %0d: row of victim %0d not updated %0d cycles after the error beat",
+                 NAME, partition, spacing, v, UPDATE_BAR);
         errors++;
       end else begin
-        $display("%s FIGURE spacing %0d: row of victim %0d read updated %0d cycles after the error beat",
-                 NAME, spacing, v, seen_cycle[v]);
+        $display("%s FIGURE partition %0d, spacing %0d: row of victim %0d read updated %0d cycles after the error beat",
+                 NAME, partition, spacing, v, seen_cycle[v]);
       end
     end
 
@@ -389,27 +409,44 @@ module write_wait_tb;
     end
     for (int v = 0; v < 8; v++) begin
       for (int s = 0; s < 7; s++) begin
-        read_check($sformatf("victim %0d slot %0d after the update", v, s), coefficient(0, 0, v, s), updated[v][s]);
+        read_check($sformatf("partition %0d victim %0d slot %0d after the update", partition, v, s),
+                   coefficient(partition, 0, v, s), updated[v][s]);
       end
     end
     if (seen == 8 && !stream_running) begin
-      $display("%s FAIL: spacing %0d: row reads outlasted the stream", NAME, spacing);
+      $display("%s FAIL: partition %0d, spacing %0d: row reads outlasted the stream", NAME, partition, spacing);
       errors++;
     end
     finish_stream();
 
-    read_expect("ERR_STALE after the update", PARTITION0 + ERR_STALE, 32'd0);
-    read_expect("CAPTURE_SKIP after the update", PARTITION0 + CAPTURE_SKIP, 32'd0);
+    read_expect("ERR_STALE after the update", PARTITION0 + 20'(partition << 16) + ERR_STALE, 32'd0);
+    read_expect("CAPTURE_SKIP after the update", PARTITION0 + 20'(partition << 16) + CAPTURE_SKIP, 32'd0);
+
+    // Symbols of 13 tones give partitions 0 to 2 four tones in eight
+    // cycles, so some of theirs drop by rule
+    if (partition != 0) begin
+      idle(60);
+      axi_read(DROP_WAIT, value);
+      partition_drops += value;
+      axi_write(DROP_WAIT, 32'd0);
+    end
   endtask
 
+  // +run=1 runs the writes and partition 0's update, +run=2 partition 3's
+  // update alone, and no run argument all of them
+  int run_number = 0;
+
   initial begin
+    void'($value$plusargs("run=%d", run_number));
     reset_and_clear();
 
     // SYNC_PERIOD 1 keeps the index at 0, so no symbol is a sync symbol
     axi_write(SYNC_PHASE, 32'd1);
     idle(8);
 
-    if (LANES == 7) begin
+    if (run_number == 2) begin
+      // partition 3's update alone
+    end else if (LANES == 7) begin
       write_sweep(200, '{0, 1, 2, 3, 4, 5, 6, 7, 64, 131, 199});
       write_sweep(8, '{0, 1, 2, 3, 4, 5, 6, 7});
       write_sweep(1000, '{0, 1, 2, 3, 500, 999});
@@ -424,8 +461,13 @@ module write_wait_tb;
                over_bar);
       if (over_bar > 0) errors++;
     end
-    normal_symbol();
-    update_case((LANES == 7) ? 200 : 24);
+    if (run_number != 2) begin
+      normal_symbol();
+      update_case(0, (LANES == 7) ? 200 : 24, STREAM_CYCLES);
+    end
+    if (run_number != 1) begin
+      update_case(3, 2, PARTITION3_STREAM_CYCLES);
+    end
     idle(60);
 
     read_expect("DROP_WAIT", DROP_WAIT, 32'd0);
