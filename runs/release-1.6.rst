@@ -11,73 +11,154 @@ directed runs, rebuilds both levels with their spares, signs off the base
 layers of both levels, and runs the project's layout, scan, equivalence,
 flat-timing, hold-gap and power steps. The release has no metal revision.
 
-Release 1.6 is the commit 4c49908.
+Release 1.6 is the commit 54d9358. Its RTL and layout scripts are those of
+4c49908, where the first release run was made. The commits between add
+directed cases (d0cdb97, 46799e7) and their sign-off entries, empty
+``signoff/pending``, and otherwise change documents and the first run's
+generated outputs only (see First run below).
 
 ==================== ====================================================
 Item                 Value
 ==================== ====================================================
-Commit               4c49908
-Started              2026-12-27 04:40:23 UTC
-Ended                2026-12-27 06:59:32 UTC (make signoff exit 2), make handoff exit 0
+Commit               54d9358
+Started              2026-12-27 08:59:31 UTC
+Ended                2026-12-27 10:57:44 UTC (make signoff exit 0), make handoff exit 0 at 10:57:49
 Command              ``make signoff THREADS=6 SIGNOFF_CORES=4 SIGNOFF_RECORD=--record``, then ``make handoff THREADS=6``
 ==================== ====================================================
-
-An earlier start at 7cf3bf1 (04:36) was stopped after four minutes by hand,
-when the top's mutant check on the lead build caught only 23 of 30 with the
-locked bench alone. The directed benches were added to sign-off's coverage
-and mutant checks (4c49908) and the run was started again from a new clone.
 
 Result
 ------
 
-The partition's sign-off passed whole, and the top's failed the mutant
-check alone. Every layout, function, scan, equivalence and hand-off step
-passed. Flat timing, the hold gaps and the power tables need the top's run
-to pass, so ``make signoff`` did not run them and ended with exit 2.
+Both levels gave SIGNOFF PASS, and every project step passed, flat timing,
+the hold gaps and the power tables included. ``make handoff`` found its
+views up to date, written by the run's own hand-off step, and ended with
+exit 0.
 
 .. code-block:: text
 
    SIGNOFF PASS xtc_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   FAIL  mutants      1 of 2 items passed, 4567 s
-           fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent, 2 set aside)
-   SIGNOFF FAIL xtc_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, faults, record
-   === failed: signoff-top flat-timing hold-gaps power-units-release
+   PASS  mutants      2 of 2 items passed, 2800 s     (partition: 27 of 30, 17 of 20)
+   SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  mutants      2 of 2 items passed             (top: 26 of 30, 17 of 20)
+   === every step passed; each sign-off verdict stands above (an OPEN verdict also passes this step)
 
-After the run, ``make flat-timing`` and ``make power-units-release`` were run
-by hand in the same clone on its sign-off outputs, both with exit 0. The
-hold gaps were not run.
+Flat timing on sign-off's parasitics, by ``make flat-timing`` inside the run:
 
 .. code-block:: text
 
    func   slow  setup WNS    0.150 ns  TNS      0.000 ns
    func   slow  hold  WNS    0.345 ns  TNS      0.000 ns
+   func   fast  setup WNS    1.886 ns  TNS      0.000 ns
    func   fast  hold  WNS    0.115 ns  TNS      0.000 ns
    shift  slow  setup WNS   11.034 ns  TNS      0.000 ns
+   shift  fast  hold  WNS    0.115 ns  TNS      0.000 ns
+
+Hold gaps, by ``make hold-gaps`` inside the run (func mode; shift reads
+the same). In the script's list of worst flat endpoints, ``nan`` marks an
+endpoint missing from the flow's list, which keeps endpoints at or below
+0.6 ns.
+
+.. code-block:: text
+
+   func fast: partition: worst flow +0.115, sign-off parasitics +0.117, flat +0.133 ns; top: worst flow +0.149, flat +0.115 ns
+     partition flow - partition sign-off: 5174 endpoints in both, max +0.012, 99% +0.009, median +0.001, min -0.012 ns
+     partition sign-off - flat: 4343 endpoints in both, max +0.013, 99% +0.000, median +0.000, min -0.466 ns
+     top flow - flat: 10025 endpoints in both, max +0.083, 99% +0.078, median +0.001, min -0.148 ns
+   func slow: partition: worst flow +0.410, sign-off parasitics +0.408, flat +0.432 ns; top: worst flow +0.408, flat +0.345 ns
+     partition flow - partition sign-off: 1717 endpoints in both, max +0.017, 99% +0.011, median +0.002, min -0.020 ns
+     top flow - flat: 4688 endpoints in both, max +0.241, 99% +0.011, median +0.003, min -0.009 ns
+
+The gaps that the hold margins after routing stand against stay inside
+them: at most 0.017 ns from the partition's flow to its sign-off
+parasitics, against the partition's 0.04 ns, and at most 0.083 ns (fast)
+from the top's flow to flat, against the top's 0.12 ns. The worst flat
+hold, +0.115 ns at ``u_admission.beat_sos`` from ``tone_in_sos``, is an
+input-port path.
+
+The layouts are those of the first run: the same utilization (61.64% and
+65.20% routed), slacks, power, IR drop and die, the same spare list and the
+same routed picture, since RTL, scripts and placer seed did not change.
+The hand-off views agree with the layout within 8.1 ps at every port and
+corner, and the top's pin order equals ``doc/pin_order.csv``.
 
 ============================== ================ ================ ================ ================
 Figure                         partition 1.5    partition 1.6    top 1.5          top 1.6
 ============================== ================ ================ ================ ================
-sign-off                       PASS (29)        PASS (29)        PASS (30)        FAIL, mutants
+sign-off                       PASS (29)        PASS (29)        PASS (30)        PASS (30)
 setup, slow (ns)               +0.163           +0.126           +0.142           +0.150
 hold, fast (ns)                +0.089           +0.118           +0.149           +0.149
 power (mW)                     18.48            19.07            98.68 (block)    101.05 (block)
 utilization, routed            63.27%           61.64%           65.10%           65.20%
 coverage, lines and branches   99.0%, 96.4%     99.1%, 96.7%     99.1%, 95.2%     98.6%, 94.7%
-mutants, all and control       27, 15           26, 17           27, 17           24, 16
+mutants, all and control       27, 15           27, 17           27, 17           26, 17
 IR drop                        0.038%           0.045%           0.104%           0.091%
 ============================== ================ ================ ================ ================
 
-The top's mutant survivors are listed with their reasons in
-``signoff/pending``. The locked bench alone caught 23 of 30 on the lead
-build, and the directed benches, added to sign-off's coverage and mutant
-checks as extra benches, brought it to 24. Two more directed cases came
-after the run (d0cdb97): beats sampled while their group's capture is
-written (case D of ``make test-sync-symbols``) and a write to partition 2
-behind its windows (``make test-write-wait``). The second catches partition
-2's ``write_waiting`` stuck at 0, and the top's check on the lead build then
-caught 25 of 30. Case D fails on the same change of the fresh bits made in
-every partition, but sign-off's mutant of that term in partition 2 alone
-passes it, and we did not find why.
+Mutants and the directed benches
+--------------------------------
+
+The directed runs count in sign-off's coverage and mutant checks as extra
+benches. Sign-off also prints what the locked bench catches alone, which
+is what its ``--release`` bars would hold; ``make signoff`` does not pass
+``--release``, and the requirements call the design signed off when one
+``make signoff`` run gives SIGNOFF PASS at every level. By the locked bench
+alone the top catches 23 of 30 (76.7%, under the 85% bar) and 16 of 20 in
+control, and the partition 26 of 30 and 15 of 20. Coverage by the locked
+bench alone is 98.4% of lines and 94.5% of branches at the top, 98.8% and
+96.3% in the partition.
+
+The top's four survivors, as read in the RTL at the built 3 lanes:
+
+- ``g_alignment[3]`` ``head_before_sync`` inverted: no tone of partition 3
+  waits in its start queue. Its tones at position 0 (12, 28, ...) come at
+  least 32 cycles apart within a symbol and 26 across an early ``sos``,
+  and a start takes 24.
+- ``u_part3`` ``request_address[9]`` stuck at 1 in the announce compare of
+  a write's wait, and ``entry_group == window_group`` stuck at 1 in
+  ``u_part3.window_waiting``: each changes only the cycle at which a write
+  or an update of partition 3 gets past a window. At 3 lanes a group's
+  instance has one vectored tone, and a window of partition 3 closes at
+  least two cycles before its group's next start. No run measures that
+  cycle.
+- The response constant of the AXI slave's ``taken && clk_hold`` branch:
+  ``clk_hold`` rises two ``clk`` edges after ``rst_n`` falls, and ``rst_n``
+  resets the slave's sequence at once, so no run reaches the branch.
+
+Two directed cases came with 46799e7. Case D of ``make test-sync-symbols``
+now sends a beat during its group's capture for all 512 groups of a full
+symbol. With 16 groups it left the other groups' fresh logic untested, and
+sign-off's mutant of the fresh set term (one unrolled copy, partition 2's
+local group 77) passed it. ``make test-write-wait`` adds an update of
+partition 3's local group 0 behind its windows every 26 cycles, which waits
+on the 2,048-cycle bound (rows read updated 2,082 to 2,214 cycles after the
+beat at 3 lanes, 2,072 to 2,198 at 7); sign-off runs it as the bench's
+second run. With both, the top's check caught 26 of 30 on the lead build
+and in the landing check, and the partition's 27 of 30.
+
+First run
+---------
+
+The first release run, at 4c49908 (04:40 to 06:59), passed every layout,
+function, scan, equivalence and hand-off step and the partition's
+sign-off; the top's sign-off failed the mutant check alone, 24 of 30 caught
+against 26. ``make signoff`` then skipped flat timing, the hold gaps and
+the power tables and ended with exit 2. Flat timing and the power tables
+were run by hand on that build afterwards and gave the figures above. An
+earlier start at 7cf3bf1 (04:36) was stopped after four minutes by hand,
+when the top's mutant check on the lead build caught only 23 of 30 with
+the locked bench alone; the directed benches were then added to sign-off's
+coverage and mutant checks (4c49908). After the first run, d0cdb97 added
+case D of ``make test-sync-symbols`` over 16 groups and a write to
+partition 2 behind its windows, which caught partition 2's
+``write_waiting`` stuck at 0 (25 of 30 on the lead build).
+
+A ready that falls with ``rst_n`` was tried on the lead build at 54d9358
+(the ready registers also reset by the ``axi_clk`` synchronizer of
+``rst_n``): ``make test-reset-handshake`` then counted no handshake after
+the fall in 324 trials, but the locked bench's ``resets`` run failed ("write
+never answered", "transfer taken while another is open"), because its
+master takes a ready that it has seen high as the handshake at the next
+``axi_clk`` edge. The change was not kept.
 
 What changed
 ------------
@@ -104,6 +185,52 @@ What changed
 
 Steps
 -----
+
+Second run, at 54d9358:
+
+==================== ======== ======== ======= ====
+Step                 Started  Ended    Seconds Exit
+==================== ======== ======== ======= ====
+lib                  08:59:32                  
+final-part           08:59:33 09:01:05 92      0
+test                 08:59:33 09:02:54 201     0
+check-layout-part    09:01:05 09:01:07 2       0
+signoff-part         09:01:05 09:47:50 2805    0
+views-part           09:01:07 09:01:19 12      0
+gds-top              09:01:19 09:05:14 235     0
+test-lanes           09:02:55 09:06:26 211     0
+scan-sim-part        09:05:14 09:05:51 37      0
+equivalence-part     09:05:51 09:06:16 25      0
+check-layout-top     09:06:16 09:06:21 5       0
+tm2-spacing-top      09:06:21 09:06:22 1       0
+gds-rules-top        09:06:22 09:06:55 33      0
+test-store           09:06:26 09:06:44 18      0
+test-reset           09:06:44 09:07:00 16      0
+ir-top               09:06:56 09:06:59 3       0
+scan-sim-top         09:06:59 09:11:12 253     0
+test-symbols         09:07:00 09:07:16 16      0
+test-counters        09:07:16 09:07:32 16      0
+test-sync-symbols    09:07:32 09:08:29 57      0
+test-mu-change       09:09:29 09:10:55 86      0
+test-write-wait      09:10:55 09:12:38 103     0
+equivalence-top      09:11:12 09:11:29 17      0
+bench-netlist        09:11:33 09:17:21 348     0
+test-reset-handshake 09:12:38 09:12:58 20      0
+test-mutants         09:12:58 09:13:34 36      0
+xcheck               09:13:34 09:13:35 1       0
+check-withdrawn      09:17:21 09:17:30 9       0
+check-eco-refusal    09:17:30 09:17:36 6       0
+spare-list           09:17:36 09:17:39 3       0
+handoff              09:17:39 09:18:08 29      0
+check-handoff        09:18:08 09:18:13 5       0
+picture-top-routed   09:18:13 09:18:20 7       0
+signoff-top          09:47:50 10:56:51 4141    0
+flat-timing          10:56:51 10:57:01 10      0
+power-units-release  10:56:51 10:56:57 6       0
+hold-gaps            10:57:01 10:57:44 43      0
+==================== ======== ======== ======= ====
+
+First run, at 4c49908:
 
 ==================== ======== ======== ======= ====
 Step                 Started  Ended    Seconds Exit

@@ -171,3 +171,5 @@ part-rules-3,2026-12-27,xtc_part,final (all four rules and the queue; 6 threads)
 part-rules-4,2026-12-27,xtc_part,final (unpaired flags in the capture memory; 6 threads),0.100,0.000,0.110,0 edges,0,-,-,61.64,de6156d
 release-1.6-part,2026-12-27,xtc_part,sign-off (release 1.6 base layers; SIGNOFF PASS),0.126,0.000,0.118,0 edges,0,400592,28377,61.64,4c49908
 release-1.6-top,2026-12-27,xtc_top,sign-off (release 1.6 base layers; SIGNOFF FAIL on mutants alone),0.150,0.000,0.149,0 edges,0,603517,26667,65.20,4c49908
+release-1.6-part-2,2026-12-27,xtc_part,sign-off (release 1.6 second run; SIGNOFF PASS),0.126,0.000,0.118,0 edges,0,400592,28377,61.64,54d9358
+release-1.6-top-2,2026-12-27,xtc_top,sign-off (release 1.6 second run; SIGNOFF PASS),0.150,0.000,0.149,0 edges,0,603517,26667,65.20,54d9358
