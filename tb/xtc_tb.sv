@@ -360,12 +360,32 @@ module xtc_tb;
     else if (max_symbol_cycles > 4096) fail($sformatf("a symbol of 2,048 tones took %0d cycles", max_symbol_cycles));
   endfunction
 
+  // Handshakes, as AXI4-Lite defines them: valid and ready both high at a
+  // rising axi_clk edge. The lines are sampled a quarter period before the
+  // edge, after everything that the bench drives at the falling clk edge, so
+  // a ready that falls between two edges (with a reset) takes nothing.
+  bit write_taken_at_edge;
+  bit read_taken_at_edge;
+  bit write_answered_at_edge;
+  bit read_answered_at_edge;
+  bit rst_n_at_edge;
+
+  always @(negedge clk) begin
+    #(period_ns / 4);
+    if (axi_clk == 1'b0) begin
+      write_taken_at_edge = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+      read_taken_at_edge = s_axil_arvalid && s_axil_arready;
+      write_answered_at_edge = s_axil_bvalid && s_axil_bready;
+      read_answered_at_edge = s_axil_rvalid && s_axil_rready;
+      rst_n_at_edge = rst_n;
+    end
+  end
+
   // AXI protocol, judged after the master has driven for the next edge
   bit write_open;
   bit read_open;
   int open_age;
   int axi_reset_samples;
-  int clk_reset_samples;
   logic prev_bvalid;
   logic prev_bready;
   logic [1:0] prev_bresp;
@@ -386,7 +406,6 @@ module xtc_tb;
       fail("AXI control output unknown");
       return;
     end
-    clk_reset_samples = rst_n ? 0 : clk_reset_samples + 1;
     if (!axi_rst_n) begin
       if (axi_reset_samples > 0 &&
           {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} != 0)
@@ -403,17 +422,17 @@ module xtc_tb;
     if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid)) fail("awready with no write offered");
     if (s_axil_arready && !s_axil_arvalid) fail("arready with no read offered");
     if (s_axil_awready && s_axil_arready) fail("write and read taken together");
-    if ((s_axil_awready || s_axil_arready) && (write_open || read_open)) fail("transfer taken while another is open");
+    if ((write_taken_at_edge || read_taken_at_edge) && (write_open || read_open)) fail("transfer taken while another is open");
     if (s_axil_bvalid && !write_open) fail("bvalid with no write open");
     if (s_axil_rvalid && !read_open) fail("rvalid with no read open");
     if (prev_bvalid && !prev_bready && (!s_axil_bvalid || s_axil_bresp != prev_bresp)) fail("write response changed before bready");
     if (prev_rvalid && !prev_rready && (!s_axil_rvalid || s_axil_rresp != prev_rresp || s_axil_rdata != prev_rdata))
       fail("read response changed before rready");
-    if (clk_reset_samples >= 3 && (s_axil_awready || s_axil_arready)) fail("transfer taken while rst_n is asserted");
-    if (s_axil_awvalid && s_axil_awready) write_open = 1;
-    if (s_axil_arvalid && s_axil_arready) read_open = 1;
-    if (s_axil_bvalid && s_axil_bready) write_open = 0;
-    if (s_axil_rvalid && s_axil_rready) read_open = 0;
+    if ((write_taken_at_edge || read_taken_at_edge) && !rst_n_at_edge) fail("transfer taken while rst_n is asserted");
+    if (write_taken_at_edge) write_open = 1;
+    if (read_taken_at_edge) read_open = 1;
+    if (write_answered_at_edge) write_open = 0;
+    if (read_answered_at_edge) read_open = 0;
     open_age = (write_open || read_open) ? open_age + 1 : 0;
     if (open_age > AXI_TIMEOUT) begin
       fail("AXI response watchdog");
@@ -469,21 +488,20 @@ module xtc_tb;
     s_axil_bready = (delay == 0) && $urandom_range(0, 1);
     forever begin
       axi_step();
+      if (write_taken_at_edge) break;
       if (!axi_rst_n) begin
         axi_idle_lines();
         return;
       end
-      if (s_axil_awready === 1'b1) break;
       if (++age > AXI_TIMEOUT) begin
         fail($sformatf("write to %h never accepted", address));
         axi_idle_lines();
         return;
       end
     end
-    write_accepted = cyc + 2;
-    last_serial = model.propose_write(address, data, strb, cyc);
-    if (address == CLEAR && strb[0] && data[0]) model.start_clear(cyc);
-    axi_step();
+    write_accepted = cyc;
+    last_serial = model.propose_write(address, data, strb, cyc - 2);
+    if (address == CLEAR && strb[0] && data[0]) model.start_clear(cyc - 2);
     s_axil_awvalid = 0;
     s_axil_wvalid = 0;
     s_axil_awaddr = $urandom;
@@ -540,19 +558,18 @@ module xtc_tb;
     s_axil_rready = (delay == 0) && $urandom_range(0, 1);
     forever begin
       axi_step();
+      if (read_taken_at_edge) break;
       if (!axi_rst_n) begin
         axi_idle_lines();
         return;
       end
-      if (s_axil_arready === 1'b1) break;
       if (++age > AXI_TIMEOUT) begin
         fail($sformatf("read of %h never accepted", address));
         axi_idle_lines();
         return;
       end
     end
-    read_accepted = cyc;
-    axi_step();
+    read_accepted = cyc - 2;
     s_axil_arvalid = 0;
     s_axil_araddr = $urandom;
     age = 0;
@@ -857,7 +874,6 @@ module xtc_tb;
     read_open = 0;
     open_age = 0;
     axi_reset_samples = 0;
-    clk_reset_samples = 0;
     prev_bvalid = 0;
     prev_rvalid = 0;
     symbol_first = 0;
