@@ -72,7 +72,7 @@ $(eval $(call register_run,test-counters,counters,counters_tb,COUNTERS))
 $(eval $(call register_run,test-sync-symbols,sync_symbols,sync_symbols_tb,SYNC,3 7))
 $(eval $(call register_run,test-mu-change,mu_change,mu_change_tb,MU,3 7))
 $(eval $(call register_run,test-write-wait,write_wait,write_wait_tb,WAIT,3 7))
-$(eval $(call register_run,test-reset-handshake,reset_handshake,reset_handshake_tb,HANDSHAKE))
+$(eval $(call register_run,test-reset-handshake,reset_handshake,reset_handshake_tb,HANDSHAKE,3 7))
 
 # Each run on the mutant it was written for, built into a copy of the RTL
 # by scripts/mutant_rtl.sh. The target passes when every run fails.

@@ -287,7 +287,7 @@ module reset_handshake_tb;
       late_handshake_trials++;
       late_by_period[period - FIRST_PERIOD]++;
       if (late_handshake_trials <= 4) begin
-        $display("%s MISS: %s, rst_n falling %0t after axi_clk edge %0d: transfer taken %0t after the fall", NAME,
+        $display("%s FAIL: %s, rst_n falling %0t after axi_clk edge %0d: transfer taken %0t after the fall", NAME,
                  write ? "write" : "read", OFFSETS[offset], period, trial_first_late);
       end
     end
@@ -388,14 +388,14 @@ module reset_handshake_tb;
     end
     $display("%s FIGURE rst_n: first transfer taken at most %0t after the clk domain left reset", NAME,
              longest_release[0]);
-    // A ready raised before the fall still completes its handshake at the
-    // next edge, because the ready outputs are registered. That stays a
-    // listed miss of the rule that no handshake follows the assertion.
     $display("%s FIGURE rst_n: %0d answers at the first axi_clk edge after the fall were OKAY, answered before it",
              NAME, answered_before_fall);
+    // No handshake at any axi_clk edge from the fall until the clk domain
+    // is out of reset, also where the ready was raised before the fall
     if (late_handshake_trials > 0) begin
-      $display("%s MISS: %0d rst_n trials completed a handshake whose ready was raised before the fall, latest %0t after it",
+      $display("%s FAIL: %0d rst_n trials completed a handshake while the clk domain was in reset, latest %0t after the fall",
                NAME, late_handshake_trials, latest_handshake);
+      errors++;
     end
     if (raised_after_fall > 0) begin
       $display("%s FAIL: %0d readies raised after the rst_n fall", NAME, raised_after_fall);
