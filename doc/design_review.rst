@@ -731,13 +731,15 @@ documents before layout. The faults and the cases they bring are below.
      - An update takes ``MU`` when it starts or resumes (Error feedback).
      - ``make test-mu-change``
    * - P4
-     - The AXI slave raises a ready at the first edges after ``rst_n`` is
-       asserted and completes the handshake.
+     - The AXI slave completes a handshake at an ``axi_clk`` edge after
+       ``rst_n`` is asserted, also where the ready was raised before the
+       assertion.
      - medium
-     - ``rst_n`` reaches a synchronizer on ``axi_clk`` that stops the slave
-       raising a ready. A ready raised before the assertion still completes
-       at the next edge, since readies are registered.
-     - ``make test-reset-handshake`` (that handshake is its listed miss)
+     - ``rst_n`` reaches a synchronizer on ``axi_clk`` whose output resets
+       the ready registers, so the ready outputs fall as soon as ``rst_n`` is
+       asserted, a ready raised before the assertion included, and no edge
+       completes a handshake until the clk domain is out of reset.
+     - ``make test-reset-handshake`` and the bench's ``resets`` run
    * - P5
      - The unpaired bits of P1 cost 128 flops in a partition already near
        its utilization bar.

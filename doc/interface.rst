@@ -202,12 +202,9 @@ DECERR for address bits 19:16 outside the map. A transfer with SLVERR or
 DECERR changes nothing and reads 0.
 
 While ``rst_n`` is asserted, and until the clk domain is out of reset, the
-slave accepts nothing. From the first ``axi_clk`` edge after ``rst_n`` is
-asserted the slave raises no ready output. A ready already raised when
-``rst_n`` falls is registered, so its handshake still completes at the next
-``axi_clk`` edge, and that transfer is answered with SLVERR. A transfer open
-when the clk domain enters reset is completed with SLVERR. While ``axi_rst_n`` is asserted the ready and valid
-outputs are low. After it ends, the slave keeps its ready outputs low until
+slave accepts nothing. The ready outputs fall as soon as ``rst_n`` is
+asserted. A transfer open when the clk domain enters reset is completed with
+SLVERR. While ``axi_rst_n`` is asserted the ready and valid outputs are low. After it ends, the slave keeps its ready outputs low until
 the clk side of the bridge is idle, and the response of any access that was
 in progress is dropped (a write in progress still lands).
 

@@ -89,10 +89,11 @@ What a reset does alone:
   engine zeroes every coefficient (vectoring is off until it finishes). On the
   AXI side, an open transfer is completed with SLVERR once the clk domain's
   reset is seen, and no transfer is accepted until the clk domain is out of
-  reset. ``rst_n`` also has a two-stage synchronizer on ``axi_clk``, which
-  only stops the slave raising a ready. It asserts with ``rst_n`` and
-  releases at the second ``axi_clk`` edge after ``rst_n`` rises, after the clk
-  domain has left reset.
+  reset. ``rst_n`` also has a two-stage synchronizer on ``axi_clk``, whose
+  output resets the slave's ready registers: it asserts with ``rst_n``, so
+  the ready outputs fall at once and no ``axi_clk`` edge after the assertion
+  completes a handshake, and it releases at the second ``axi_clk`` edge after
+  ``rst_n`` rises, after the clk domain has left reset.
 * ``axi_rst_n`` resets the AXI slave. A register-bus access already passed to
   the clk side completes there (a write still lands), and its response is
   dropped. After the release the slave keeps its ready outputs low until the

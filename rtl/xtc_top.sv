@@ -64,7 +64,8 @@ module xtc_top
     .sync_reset_n (axi_sync_rst_n)
   );
 
-  // rst_n released on axi_clk, for the AXI slave alone. It releases two
+  // rst_n on axi_clk, for the AXI slave alone: it resets the slave's ready
+  // registers, so the readies fall as soon as rst_n asserts. It releases two
   // axi_clk edges after rst_n, which is after the clk domain's own
   // synchronizer, and clk_hold keeps the slave idle until the clk side is
   // out of reset.

@@ -2,9 +2,9 @@
 // One transfer at a time: we take it, flip the request toggle and wait for the clk side's
 // completion toggle, whose response stays in clk-side registers until the next request. While the
 // clk domain is in reset we accept nothing and an open transfer ends with SLVERR. rst_n also
-// reaches us through a reset synchronizer of our own, so we stop taking transfers at the first
-// edge after it asserts, where clk_hold comes up to two edges later. After our own reset the
-// readies stay low until the clk side reports that it is idle.
+// reaches us through a reset synchronizer of our own, whose output resets the ready registers, so
+// the readies fall as soon as rst_n asserts, where clk_hold comes up to two edges later. After our
+// own reset the readies stay low until the clk side reports that it is idle.
 module xtc_top_axi (
   input  logic        axi_clk,
   input  logic        rst_n,
@@ -110,19 +110,40 @@ module xtc_top_axi (
     end
   end
 
+  // Ready registers. Besides our own reset, the synchronizer of rst_n
+  // clears them at its asynchronous assertion, so no edge after rst_n
+  // asserts sees a ready and the sequence below takes nothing there. A
+  // ready is high for one cycle, and the sequence moves on at the
+  // handshake.
+  logic ready_rst_n;
+
+  assign ready_rst_n = rst_n && rst_on_axi_n;
+
+  always_ff @(posedge axi_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+      if (state == IDLE && !taken && !hold_any) begin
+        if (s_axil_awvalid && s_axil_wvalid) begin
+          write_ready <= 1'b1;
+        end else if (s_axil_arvalid) begin
+          read_ready <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Transfer sequence
   always_ff @(posedge axi_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_IDLE;
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
       response <= 2'b00;
     end else begin
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
-
       case (state)
         WAIT_IDLE: begin
           if (!hold_any && !master_busy) begin
@@ -130,11 +151,8 @@ module xtc_top_axi (
           end
         end
 
-        // rst_on_axi_n can fall at any moment, so only the ready registers
-        // sample it, at most one of them in a cycle, and no edge can take it
-        // into some registers and not others. A raised ready holds the
-        // decision and the state moves on at the handshake. A transfer taken
-        // just before rst_n asserts ends with SLVERR once clk_hold is seen.
+        // The ready registers take the transfer; a transfer taken just
+        // before rst_n asserts ends with SLVERR once clk_hold is seen.
         IDLE: begin
           if (taken) begin
             if (clk_hold) begin
@@ -144,12 +162,6 @@ module xtc_top_axi (
               s_axil_rvalid <= read_ready;
             end else begin
               state <= WAIT_RESPONSE;
-            end
-          end else if (!hold_any && rst_on_axi_n) begin
-            if (s_axil_awvalid && s_axil_wvalid) begin
-              write_ready <= 1'b1;
-            end else if (s_axil_arvalid) begin
-              read_ready <= 1'b1;
             end
           end
         end
