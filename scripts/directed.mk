@@ -3,7 +3,8 @@
 # 64, a replace count held through a clear of another counter, error beats
 # against the sync symbol that captured their group, MU written around an
 # update, register writes and an update behind windows that follow each
-# other, and the AXI handshake while the clk domain is in reset
+# other, writes to either bank as their group's window opens, and the AXI
+# handshake while the clk domain is in reset
 
 .PHONY: test-store test-reset test-symbols test-counters test-sync-symbols test-mu-change test-write-wait \
 	test-reset-handshake test-mutants
@@ -76,7 +77,8 @@ $(eval $(call register_run,test-reset-handshake,reset_handshake,reset_handshake_
 
 # Each run on the mutant it was written for, built into a copy of the RTL
 # by scripts/mutant_rtl.sh. The target passes when every run fails.
-DIRECTED_MUTANTS ?= symbols:symbol_index counters:count_replace
+DIRECTED_MUTANTS ?= symbols:symbol_index counters:count_replace write-wait:window_announce \
+	reset-handshake:ready_unreset
 
 test-mutants:
 	@survivors=0; \

@@ -41,6 +41,8 @@
   logic         tone_in_sos = 1'b0;
   logic [191:0] tone_in_data = '0;
   logic         tone_out_valid;
+  logic         tone_out_sos;
+  logic [191:0] tone_out_data;
   logic         err_in_valid = 1'b0;
   logic [127:0] err_in_data = '0;
 
@@ -66,7 +68,7 @@
     .clk(clk), .axi_clk(axi_clk), .rst_n(rst_n), .axi_rst_n(axi_rst_n),
     .scan_en(1'b0), .test_mode(1'b0), .scan_in('0), .scan_out(),
     .tone_in_valid(tone_in_valid), .tone_in_sos(tone_in_sos), .tone_in_data(tone_in_data),
-    .tone_out_valid(tone_out_valid), .tone_out_sos(), .tone_out_data(),
+    .tone_out_valid(tone_out_valid), .tone_out_sos(tone_out_sos), .tone_out_data(tone_out_data),
     .err_in_valid(err_in_valid), .err_in_data(err_in_data),
     .s_axil_awvalid(s_axil_awvalid), .s_axil_awready(s_axil_awready), .s_axil_awaddr(s_axil_awaddr),
     .s_axil_wvalid(s_axil_wvalid), .s_axil_wready(s_axil_wready), .s_axil_wdata(s_axil_wdata),

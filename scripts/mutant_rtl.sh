@@ -1,6 +1,6 @@
 #!/bin/sh
 # Copies rtl/ into a folder and builds one named mutant into the copy:
-#   scripts/mutant_rtl.sh symbol_index|count_replace FOLDER
+#   scripts/mutant_rtl.sh symbol_index|count_replace|window_announce|ready_unreset FOLDER
 set -eu
 
 name=$1
@@ -28,6 +28,24 @@ case $name in
       "$fresh/xtc_part.sv"
     sed -i 's/^\( *\)xtc_part u_part0 (/\1xtc_part #(.MUTANT(1'"'"'b1)) u_part0 (/' "$fresh/xtc_top.sv"
     changed="xtc_part.sv xtc_top.sv"
+    ;;
+  window_announce)
+    # A coefficient write compared with the announced group as if bit 1 of
+    # its own group were set, so that an announce of its own group does not
+    # hold it (the window compare stays as it is). The design's own check of
+    # writes in a window becomes a cover, so the bench's checks must see it.
+    sed -i 's/window_write: assert property/window_write: cover property/' "$fresh/xtc_part.sv"
+    perl -0 -i -pe 's/!\(request_write && window_blocks\(request_group, window_open, window_group,\s*announce_window, start_group\)\)/!(request_write \&\& ((window_open \&\& window_group == request_group) ||\n                                         (announce_window \&\& start_group == (request_group | 7\x27d2))))/' \
+      "$fresh/xtc_part.sv"
+    changed=xtc_part.sv
+    ;;
+  ready_unreset)
+    # The AXI slave as before its ready registers were reset by rst_n's
+    # synchronizer: that synchronizer only stops a new ready being raised
+    sed -i -e 's/^\( *assign ready_rst_n = rst_n\) && rst_on_axi_n;/\1;/' \
+      -e 's/^\( *if (state == IDLE && !taken && !hold_any\)) begin/\1 \&\& rst_on_axi_n) begin/' \
+      "$fresh/xtc_top_axi.sv"
+    changed=xtc_top_axi.sv
     ;;
   *)
     echo "unknown mutant $name" >&2

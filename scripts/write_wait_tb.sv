@@ -1,4 +1,5 @@
-// Register writes and an LMS update of a group whose windows follow each other
+// Register writes and an LMS update of a group whose windows follow each
+// other, and writes that reach a partition as its group's window opens
 module write_wait_tb;
   import xtc_pkg::*;
 
@@ -432,8 +433,141 @@ module write_wait_tb;
     end
   endtask
 
+  // A write that reaches the partition in the cycle its group's window is
+  // announced waits for the window, whichever bank it writes (rule 2: the
+  // window opens when the start register announces the group's first
+  // vectored tone). Each trial writes one coefficient of partition 3's local
+  // group 0, victim 0 (bank 0) or victim 1 (bank 1), at the same axi_clk
+  // edge, and sends the symbol whose tone 12 starts that group a cycle later
+  // than the trial before. The tone's output shows whether it read the old
+  // or the new coefficient. At every shift both victims must show the same,
+  // and each must change once, from old to new, within the sweep.
+  localparam int SHIFT_FIRST = -16;
+  localparam int SHIFT_LAST = 40;
+  localparam int OPEN_SLOT = 0;
+  localparam int OPEN_NEW_I = 200;
+  localparam int OPEN_NEW_Q = -150;
+
+  logic [23:0] open_marker;
+  logic [191:0] open_output;
+  bit open_seen;
+
+  // The output of the tone whose port 7 carries the marker. Victim 7 has no
+  // coefficient in this case, so its port passes the input unchanged.
+  always @(posedge clk) begin
+    if (rst_n && tone_out_valid && tone_out_data[24 * 7 +: 24] == open_marker) begin
+      open_output = tone_out_data;
+      open_seen = 1'b1;
+    end
+  end
+
+  task automatic open_trial(input int victim, input int shift, input int trial, output logic [23:0] port);
+    longint reference;
+    int tones = (LANES == 3) ? 13 : 16;
+    logic [191:0] data;
+
+    axi_write(coefficient(3, 0, victim, OPEN_SLOT), coefficient_word(0, 0));
+    idle(60);
+    open_marker = 24'h800000 + 24'(trial);
+    open_seen = 1'b0;
+    reference = axi_edge(cycle + 120);
+    fork
+      axi_write_at(reference, coefficient(3, 0, victim, OPEN_SLOT), coefficient_word(OPEN_NEW_I, OPEN_NEW_Q));
+      for (int tone = 0; tone < tones; tone++) begin
+        for (int p = 0; p < 8; p++) begin
+          data[24 * p +: 24] = {12'(410 - 37 * p), 12'(-290 + 53 * p)};
+        end
+        data[24 * 7 +: 24] = (tone == 12) ? open_marker : 24'(tone);
+        beats_in++;
+        send_tone(reference + shift + 2 * (tone - 12), tone == 0, data);
+      end
+    join
+    idle(80);
+    if (!open_seen) begin
+      $display("%s FAIL: window opening, victim %0d, shift %0d: tone 12 gave no output", NAME, victim, shift);
+      errors++;
+    end
+    port = open_output[24 * victim +: 24];
+  endtask
+
+  task automatic window_open_case();
+    logic [23:0] old_port [2];
+    logic [23:0] new_port [2];
+    logic [23:0] port;
+    bit uses_new [2][SHIFT_LAST - SHIFT_FIRST + 1];
+    int first_new [2];
+    int trial = 0;
+    logic [31:0] value;
+
+    // A window that a stream before left open at 4 to 7 lanes (its group's
+    // later positions never came) closes at its time-out. Then VECTOR_EN on,
+    // no sync symbol, no coefficient in the way.
+    idle(2200);
+    axi_write(SYNC_PERIOD, 32'd0);
+    axi_write(SYNC_PHASE, 32'd1);
+    axi_write(CTRL, 32'h1);
+    for (int v = 0; v < 8; v++) begin
+      for (int slot = 0; slot < 7; slot++) begin
+        axi_write(coefficient(3, 0, v, slot), coefficient_word(0, 0));
+      end
+    end
+
+    // The extremes: a tone long before the write reads the old coefficient,
+    // one long after it the new
+    for (int v = 0; v < 2; v++) begin
+      open_trial(v, SHIFT_FIRST - 30, trial++, old_port[v]);
+      open_trial(v, SHIFT_LAST + 30, trial++, new_port[v]);
+      if (old_port[v] == new_port[v]) begin
+        $display("%s FAIL: window opening, victim %0d: the new coefficient does not change the output", NAME, v);
+        errors++;
+      end
+    end
+
+    for (int shift = SHIFT_FIRST; shift <= SHIFT_LAST; shift++) begin
+      for (int v = 0; v < 2; v++) begin
+        open_trial(v, shift, trial++, port);
+        uses_new[v][shift - SHIFT_FIRST] = (port == new_port[v]);
+        if (port != new_port[v] && port != old_port[v]) begin
+          $display("%s FAIL: window opening, victim %0d, shift %0d: output 0x%0h is neither the old 0x%0h nor the new 0x%0h",
+                   NAME, v, shift, port, old_port[v], new_port[v]);
+          errors++;
+        end
+      end
+      if (uses_new[0][shift - SHIFT_FIRST] != uses_new[1][shift - SHIFT_FIRST]) begin
+        $display("%s FAIL: window opening, shift %0d: victim 0 (bank 0) read the %s coefficient and victim 1 (bank 1) the %s",
+                 NAME, shift, uses_new[0][shift - SHIFT_FIRST] ? "new" : "old",
+                 uses_new[1][shift - SHIFT_FIRST] ? "new" : "old");
+        errors++;
+      end
+    end
+
+    for (int v = 0; v < 2; v++) begin
+      int changes = 0;
+      first_new[v] = SHIFT_LAST + 1;
+      for (int k = 1; k <= SHIFT_LAST - SHIFT_FIRST; k++) begin
+        if (uses_new[v][k] != uses_new[v][k - 1]) changes++;
+      end
+      for (int k = SHIFT_LAST - SHIFT_FIRST; k >= 0 && uses_new[v][k]; k--) begin
+        first_new[v] = SHIFT_FIRST + k;
+      end
+      if (changes != 1 || uses_new[v][0] || !uses_new[v][SHIFT_LAST - SHIFT_FIRST]) begin
+        $display("%s FAIL: window opening, victim %0d: %0d changes between old and new over shifts %0d to %0d",
+                 NAME, v, changes, SHIFT_FIRST, SHIFT_LAST);
+        errors++;
+      end
+    end
+    $display("%s FIGURE window opening: %0d trials, new coefficient read from shift %0d (victim 0, bank 0) and %0d (victim 1, bank 1)",
+             NAME, trial, first_new[0], first_new[1]);
+
+    idle(60);
+    axi_read(DROP_WAIT, value);
+    partition_drops += value;
+    axi_write(DROP_WAIT, 32'd0);
+  endtask
+
   // +run=1 runs the writes and partition 0's update, +run=2 partition 3's
-  // update alone, and no run argument all of them
+  // update alone, +run=3 the window's opening alone, and no run argument
+  // all of them
   int run_number = 0;
 
   initial begin
@@ -444,8 +578,8 @@ module write_wait_tb;
     axi_write(SYNC_PHASE, 32'd1);
     idle(8);
 
-    if (run_number == 2) begin
-      // partition 3's update alone
+    if (run_number == 2 || run_number == 3) begin
+      // partition 3's update or the window's opening alone
     end else if (LANES == 7) begin
       write_sweep(200, '{0, 1, 2, 3, 4, 5, 6, 7, 64, 131, 199});
       write_sweep(8, '{0, 1, 2, 3, 4, 5, 6, 7});
@@ -461,12 +595,15 @@ module write_wait_tb;
                over_bar);
       if (over_bar > 0) errors++;
     end
-    if (run_number != 2) begin
+    if (run_number == 0 || run_number == 1) begin
       normal_symbol();
       update_case(0, (LANES == 7) ? 200 : 24, STREAM_CYCLES);
     end
-    if (run_number != 1) begin
+    if (run_number == 0 || run_number == 2) begin
       update_case(3, 2, PARTITION3_STREAM_CYCLES);
+    end
+    if (run_number == 0 || run_number == 3) begin
+      window_open_case();
     end
     idle(60);
 

@@ -98,7 +98,7 @@ plusargs = ["+run=1"]
 top = "write_wait_tb"
 files = ["scripts/write_wait_tb.sv"]
 inc = ["scripts"]
-plusargs = ["+run=1", "+run=2"]
+plusargs = ["+run=1", "+run=2", "+run=3"]
 
 [[extra_bench]]
 top = "reset_handshake_tb"
