@@ -10,7 +10,7 @@ include flow/config.mk
 
 # Metal revisions of this release, in order, each a change under eco/ that
 # follows the one before. Each level as released is the last layout of that
-# level, built on the base layers. Release 1.6 has none: its base layers
+# level, built on the base layers. Release 1.7 has none: its base layers
 # carry what release 1.5's revisions changed, and those changes (id_rev2,
 # id_rev3) apply to release 1.5's base layers only.
 RELEASE_ECOS :=

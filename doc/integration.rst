@@ -197,7 +197,7 @@ the base partition. How flat timing reads each level is in the
 specification (Partition boundary).
 
 A change enters the release through ``RELEASE_ECOS``, in the order of the
-chain. Release 1.6 has none: ``make signoff`` signs off the base layers of
+chain. Release 1.7 has none: ``make signoff`` signs off the base layers of
 the partition and the top, and the hand-off files and the routed picture
 come from them. Release 1.5's revisions (``eco/id_rev2``, ``eco/id_rev3``)
 apply to release 1.5's base layers and run at commit d8e2fd9, where

@@ -308,7 +308,7 @@ because every partition starts its clear.
 metal revision changes its low byte along with the wiring, so software can
 read which one it runs on. The base layers read 0x58544301, as they have
 since release 1.0. A block release that brings new base layers (releases
-1.1, 1.2, 1.5 and 1.6) keeps that value and numbers its metal revisions from it
+1.1, 1.2, 1.5, 1.6 and 1.7) keeps that value and numbers its metal revisions from it
 again, so the block releases before the chip's tape-out share the values
 below. Only the chip's base layers, fixed at tape-out, make them unique.
 

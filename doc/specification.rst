@@ -1209,9 +1209,9 @@ on the routed netlists, scan shift and equivalence are run on every revision
 with its own partition, never with the base partition under a revised top.
 
 Release 1.5 had two metal revisions on its base layers, described below.
-Release 1.6 carries what they changed in its RTL and base layers (``ID``
-reads 0x58544301 again, and ``PSTATUS`` bit 5 is built in), so its build runs
-no revision. The two changes apply to release 1.5's base layers only, and
+Releases 1.6 and 1.7 carry what they changed in their RTL and base layers
+(``ID`` reads 0x58544301 again, and ``PSTATUS`` bit 5 is built in), so their
+builds run no revision. The two changes apply to release 1.5's base layers only, and
 their scripts run at commit d8e2fd9.
 
 The first metal revision (``eco/id_rev2``) changes the top's ``ID`` from
