@@ -82,6 +82,26 @@ proc read_constraints {} {
         unset_case_analysis [get_ports $port]
         set_false_path -setup -from [get_ports $port]
     }
+    port_hold_allowance
+}
+
+# The top's port budgets count from the clock's mean arrival over its own
+# registers, but flat timing counts them over every register, the
+# partitions' deeper trees included, and so reads the hold of paths from
+# input ports later than the top alone does. The top's flow times those
+# inputs' hold against a minimum input delay lowered by an allowance, so that
+# its hold repair covers that gap; sign-off and flat timing read the SDC as
+# it stands. A partition's views, made for the top, keep their own SDC.
+proc port_hold_allowance {} {
+    set allowance [env_or PORT_HOLD_ALLOWANCE 0]
+    if {$allowance == 0 || [env_or PORT_HOLD_DESIGN ""] ne $::env(DESIGN_NAME)} return
+    set ports {}
+    foreach pattern [env_or PORT_HOLD_PORTS ""] {
+        lappend ports {*}[get_ports $pattern]
+    }
+    if {![llength $ports]} { error "load.tcl: PORT_HOLD_PORTS matches no port" }
+    set_input_delay {*}[at_mean_arrival [env_or PORT_HOLD_CLOCK clk]] -min [expr {-$allowance}] $ports
+    puts "load: minimum input delay -$allowance ns on [llength $ports] ports in the flow"
 }
 
 # A clock whose source net reaches no register directly has its tree. The

@@ -96,6 +96,9 @@ $(TOP)/%: export ROUTING_LAYER_ADJUSTMENTS := $(TOP_ROUTING_LAYER_ADJUSTMENTS)
 $(TOP)/%: export PLACE_DENSITY := $(TOP_PLACE_DENSITY)
 $(TOP)/%: export TRACKS_TCL := flow/top_tracks.tcl
 $(TOP)/%: override export REPAIR_SPEND_SLACK := $(TOP_REPAIR_SPEND_SLACK)
+$(TOP)/%: export PORT_HOLD_DESIGN := xtc_top
+$(TOP)/%: export PORT_HOLD_ALLOWANCE := $(TOP_PORT_HOLD_ALLOWANCE)
+$(TOP)/%: export PORT_HOLD_PORTS := $(TOP_PORT_HOLD_PORTS)
 
 # The partition's density cap between stacked macros would find the spine
 # between two partitions, so it stays off at the top

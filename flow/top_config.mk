@@ -107,6 +107,14 @@ TOP_SETUP_SLACK_MARGIN := 0.1
 # top alone (make hold-gaps); at 0.02 ns flat hold ended at -0.001 ns at the
 # slow corner. The margin covers that gap and the 0.02 ns it had.
 TOP_ROUTE_HOLD_MARGIN := 0.12
+# Allowance on the minimum input delay of the data inputs, in the flow alone
+# (flow/load.tcl). Flat timing's reference register for the port budgets
+# sits at 1.237 ns on the fast corner where the top's own sits at 1.457, and
+# the first layout of release 1.7 met hold at tone_in_data[39] by 0.132 ns in
+# the top and missed it by 0.003 ns flat. With the allowance the top's
+# repair leaves those inputs 0.1 ns more than the route margin.
+TOP_PORT_HOLD_ALLOWANCE := 0.1
+TOP_PORT_HOLD_PORTS := tone_in_* err_in_*
 TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TOP_VARIABLES := PART_VIEW_CORNERS EXTRACTION_RULES TOP_PARTITIONS TOP_UTILIZATION TOP_ASPECT_MIN \
@@ -118,7 +126,7 @@ TOP_VARIABLES := PART_VIEW_CORNERS EXTRACTION_RULES TOP_PARTITIONS TOP_UTILIZATI
 	TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SINK_SLEW TOP_CTS_LEAF_BUFFERS TOP_CLOCK_GATE_CELLS TOP_CTS_NDR \
 	TOP_CLOCK_BALANCE TOP_CLOCK_PAD_CELL TOP_PORT_SKEW_SKIP TOP_GRT_LAYER_ADJUSTMENTS TOP_DIODE_CELL TOP_ANTENNA_MARGIN \
 	TOP_ROUTE_SLACK_ALLOWANCE TOP_SETUP_SLACK_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_FILL_CELLS TOP_REPAIR_SPEND_SLACK \
-	TOP_SPARE_GRID TOP_SPARE_FLOPS
+	TOP_SPARE_GRID TOP_SPARE_FLOPS TOP_PORT_HOLD_ALLOWANCE TOP_PORT_HOLD_PORTS
 export $(TOP_VARIABLES)
 
 # Layout check only: the specification's 66%, which the floorplan is sized
