@@ -753,6 +753,16 @@ by ``sg13g2_buf_2`` and every port is loaded with 20 fF. Setup uncertainty is
 the east edge and nothing else is on those paths. Every block port is
 registered right at the edge.
 
+The mean arrival of ``clk`` over every register, the partitions' deeper
+trees included, comes earlier than over the top's registers alone, so flat
+timing reads the hold of paths from ``tone_in_*`` and ``err_in_*`` later
+than the top's own timing does (0.135 ns at ``tone_in_data[39]`` on the
+flow's parasitics, in the layout of release 1.7's RTL at 0a45194, before the
+allowance below). The top's layout flow therefore repairs those
+inputs' hold against a minimum input delay 0.1 ns below the SDC's, on top
+of its hold margin after routing; sign-off, flat timing and the hand-off SDC
+read the SDC as it stands.
+
 Floorplan
 ---------
 
