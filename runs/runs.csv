@@ -173,3 +173,5 @@ release-1.6-part,2026-12-27,xtc_part,sign-off (release 1.6 base layers; SIGNOFF 
 release-1.6-top,2026-12-27,xtc_top,sign-off (release 1.6 base layers; SIGNOFF FAIL on mutants alone),0.150,0.000,0.149,0 edges,0,603517,26667,65.20,4c49908
 release-1.6-part-2,2026-12-27,xtc_part,sign-off (release 1.6 second run; SIGNOFF PASS),0.126,0.000,0.118,0 edges,0,400592,28377,61.64,54d9358
 release-1.6-top-2,2026-12-27,xtc_top,sign-off (release 1.6 second run; SIGNOFF PASS),0.150,0.000,0.149,0 edges,0,603517,26667,65.20,54d9358
+release-1.7-part,2026-12-27,xtc_part,sign-off (release 1.7; SIGNOFF PASS),0.126,0.000,0.118,0 edges,0,400592,28377,61.64,7433c0c
+release-1.7-top,2026-12-27,xtc_top,sign-off (release 1.7 new top base layers; SIGNOFF PASS),0.133,0.000,0.147,0 edges,0,606336,27160,65.5,7433c0c

@@ -32,20 +32,20 @@ xtc_part_id_rev3,wire_length_um,1.7851e+06
 xtc_top,bench_cycles,24035
 xtc_top,bench_latency_cycles,40
 xtc_top,bench_symbol_cycles,4095
-xtc_top,cell_area_um2,603517
+xtc_top,cell_area_um2,606336
 xtc_top,core_area_um2,6.91922e+06
 xtc_top,die_area_um2,6.99906e+06
 xtc_top,excepted_endpoints,1084
 xtc_top,exceptions,12
-xtc_top,hold_slack_ns,0.148972
+xtc_top,hold_slack_ns,0.146698
 xtc_top,latency_spread_cycles,0
 xtc_top,max_delays_ns,64
 xtc_top,period_ns,8
-xtc_top,power_mw,101.053
-xtc_top,setup_slack_ns,0.149597
-xtc_top,synth_cells,16152
+xtc_top,power_mw,100.867
+xtc_top,setup_slack_ns,0.132786
+xtc_top,synth_cells,16079
 xtc_top,timed_endpoints,30319
-xtc_top,wire_length_um,3.68596e+06
+xtc_top,wire_length_um,3.71075e+06
 xtc_top_id_rev2,bench_cycles,24035
 xtc_top_id_rev2,bench_latency_cycles,40
 xtc_top_id_rev2,bench_symbol_cycles,4095
