@@ -10,23 +10,21 @@ specification, the interface and the integration notes are in `doc/`.
 
 ![routed top](runs/xtc_top_routed.png)
 
-Release 1.6 is the commit 54d9358. It repairs four behaviours at the ports
-in new base layers at both levels: an error beat is taken only for a group
-captured in the current sync symbol, a register write or an update waits at
-most 2,048 cycles behind windows of its group that follow each other, an
-update takes `MU` once, and the AXI slave raises no ready once `rst_n` is
-asserted. The base layers carry release 1.5's `PSTATUS` bit 5, and `ID`
-reads 0x58544301 as base layers do, so the release has no metal revision.
-Release 1.5's revisions (`eco/id_rev2`, `eco/id_rev3`) and its module proofs
-against release 1.4 (`formal/`) apply to release 1.5's base layers and run
-at commit d8e2fd9. The die, the outlines and the top's pins stay as they
-were. The partition has two more input pins (`sync_start`,
-`tone_superseded`). One uninterrupted `make signoff` and `make handoff`
-from a clean clone at 54d9358 rebuilt everything and gave SIGNOFF PASS at
-both levels (`runs/release-1.6.rst`). Every figure below comes from that run
-unless its row names another. Its RTL and layout scripts are those of
-4c49908, whose first release run failed the top's mutant check alone; the
-commits since add directed cases and their sign-off entries.
+Release 1.7 is the commit 7433c0c. Its AXI slave accepts no transfer once
+`rst_n` is asserted: the `axi_clk` synchronizer of `rst_n` resets the ready
+registers, so `awready`, `wready` and `arready` fall as soon as `rst_n` is
+asserted, a ready raised before the assertion included. The change is in
+the top's RTL alone, so the top has new base layers, whose flow also
+repairs the data inputs' hold with an allowance for flat timing's port
+budgets; the partition's RTL, scripts and layout are those of release 1.6.
+`ID` reads 0x58544301 as base layers do, and the release has no metal
+revision. Release 1.5's revisions
+(`eco/id_rev2`, `eco/id_rev3`) and its module proofs against release 1.4
+(`formal/`) apply to release 1.5's base layers and run at commit d8e2fd9.
+The die, the outlines and the pins stay as they were. One uninterrupted
+`make signoff` and `make handoff` from a clean clone at 7433c0c rebuilt
+everything and gave SIGNOFF PASS at both levels (`runs/release-1.7.rst`).
+Every figure below comes from that run unless its row names another.
 
 ## Targets and results
 
@@ -34,66 +32,69 @@ commits since add directed cases and their sign-off entries.
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | met |
-| error beats and sync symbols | a beat is taken only for a group captured in the current sync symbol (specification, rule 3) | the locked bench's ten runs and `make test-sync-symbols` at 3 and 7 lanes pass; 96 of 96 beats stale in the interface's case, 16 of 16 in the early-beat case | met |
-| writes behind a group's windows | at most 2,048 cycles behind windows of one group that follow each other (rule 2) | `make test-write-wait` at 3 and 7 lanes: longest answer 2,058 cycles after the handshake at 3 lanes and 2,056 at 7 (11,802 and 13,652 on the RTL before the repair, 573fac3); the set-aside updates of partition 0 (one-tone symbols) and partition 3 (13-tone symbols, its local group 0 every 26 cycles) land while the stream runs, 2,072 to 2,214 cycles after the beat | met |
-| `MU` during an update | every coefficient follows one `MU` (Error feedback) | `make test-mu-change` at 3 and 7 lanes, offsets -50 to 44: every row one `MU` | met |
-| no transfer in reset | no port accepts a transfer while the logic behind it is in reset | no ready is raised after `rst_n` falls (`make test-reset-handshake`); a ready raised before it still completes at the next `axi_clk` edge, up to 15.5 ns after the fall, answered SLVERR | met but for the registered ready, listed |
-| partition power | at most 20.5 mW on the workload, typical corner | 19.07 mW: SRAM 8.99, sequential 3.41, combinational 4.70, clock 1.97 (release 1.5: 18.48) | met |
-| block power | at most 108.0 mW, the top's run with its partitions | 101.05 mW: the top's own logic 24.79 (sequential 11.78, combinational 8.82, clock 4.20), four partitions 76.26 (release 1.5: 98.68) | met |
-| core clock | 125 MHz, slow corner, 5% OCV, 3% uncertainty | partition setup +0.126 ns, hold +0.118 ns; top setup +0.150 ns, hold +0.149 ns (sign-off) | met |
-| flat timing | no negative slack in any mode or corner, on sign-off's parasitics | func slow setup +0.150 ns, hold +0.345 ns (slow) and +0.115 ns (fast); shift met | met |
-| hold gaps | the post-route hold margins cover the gap to sign-off's parasitics and to flat timing | largest gap 0.017 ns in the partition (margin 0.04 ns), 0.083 ns from the top's flow to flat (margin 0.12 ns), `make hold-gaps` | met |
+| no transfer in reset | no port accepts a transfer while the logic behind it is in reset; the slave accepts nothing while `rst_n` is asserted and until the clk domain is out of reset (interface) | no handshake at any `axi_clk` edge from the `rst_n` fall until the clk domain is out of reset: the locked bench's `resets` run, and `make test-reset-handshake` at 3 and 7 lanes (0 of 324 `rst_n` trials; transfers open at the fall answered SLVERR). `make test-mutants` runs it on the slave without the mend, where 72 of 324 trials complete a handshake, up to 15.5 ns after the fall | met |
+| error beats and sync symbols | a beat is taken only for a group captured in the current sync symbol (specification, rule 3) | the locked bench's ten runs and `make test-sync-symbols` at 3 and 7 lanes pass | met |
+| writes behind a group's windows | at most 2,048 cycles behind windows of one group that follow each other; no write sampled from the window's opening (rule 2) | `make test-write-wait` at 3 and 7 lanes: longest answer 2,058 cycles after the handshake at 3 lanes and 2,056 at 7; the set-aside updates of partition 0 (one-tone symbols) and partition 3 (its local group 0 every 26 cycles) land while the stream runs, 2,039 to 2,214 cycles after the beat; writes to bank 0 and to bank 1 of partition 3's local group 0, swept a cycle at a time across its window's opening, take effect from the same shift at both lane counts | met |
+| `MU` during an update | every coefficient follows one `MU` (Error feedback) | `make test-mu-change` at 3 and 7 lanes: every row one `MU` | met |
+| partition power | at most 20.5 mW on the workload, typical corner | 19.07 mW: SRAM 8.99, sequential 3.41, combinational 4.70, clock 1.97 | met |
+| block power | at most 108.0 mW, the top's run with its partitions | 100.87 mW: the top's own logic 24.61 (sequential 11.73, combinational 8.71, clock 4.16), four partitions 76.26 (release 1.6: 101.05) | met |
+| core clock | 125 MHz, slow corner, 5% OCV, 3% uncertainty | partition setup +0.126 ns, hold +0.118 ns; top setup +0.133 ns, hold +0.147 ns (sign-off) | met |
+| flat timing | no negative slack in any mode or corner, on sign-off's parasitics | func slow setup +0.130 ns, hold +0.432 ns (slow) and +0.111 ns (fast); shift met | met |
+| hold gaps | the post-route hold margins cover the gap to sign-off's parasitics and to flat timing | largest gap 0.017 ns in the partition (margin 0.04 ns), 0.119 ns from the top's flow to flat (margin 0.12 ns, and 0.1 ns more on the data inputs in the flow), `make hold-gaps` | met |
 | tone latency and rate | 40 cycles on every tone; 2,048 tones within 4,096 cycles | 40 on every tone and 4,095 cycles, RTL and routed netlists | met |
 | tones vectored | proportionally fewer below 7 lanes (3/7) | a quarter (512 of 2,048), limited by the 40-cycle latency (specification, section Lanes) | below the share, stated |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | partition 99.1% and 96.7%, 27 and 17; top 98.6% and 94.7%, 26 and 17, the directed runs counted as extra benches. By the locked bench alone: partition 26 and 15, top 23 and 16 | met; top by the locked bench alone under the bar, listed |
 | partition utilization | at most 64.0% routed, spares and ties included | 61.64% routed (placed 59.27%, bar 62.5%) | met |
-| top utilization | at most 66.0% routed | 65.20% routed (placed 61.80%, bar 63.5%) | met |
+| top utilization | at most 66.0% routed | 65.5% routed (placed 62.11%, bar 63.5%) | met |
 | die and outline | die at most 7.0 mm2, outlines as release 1.2 | 6.999 mm2 (2433.12 x 2876.58 um, spine 101 rows), partition 1,192.32 x 1,236.06 um | met |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.045%, top 0.091% (sign-off) | met |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.045%, top 0.108% (sign-off) | met |
 | equivalence and scan | last netlist equal to the RTL; every flop on a chain | both levels proved; scan shift 0 bits wrong at both levels | met |
-| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, checked against the layout | both levels written from the base layers; pins agree in every view, Liberty within 10 ps of the layout at every port and corner (largest gap 8.1 ps), top pin order equal to `doc/pin_order.csv` | met |
+| hand-off views | LEF, Liberty, netlists, SPEF, SDC, GDS, checked against the layout | both levels written from the base layers; pins agree in every view, Liberty within 10 ps of the layout at every port and corner (largest gap 7.4 ps), top pin order equal to `doc/pin_order.csv` | met |
 
 ## What is closed and what is open
 
-Closed: the four port rules of release 1.6 in new base layers at both
-levels, each with a directed run that fails on the RTL before its repair,
-the utilization ceilings held by the layout checks at the routed and the
-placed design, sign-off of both levels from one `make signoff` run, flat
-timing, the hold gaps, scan, equivalence, the bench on the routed netlists
-and the hand-off views, and the interface and specification corrections of
-this release.
+Closed: the AXI slave's ready outputs fall as soon as `rst_n` is asserted,
+in new base layers of the top, with the locked bench's `resets` run and a
+directed run that fail on the slave without the mend; sign-off of both
+levels from one `make signoff` run, flat timing, the hold gaps, scan,
+equivalence, the bench on the routed netlists and the hand-off views; and
+the interface, specification and design review stating the rule as it now
+holds. No limit was found to misstate the requirements, and nothing
+`tool:` is pending.
 
 Open:
 
 - The top's mutant check passes with the directed runs counted as extra
   benches (26 of 30). By the locked bench alone it catches 23 of 30, under
   the 85% bar that sign-off's `--release` option would hold; `make signoff`
-  does not pass that option. The four survivors (`runs/release-1.6.rst`)
-  are a start-queue mark that partition 3 never uses at 3 lanes, two
-  compares that change only the cycle at which partition 3's accesses get
-  past a window, and a response branch that no reset order reaches.
-- A ready raised before `rst_n` falls still completes its handshake at the
-  next `axi_clk` edge, up to 15.5 ns after the fall, and is answered SLVERR
-  (72 of 324 trials of `make test-reset-handshake`, printed as a miss).
-  Ready registers reset with `rst_n` were tried on the lead build at
-  54d9358: no handshake
-  followed the fall, but the locked bench's `resets` run failed, since its
-  master takes a ready it has seen high as the handshake at the next
-  `axi_clk` edge.
+  does not pass that option. The four survivors (`runs/release-1.7.rst`):
+  an order bit of partition 1's error queue whose value never changes the
+  entry offered (equivalent by reasoning; sign-off's proof left it
+  undecided), a start-queue mark that partition 3 never uses at 3 lanes, a
+  compare that changes only the cycle at which partition 3's accesses get
+  past a window, and the response of a transfer taken while `clk_hold` is
+  high, which the mend leaves unreachable.
 - The bound on a queued update holds for windows of one group that follow
   each other. An update whose group's windows alternate with windows of
   another group restarts the timer. This comes from reasoning and was not
   simulated.
 - A clear requested in the cycle of a capture's flag write (the unpaired
-  flag in the fourth capture row) is reached by no run. CAPTURE_REPLACE now
+  flag in the fourth capture row) is reached by no run. CAPTURE_REPLACE
   counts three cycles after a capture starts (interface description).
 - At 3 lanes the block vectors a quarter of the tones, below the
   proportional 3/7, because of the 40-cycle latency (specification, section
   Lanes).
+- The top's flow covers the gap between its own hold at the data inputs and
+  flat timing's with a fixed 0.1 ns allowance (specification, Timing
+  budgets at the block ports). It was set from one layout's gap (0.135 ns at
+  `tone_in_data[39]`, at 0a45194); a layout whose gap grows past the
+  allowance and the route margin together would show only in flat timing.
+  The scan inputs have the same gap and no allowance: the release's two
+  worst flat hold endpoints in the top are scan inputs' first flops, 0.119
+  and 0.107 ns worse flat than in the top, met at +0.111 and +0.128 ns.
 - Small RTL changes moved the partition's routed utilization by more than a
-  point while this release was made (63.6 to 66.1% before the unpaired flags
-  moved into the capture memory, `runs/release-1.6.rst`). The placement bars
-  rest on eight partition layouts and three top layouts.
+  point while release 1.6 was made. The placement bars rest on the eight
+  partition layouts and three top layouts of release 1.6's run record.
 - Partition mutant survivors: 27 of 30 caught (release run); an LMS
   read-order bit, the clear's wait on open rows and the announce compare
   of the queue survive.
@@ -112,13 +113,13 @@ The flow needs the machine's tools, listed with their versions and the
 steps they run in `tools/README.rst`, the IHP SG13G2 kit under
 `$PDK_ROOT`, and the sign-off command `signoff`, which is the project's
 sign-off. `make ci` is the test command that `.ci/run` calls from a clean
-clone. It passed at 54d9358, the release, in 2,339 s from a clean clone
+clone. It passed at 7433c0c, the release, in 2,341 s from a clean clone
 with an empty HOME, over the 30 minutes aimed at, most of it in the two
 levels' mutant checks with the directed benches.
 
     make lib            # library set from the installed kit
     make test           # the bench on the RTL (also test-lanes, xcheck)
-    make test-sync-symbols  # directed runs of release 1.6's rules (also test-write-wait, test-mu-change, test-reset-handshake)
+    make test-reset-handshake  # directed runs of the port rules (also test-sync-symbols, test-write-wait, test-mu-change)
     make test-store     # other directed runs (also test-reset, test-symbols, test-counters, test-mutants)
     make final-part     # partition to GDS
     make gds-top        # top to GDS, on views of the routed partition
