@@ -7,7 +7,7 @@
 # handshake while the clk domain is in reset
 
 .PHONY: test-store test-reset test-symbols test-counters test-sync-symbols test-mu-change test-write-wait \
-	test-reset-handshake test-mutants
+	test-reset-handshake test-replace-read test-mutants
 
 STORE_BENCH := $(BUILD)/store_depth
 
@@ -42,18 +42,19 @@ DIRECTED_BUILD = $(if $(filter rtl,$(RTL_DIR)),$(BUILD),$(patsubst %/,%,$(dir $(
 
 # $(call register_run,target,folder,bench,verdict word[,LANES values]). With
 # LANES values the bench is built once for each, in folder/lanesN, and the
-# target runs every build.
+# target runs every build. XTC_RTL_PROBES tells a bench that it is built on
+# the RTL, so that it may probe the design's hierarchy.
 define register_run
 $(1)_RUNS := $(if $(5),$(foreach lanes,$(5),$(DIRECTED_BUILD)/$(2)/lanes$(lanes)),$(DIRECTED_BUILD)/$(2))
 
 $(DIRECTED_BUILD)/$(2)/V$(3): $$(RTL_FILES) scripts/$(3).sv scripts/directed_top.svh tb/cells/sg13g2_slgcp_1.v
 	@mkdir -p $$(@D)
-	$$(call SIM_BUILD,$$(@D),$(3),+define+FUNCTIONAL -Iscripts $$(RTL_FILES) $$(TB_MODELS) scripts/$(3).sv) \
+	$$(call SIM_BUILD,$$(@D),$(3),+define+FUNCTIONAL +define+XTC_RTL_PROBES -Iscripts $$(RTL_FILES) $$(TB_MODELS) scripts/$(3).sv) \
 		> $$(@D)/build.log 2>&1 || (tail -20 $$(@D)/build.log; exit 1)
 
 $(DIRECTED_BUILD)/$(2)/lanes%/V$(3): $$(RTL_FILES) scripts/$(3).sv scripts/directed_top.svh tb/cells/sg13g2_slgcp_1.v
 	@mkdir -p $$(@D)
-	$$(call SIM_BUILD,$$(@D),$(3),+define+FUNCTIONAL +define+XTC_LANES=$$* -Iscripts $$(RTL_FILES) $$(TB_MODELS) \
+	$$(call SIM_BUILD,$$(@D),$(3),+define+FUNCTIONAL +define+XTC_RTL_PROBES +define+XTC_LANES=$$* -Iscripts $$(RTL_FILES) $$(TB_MODELS) \
 		scripts/$(3).sv) > $$(@D)/build.log 2>&1 || (tail -20 $$(@D)/build.log; exit 1)
 
 $(1): $$(addsuffix /V$(3),$$($(1)_RUNS))
@@ -74,11 +75,12 @@ $(eval $(call register_run,test-sync-symbols,sync_symbols,sync_symbols_tb,SYNC,3
 $(eval $(call register_run,test-mu-change,mu_change,mu_change_tb,MU,3 7))
 $(eval $(call register_run,test-write-wait,write_wait,write_wait_tb,WAIT,3 7))
 $(eval $(call register_run,test-reset-handshake,reset_handshake,reset_handshake_tb,HANDSHAKE,3 7))
+$(eval $(call register_run,test-replace-read,replace_read,replace_read_tb,REPLACE,3 7))
 
 # Each run on the mutant it was written for, built into a copy of the RTL
 # by scripts/mutant_rtl.sh. The target passes when every run fails.
 DIRECTED_MUTANTS ?= symbols:symbol_index counters:count_replace write-wait:window_announce \
-	reset-handshake:ready_unreset
+	reset-handshake:ready_unreset replace-read:replace_step
 
 test-mutants:
 	@survivors=0; \

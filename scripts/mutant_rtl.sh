@@ -1,6 +1,6 @@
 #!/bin/sh
 # Copies rtl/ into a folder and builds one named mutant into the copy:
-#   scripts/mutant_rtl.sh symbol_index|count_replace|window_announce|ready_unreset FOLDER
+#   scripts/mutant_rtl.sh symbol_index|count_replace|window_announce|ready_unreset|replace_step FOLDER
 set -eu
 
 name=$1
@@ -46,6 +46,13 @@ case $name in
       -e 's/^\( *if (state == IDLE && !taken && !hold_any\)) begin/\1 \&\& rst_on_axi_n) begin/' \
       "$fresh/xtc_top_axi.sv"
     changed=xtc_top_axi.sv
+    ;;
+  replace_step)
+    # CAPTURE_REPLACE counted from the row register one cycle after the flag
+    # has reached it
+    sed -i 's/^\( *assign capture_replace_event = (capture_step == \)3'"'"'d3\() \&\& capture_row\[0\];\)/\13'"'"'d4\2/' \
+      "$fresh/xtc_part.sv"
+    changed=xtc_part.sv
     ;;
   *)
     echo "unknown mutant $name" >&2

@@ -93,7 +93,7 @@ early-top: $(TOP_EARLY)
 # last metal revision has its bench run first, so that the patched copies it
 # makes are in place long before the layout lane's ECO steps read them.
 CI_FUNCTION_STEPS ?= $(if $(RELEASE_ECOS),bench-eco-$(lastword $(RELEASE_ECOS))) test test-lanes test-store test-reset \
-	test-symbols test-counters test-sync-symbols test-mu-change test-write-wait test-reset-handshake test-mutants xcheck \
+	test-symbols test-counters test-sync-symbols test-mu-change test-write-wait test-reset-handshake test-replace-read test-mutants xcheck \
 	bench-part bench-top
 CI_LAYOUT_STEPS ?= final-part check-layout-part scan-sim-part equivalence-part views-part gds-top check-eco-refusal \
 	$(foreach eco,$(RELEASE_ECOS),eco-top-$(eco)) check-layout-top \
@@ -134,7 +134,7 @@ ci: lib
 RELEASE_LOGS := $(BUILD)/release
 RELEASE_JOBS ?= 6
 RELEASE_FUNCTION_STEPS := test test-lanes test-store test-reset test-symbols test-counters test-sync-symbols \
-	test-mu-change test-write-wait test-reset-handshake test-mutants xcheck
+	test-mu-change test-write-wait test-reset-handshake test-replace-read test-mutants xcheck
 RELEASE_LAYOUT_STEPS := final-part check-layout-part views-part \
 	$(foreach eco,$(RELEASE_ECOS),$(if $(wildcard eco/$(eco)/part.tcl),eco-part-$(eco))) \
 	gds-top $(foreach eco,$(RELEASE_ECOS),eco-top-$(eco)) \

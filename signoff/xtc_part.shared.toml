@@ -69,7 +69,8 @@ max = 20.5
 # The project's directed runs of the top, which reach the rules that the
 # locked bench does not: symbol index past 64, counters through clears, error
 # beats against the sync symbol that captured their group, MU around an
-# update, writes behind a group's windows, and the AXI handshake in reset
+# update, writes behind a group's windows, the AXI handshake in reset, and
+# the replace count while the register bus reads the capture memory
 [[extra_bench]]
 top = "symbol_index_tb"
 files = ["scripts/symbol_index_tb.sv"]
@@ -103,5 +104,11 @@ plusargs = ["+run=1", "+run=2", "+run=3"]
 [[extra_bench]]
 top = "reset_handshake_tb"
 files = ["scripts/reset_handshake_tb.sv"]
+inc = ["scripts"]
+plusargs = ["+run=1"]
+
+[[extra_bench]]
+top = "replace_read_tb"
+files = ["scripts/replace_read_tb.sv"]
 inc = ["scripts"]
 plusargs = ["+run=1"]
