@@ -746,8 +746,9 @@ documents before layout. The faults and the cases they bring are below.
      - medium
      - The flag lives in the group's unused fourth capture row. A capture
        reads it and writes it, the update engine and the clear zero it.
-     - ``errors``, ``registers``, ``make test-counters``; a clear request in
-       the cycle of a capture's flag write is not reached by any run
+     - ``errors``, ``registers``, ``make test-counters``,
+       ``make test-replace-read``; a clear request in the cycle of a
+       capture's flag write is not reached by any run
 
 Mutant survivors
 ----------------
@@ -869,3 +870,33 @@ release-1.5 rows above: ``symbol_index`` bit 6 and ``count_replace`` bit 5,
 which ``make test-symbols`` and ``make test-counters`` catch outside
 sign-off's draw, the capture row's read-valid pair, which no port can show,
 and the window timer's restart term, which cannot matter at 3 lanes.
+
+Faults outside the draws
+------------------------
+
+``capture_replace_event`` taken at ``capture_step`` 4 instead of 3, in
+every partition: the locked bench's runs pass on it (``make test`` and
+``make test-lanes`` on a copy of the RTL with the fault). The flag read in
+a capture's start cycle reaches the partition's row register at step 3.
+The row register reloads at step 4 only when a capture memory read was
+served in the cycle after the start, so only such a read changes the count.
+A register read of a capture row is served there when it waits in the
+start cycle or arrives in the next one, because the flag read holds the
+memory in the start cycle and the three sample writes hold it from step 2.
+An update engine's sample read in that cycle would change the count too;
+no directed run aims at one.
+
+``make test-replace-read`` sweeps a register read of local group 0's first
+sample row a clk cycle at a time across the capture of that group in each
+partition, 25 offsets, in two cases: the flag at 1 with bit 0 of the row at
+0, where the capture must count one replace, and after a clear the flag at
+0 with bit 0 of the row at 1, where it must count none. It checks
+``CAPTURE_REPLACE`` before and after every capture, the row's value and
+``CAPTURE_SKIP`` at the ports. Built on the RTL it also probes each
+partition and fails when no read of a case was served in the cycle after
+the capture start; at 3 and 7 lanes two reads of each partition and case
+are served there. Sign-off runs it as an extra bench on its own netlists,
+where the probe is left out and the run prints a note saying so. ``make
+test-mutants`` builds the fault into a copy of the RTL, where 16 of the 200
+trials count wrong at each lane count, each of them a read served in the
+cycle after the start.
