@@ -35,6 +35,7 @@ Every figure below comes from that run unless its row names another.
 | no transfer in reset | no port accepts a transfer while the logic behind it is in reset; the slave accepts nothing while `rst_n` is asserted and until the clk domain is out of reset (interface) | no handshake at any `axi_clk` edge from the `rst_n` fall until the clk domain is out of reset: the locked bench's `resets` run, and `make test-reset-handshake` at 3 and 7 lanes (0 of 324 `rst_n` trials; transfers open at the fall answered SLVERR). `make test-mutants` runs it on the slave without the mend, where 72 of 324 trials complete a handshake, up to 15.5 ns after the fall | met |
 | error beats and sync symbols | a beat is taken only for a group captured in the current sync symbol (specification, rule 3) | the locked bench's ten runs and `make test-sync-symbols` at 3 and 7 lanes pass | met |
 | writes behind a group's windows | at most 2,048 cycles behind windows of one group that follow each other; no write sampled from the window's opening (rule 2) | `make test-write-wait` at 3 and 7 lanes: longest answer 2,058 cycles after the handshake at 3 lanes and 2,056 at 7; the set-aside updates of partition 0 (one-tone symbols) and partition 3 (its local group 0 every 26 cycles) land while the stream runs, 2,039 to 2,214 cycles after the beat; writes to bank 0 and to bank 1 of partition 3's local group 0, swept a cycle at a time across its window's opening, take effect from the same shift at both lane counts | met |
+| replace count beside register reads | a capture counts `CAPTURE_REPLACE` from its own flag alone, whatever else reads the capture memory (specification, Capture and rule 3) | `make test-replace-read` at 3 and 7 lanes (at 25c3120): a register read of each partition's first capture row swept over 25 offsets across the capture, with the flag kept and after a clear; 0 of 200 trials count wrong, two reads of each partition and case served in the cycle after the capture start. With the count taken a cycle late (`make test-mutants`) 16 of 200 count wrong at each lane count. Sign-off's bench, coverage and mutant checks with the run as an extra bench, at 25c3120: both levels pass, top 26 of 30 and 17 of 20, partition 27 of 30 and 17 of 20, as in the release | met |
 | `MU` during an update | every coefficient follows one `MU` (Error feedback) | `make test-mu-change` at 3 and 7 lanes: every row one `MU` | met |
 | partition power | at most 20.5 mW on the workload, typical corner | 19.07 mW: SRAM 8.99, sequential 3.41, combinational 4.70, clock 1.97 | met |
 | block power | at most 108.0 mW, the top's run with its partitions | 100.87 mW: the top's own logic 24.61 (sequential 11.73, combinational 8.71, clock 4.16), four partitions 76.26 (release 1.6: 101.05) | met |
@@ -59,7 +60,10 @@ directed run that fail on the slave without the mend; sign-off of both
 levels from one `make signoff` run, flat timing, the hold gaps, scan,
 equivalence, the bench on the routed netlists and the hand-off views; and
 the interface, specification and design review stating the rule as it now
-holds. No limit was found to misstate the requirements, and nothing
+holds. After the release, with no RTL changed: a directed run of the
+replace count while the register bus reads the capture memory, in the
+landing check and in sign-off's extra benches, which fails on the count
+taken a cycle late that the locked bench's runs let through. No limit was found to misstate the requirements, and nothing
 `tool:` is pending.
 
 Open:
@@ -81,6 +85,13 @@ Open:
 - A clear requested in the cycle of a capture's flag write (the unpaired
   flag in the fourth capture row) is reached by no run. CAPTURE_REPLACE
   counts three cycles after a capture starts (interface description).
+- `make test-replace-read` reaches the replace count beside a register
+  read of the capture memory in the cycle after a capture start. An update
+  engine's sample read in that cycle would show the same fault, and no run
+  aims at one. In sign-off's extra benches the run is built on sign-off's
+  netlists without its probe of the partitions, so there it does not check
+  that its sweep reaches that cycle (design review, Faults outside the
+  draws).
 - At 3 lanes the block vectors a quarter of the tones, below the
   proportional 3/7, because of the 40-cycle latency (specification, section
   Lanes).
@@ -120,7 +131,7 @@ levels' mutant checks with the directed benches.
     make lib            # library set from the installed kit
     make test           # the bench on the RTL (also test-lanes, xcheck)
     make test-reset-handshake  # directed runs of the port rules (also test-sync-symbols, test-write-wait, test-mu-change)
-    make test-store     # other directed runs (also test-reset, test-symbols, test-counters, test-mutants)
+    make test-store     # other directed runs (also test-reset, test-symbols, test-counters, test-replace-read, test-mutants)
     make final-part     # partition to GDS
     make gds-top        # top to GDS, on views of the routed partition
     make bench-netlist  # the bench on the routed netlists of both levels together
