@@ -25,6 +25,11 @@ The die, the outlines and the pins stay as they were. One uninterrupted
 `make signoff` and `make handoff` from a clean clone at 7433c0c rebuilt
 everything and gave SIGNOFF PASS at both levels (`runs/release-1.7.rst`).
 Every figure below comes from that run unless its row names another.
+The commits after it, from 25c3120 on, add a directed run of the replace
+count (`make test-replace-read`), also as an extra bench in both levels'
+sign-off configurations, and change no RTL, constraint or layout script.
+Sign-off's bench, coverage and mutant checks ran again at 25c3120 and
+passed; the whole sign-off was not run again.
 
 ## Targets and results
 
@@ -124,9 +129,10 @@ The flow needs the machine's tools, listed with their versions and the
 steps they run in `tools/README.rst`, the IHP SG13G2 kit under
 `$PDK_ROOT`, and the sign-off command `signoff`, which is the project's
 sign-off. `make ci` is the test command that `.ci/run` calls from a clean
-clone. It passed at 7433c0c, the release, in 2,341 s from a clean clone
-with an empty HOME, over the 30 minutes aimed at, most of it in the two
-levels' mutant checks with the directed benches.
+clone. It passed at a12d544, which adds `make test-replace-read`, in
+1,454 s from a clean clone with an empty HOME, within the 30 minutes aimed
+at, and at 7433c0c, the release, in 2,341 s, over them; most of the time
+goes to the two levels' mutant checks with the directed benches.
 
     make lib            # library set from the installed kit
     make test           # the bench on the RTL (also test-lanes, xcheck)
